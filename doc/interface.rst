@@ -227,7 +227,9 @@ next beat. A flit is malformed when any of these hold:
   count or parity differ from the open contribution's
 
 A malformed flit is dropped, its credit is returned, the ``ERRORS`` count is incremented
-(saturating at 65535) and the port's state is unchanged. A well-formed flit with beat 0 opens a
+(saturating at 65535) and the port's state is unchanged. A sender that goes on with the expected
+beat therefore completes its contribution. A contribution that is never completed keeps its row
+open in its bank until a core reset, because the bank cannot tell a late beat from a lost one. A well-formed flit with beat 0 opens a
 contribution, and a well-formed flit with beat D/4 − 1 closes it (for D = 16 a contribution is
 beats 0 to 3). A flit that arrives with no free entry breaks the credit rule; it is dropped and
 counted in ``ERRORS`` as well.
@@ -477,7 +479,7 @@ Register map
 
 Every other address reads zero and ignores writes. The ``ERRORS`` value seen by the ring is a
 snapshot of the core's count, refreshed continuously through a request and acknowledge
-handshake, so a read can lag the count by up to about 20 ``ring_clk`` cycles.
+handshake, so a read can lag the count by up to 24 ``ring_clk`` cycles.
 
 Configuration transfer
 ----------------------
@@ -490,12 +492,14 @@ transfer after its own reset once the acknowledge is low, after each ``EPS`` wri
 it sees the configuration-valid bit (synchronized into the ring domain) clear while no transfer
 is in progress. A commit during a transfer is sent when that transfer ends. The core clears its
 configuration-valid bit in reset and loads only on a request that it sees after its own reset
-ends. Because the ring side repeats the transfer until it sees the bit set, a core reset
+ends; a request that is still high when the core leaves reset counts. The ring side's transfer
+register is loaded only when a transfer starts and is not cleared by the ring reset, so a ring
+reset during a transfer never changes the data that the core may be capturing. Because the ring side repeats the transfer until it sees the bit set, a core reset
 shorter than a ring period is not missed.
 
 A learning-rate write alone changes nothing in the core, so rows never use a new learning rate
-with an old epsilon. The pair reaches the core about 3 ``ring_clk`` cycles plus 4 ``clk`` cycles
-after the ``EPS`` frame executes, and applies to rows that the engine takes after that.
+with an old epsilon. The pair applies to every row that the engine takes from 8 ``ring_clk``
+cycles after the ``EPS`` frame was executed.
 
 Arithmetic
 ==========

@@ -1,0 +1,788 @@
+=========================
+Arawana-EGU specification
+=========================
+
+Arawana-EGU is the row-wise Adagrad update engine of a recommendation training accelerator.
+Replicas send deduplicated gradient rows of 16, 32 or 64 binary32 values, and the block sums the
+contributions to each row in one of four owner banks. When a row has all its expected
+contributions, the update engine reads the row's accumulator and weights from memory, adds the
+row's mean squared gradient to the accumulator, steps every weight by lr · g / (eps + √acc′),
+writes the row back and broadcasts the updated weights. The block is built in ASAP7 for 900 MHz
+(1.111 ns) and retires a 64-dimension row every 64 cycles, which is 14.06 million rows a second.
+Four copies are placed on the die, one for each HBM stack.
+
+Ports, formats and the rules that hold at them are specified in the *Arawana-EGU interface*,
+which this document refers to by section. Figures marked as estimates are planning figures. The
+runs that replace them are listed under `Results`_.
+
+Data flow
+=========
+
+Flits arrive on four link ports at the north edge and on the local port at the south edge. Each
+port has a receiver (``egu_link_rx``) that registers the flit at the pins, checks its header and
+holds it in one of four clock-gated entries. The receiver's head flit drives one 176-bit stream
+that runs along the router strip to all four banks. ``egu_router`` hashes the head flit's row
+index to its owner bank, raises that bank's valid for the port and counts the port's credits at
+each bank. Beats of one port stay in order, and a head whose bank queue is full holds back only
+its own port.
+
+Each bank (``egu_bank``) queues the beats of every port, admits one beat a cycle into its
+accumulate pipeline and sums it into the row's slot in four 128x64 two-port SRAMs. When an
+instance of a row has all its contributions, the bank offers the row to the engine and answers
+the engine's pulls with the row's beats.
+
+The engine (``egu_engine``) takes one finished row at a time, squares its beats as they arrive
+and parks them in two 256x64 SRAMs. It reads the row's accumulator and weights on the memory
+read ports, computes the row's step factor once and steps every weight on two fused
+multiply-add lanes. The new accumulator and weights leave on ``mem_wr`` and the updated weights
+also leave as flits on ``bcast``. Port register stages at the top, each with a two-entry skid
+buffer, carry the memory and broadcast interfaces between the engine and the pins. They report
+``mem_wr_sent`` and ``bcast_sent`` to the engine, which then frees the row's entry in its owner
+bank with ``done_valid``.
+
+The register ring runs on ``ring_clk`` at the west edge. ``egu_ring_node`` executes and forwards
+frames, ``egu_ring_regs`` holds the register map, and ``egu_cdc_handshake`` carries learning rate
+and epsilon into the core domain and the error count back.
+
+Levels and hierarchy
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+     - Cells (estimate)
+   * - ``egu``
+     - top level
+     - five link receivers, router, memory and broadcast port stages, ring node, register map,
+       configuration handshake, reset synchronizers
+     - 9,000
+   * - ``egu_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - port queues, ``egu_bank_admit``, ``egu_row_table``, accumulate pipeline with four
+       ``egu_fp_add`` lanes, ``egu_bank_drain``, four 128x64 two-port SRAMs
+     - 20,000 each
+   * - ``egu_engine``
+     - ``u_engine``
+     - ``egu_engine_in``, ``LANES`` ``egu_fp_fma`` lanes, ``egu_scalar``, ``egu_engine_out``,
+       two 256x64 SRAMs
+     - 26,000 at two lanes
+
+The banks and the engine are hardened partitions. ``u_bank2`` and ``u_bank3`` are the same
+block as ``u_bank0`` and ``u_bank1``, placed mirrored about the y axis. ``LANES`` (2 in this
+revision, 1 to 3 accepted) sets the engine's rate and moves its size more than any other
+parameter.
+
+The top's figure is the least certain. A flop inventory of the receivers, bank-side registers, skid
+stages and ring gives about 5,600 flops (estimate), which could bring the top to 12,000 or 13,000
+cells with repeaters, so the first synthesis of ``egu`` sets the figure used for the floorplan. The
+bank's figure was set for two-entry port queues. The four-entry queues that the credit loop needs
+(see `Credit loops`_) add about 1,760 flops to each bank, and the first synthesis of ``egu_bank``
+shows what they do to its size.
+
+Clocking and reset
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns in mode ``func``, 10 ns in mode ``shift``
+     - every flop and SRAM except the ring domain
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring node, register map and the ring side of the handshakes (top level only)
+
+Mode ``func`` is normal operation with ``scan_en`` low. Mode ``shift`` is scan shift with
+``scan_en`` high and both clocks at 10 ns.
+
+Every control signal that crosses between the two domains passes through ``egu_sync``, a
+two-flop synchronizer without reset. These are the request and acknowledge of the configuration
+transfer, the configuration-valid bit (into the ring domain), and the request and acknowledge of
+the ``ERRORS`` snapshot. The 64-bit configuration and the 16-bit error count cross as data that
+their sender holds stable while its request is high, so they need no synchronizer. The two reset
+synchronizers are built from ``egu_sync`` as well.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each passes through a two-flop
+synchronizer in its own domain, and every other flop has a synchronous reset, because no ASAP7
+scan flop has an asynchronous reset. The top's logic leaves reset three ``clk`` cycles after
+``rst_n`` rises. The partitions take the core reset from the top through one more register
+stage, so they leave reset one cycle later. Both clocks must run while a
+reset is asserted. What the core reset and the ring reset each do alone is specified in the
+*Arawana-EGU interface*, sections "Core reset alone" and "Ring reset alone".
+
+Bank
+====
+
+A bank takes one beat a cycle through the stages below. The entry states, the admission rule,
+the forwarding window and the drain are specified in the *Arawana-EGU interface*, sections
+"Bank", "Admission", "Accumulate pipeline" and "Drain".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Q
+     - a four-entry queue for each of the five ports, whose entries capture the beats at the
+       partition boundary
+   * - L
+     - ``egu_bank_admit`` picks one admissible head, round robin over the ports.
+       ``egu_row_table`` compares the head's row with the 16 entries and takes the hit or the
+       lowest free entry. The address {slot, beat} is compared with the beats in R, A1, A2, A3
+       and W, and the read of pair beat[0] is issued at {slot, beat[3:1]}.
+   * - R
+     - SRAM read. The operand is the sum in W, a one-cycle hold of W's sum, the SRAM data, or
+       −0.0 for the first beat of an instance at that address (written mask clear).
+   * - A1, A2, A3
+     - four ``egu_fp_add`` lanes, three stages
+   * - W
+     - write of the sum to both SRAMs of the pair
+
+A head whose address matches a beat in R, A1 or A2 is not admissible, because that beat's sum
+does not exist yet, and the pick takes another port's admissible head in its place. A match in
+A3 or W is forwarded in R. A beat's sum is written 6 cycles after the beat enters L. The SRAM
+wrapper's model returns X for a read of the address being written in the same cycle, so a
+forward that is missed fails in simulation.
+
+Pair p holds the beats with beat[0] = p, so consecutive beats of one contribution alternate
+between the pairs. Each entry keeps a 16-bit written mask and counts its contributions started
+and ended. ``egu_bank_drain`` reads a finished row through a pair's read port only in a cycle
+when L leaves that pair free, and marks each answer with ``out_valid``. The admission rule and
+the credit return sit in ``egu_bank_admit`` alone, so that the first late change is an edit of
+one module.
+
+Engine
+======
+
+``egu_engine_in`` takes one bank's finished row at a time, round robin over the banks, when one of
+the 16 parking slots is free and the configuration-valid bit is set. It latches learning rate and
+epsilon for the row and issues the read of the row's state beat at once. It then pulls the
+row's beats at the rate the lanes can square them and writes them into the parking SRAMs at
+{slot, beat}, values 0 and 1 of each beat in one SRAM and values 2 and 3 in the other.
+
+The ``LANES`` lanes (``egu_fp_fma``, four stages each) do all 2·D operations of a row. The D
+squares are taken as the values arrive and accumulate into eight partial sums in turn. At two
+lanes a partial sum is used again every four cycles, which is exactly the lane's latency, so no
+square waits for the previous one. The D weight steps w′ = fma(−s, g, w) use the parked values,
+each read back once. The row statistic is accumulated while the values stream past and only
+one square root is taken for the row, the arrangement used for a streaming standard deviation
+in H. Bendaoudi, F. Cheriet and J. M. P. Langlois, *Memory Efficient Multi-Scale Line Detector
+Architecture for Retinal Blood Vessel Segmentation*, section III.D, "Mean and standard deviation
+values computation". Here the sum is binary32 in the fixed order of the *Arawana-EGU interface*,
+section "Order of operations".
+
+``egu_scalar`` has its own adder, square root and divider. Once a row it computes acc′ = acc + T,
+√acc′, eps + √acc′ and the step factor s = lr / (eps + √acc′). The chain takes about 38 cycles
+(estimate) and runs while the lanes step the previous row, so it must finish within that row's
+64 cycles. The testbench checks the cycles from a state beat to its row's first step.
+
+State and weights are separate read requests. The weight read of a row is issued when the lanes
+begin the previous row's steps, one row period (64 cycles) before the row's own steps begin. The
+workload's memory answers 32 cycles after a request and the top's port stages add about four
+cycles (estimate), so the first weight beat arrives about 36 cycles into that period and the
+last about 52. A memory latency of up to about 60 cycles keeps the rate, and one row of
+lookahead is enough. Because ``mem_rsp_ready`` stays high outside reset, the engine holds every
+beat it has requested. With one row of lookahead these are at most two rows of weights (32 beats)
+and the state beats of the parked rows.
+
+``egu_engine_out`` writes the state beat and then the D/4 weight beats to ``mem_wr`` and sends
+the D/4 broadcast flits. It raises ``done_valid`` to the owner bank only after ``mem_wr_sent``
+and ``bcast_sent`` have reported the row's last write beat and last flit at the pins, so a read
+of the row's next instance can never pass its write.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Kit macro
+     - Count
+     - Size (um)
+     - Signal pins
+     - Use
+   * - bank accumulator
+     - ``fakeregfile_128x64``, one read and one write port
+     - 4 a bank, 16
+     - 8.36 x 33.6
+     - 210, all on one 33.6 um side, M4
+     - 16 slots x 16 beats x 128 bits, pair p holds the beats with beat[0] = p
+   * - engine parking
+     - ``fakeram_256x64``, one port
+     - 2
+     - 16.72 x 42.0
+     - 139, all on one 42 um side, M4
+     - 16 rows x 16 beats, two values of each beat a macro
+
+Each macro is instantiated only in its wrapper (``egu_sram_2p128x64``, ``egu_sram_1p256x64``),
+which has its own behavioural model because the kit's model of these macros does not match their
+pins.
+
+The wrappers gate each port's clock with that port's enable through ``egu_clock_gate`` (ICGx1, test
+enable on ``scan_en``). The two-port macro's Liberty charges 1.345 pJ on every rising and every
+falling edge of ``rclk`` and of ``wclk``. Ungated at 900 MHz that is 4.8 mW from the clock pins and
+about 5.4 mW a macro with leakage and the other pins, against the 2 mW a macro that the power grid
+is planned for (about 21 mW for a bank's column instead of 8). Gated, the energy follows the
+accesses. In the workload a bank takes a beat about every 8 cycles, and a macro draws about 0.5 mW
+(estimate). A bank that takes a beat in every cycle brings each of its macros to about 2.5 mW
+(estimate), so the 2 mW figure holds for the workload's rate and not for a sustained peak. The
+parking macro draws 2.5 mW ungated against 3 mW planned and is gated as well.
+
+Floorplan
+=========
+
+Partition sizes
+---------------
+
+A partition's core area at the start is its cell area at the planning figure of 0.16 um² a cell
+plus its macro area, divided by the starting utilization of the requirements. Every partition
+is 156 um tall, which holds a bank's column of four 33.6 um SRAMs (134.4 um), and its width is
+the core area over 156 um, rounded up to 0.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - Cell area (um²)
+     - Macros (um²)
+     - Utilization
+     - Core area (um²)
+     - Planned size (um)
+   * - ``egu_bank``
+     - 20,000
+     - 3,200
+     - 4 x 280.9
+     - 46%
+     - 9,400
+     - 60.5 x 156
+   * - ``egu_engine``
+     - 26,000
+     - 4,160
+     - 2 x 702.2
+     - 48%
+     - 11,590
+     - 74.5 x 156
+   * - ``egu``
+     - 9,000
+     - 1,440
+     - the partitions
+     -
+     -
+     - 377 x 192
+
+The die is four banks, the engine and four 12 um channels wide (4 x 60.5 + 74.5 + 4 x 12 =
+364.5 um), with 12.5 um of margin left at the west and east edges, so 377 um. It is the 24 um
+router strip, the partitions and the 12 um south strip tall (24 + 156 + 12 = 192 um). The outline
+is 1.96:1. The strips, channels and margins cover about 23,000 um², so the top's logic fills 6%
+of them at 9,000 cells and about 15% at 13,000 cells of 0.27 um². The top's size is set by its
+wiring, not by its cells.
+
+::
+
+    north:   link0      link1        bcast        link2      link3
+    +---------------------------------------------------------------+
+    | router strip 24 um: link receivers, router, credit counters   |
+    +-+--------+--+--------+--+-----------+--+--------+--+--------+-+
+    | | bank0  |  | bank1  |  |  engine   |  | bank2  |  | bank3  | |
+    | | R0     |12| R0     |12|           |12| MY     |12| MY     | |
+    +-+--------+--+--------+--+-----------+--+--------+--+--------+-+
+    | south strip 12 um: local receiver, memory port stages         |
+    +---------------------------------------------------------------+
+    west: ring, scan         south: local  clk  mem_req mem_rsp mem_wr
+
+Each bank's SRAMs stand in one column on its outer edge, placed MY inside the bank so that their
+pin sides face the logic. A bank's ingress pins are on its north edge and its egress pins on the
+edge toward the engine. Banks 1 and 2 reach the engine across one channel. Banks 0 and 3 reach it
+across their neighbour, over that block on M6 or through the south strip. The engine takes banks
+0 and 1 on its west edge, banks 2 and 3 on its east edge, the broadcast on its north edge and
+memory on its south edge, and its parking SRAMs and lanes sit between those sides.
+
+Router strip
+------------
+
+Every cut between banks in the router strip carries the five 176-bit streams, about 975 long nets
+(estimate) with their valids, credits and the configuration. The strip runs east to west, so its
+long tracks are on M4 (48 nm pitch) and M6 (64 nm pitch), since M2 is taken by rails and pin
+access. A 24 um strip gives 500 M4 and 375 M6 tracks, about 875 in all before the top grid's M6
+straps. The remaining nets run on M6 over the northern 20 um of the partitions (312 tracks), which
+the partitions leave free because they route only to M5, with M7 jogs into the strip and repeaters
+in the strip and the channels. A 16 um strip would give only about 550 tracks after the straps.
+
+Edge pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length (um)
+     - Mean pitch (nm)
+     - Layers and pitch (nm)
+   * - die north: four links, broadcast
+     - 890
+     - 377
+     - 424
+     - M5, 48 and M7, 64
+   * - die south: local, memory, ``clk``, ``rst_n``
+     - 515
+     - 377
+     - 732
+     - M5, 48 and M7, 64
+   * - die west: ring, scan, ``ring_clk``, ``ring_rst_n``
+     - 111
+     - 192
+     - 1,730
+     - M4, 48 and M6, 64
+   * - bank north: five streams, valids, credits
+     - 890
+     - 60.5
+     - 68
+     - M3, 36 and M5, 48, alternately
+   * - bank edge toward the engine
+     - 176
+     - 156
+     - 886
+     - M4, 48
+   * - engine west and east: two banks each
+     - 352 each
+     - 156
+     - 443
+     - M4, 48
+   * - engine south: memory
+     - 335
+     - 74.5
+     - 222
+     - M3, 36 and M5, 48
+
+The bank's north edge is the only dense one. Alternating M3 and M5 puts a pin every 136 nm on
+each layer, every fourth M3 track or every third M5 track.
+
+Layer plan
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails, horizontal
+     - rails and local wiring
+     - rails and local wiring only
+   * - M3
+     - vertical
+     - routing, bank ingress pins
+     - short wiring
+   * - M4
+     - horizontal
+     - routing, east and west pins
+     - long strip nets, west die pins
+   * - M5
+     - vertical
+     - routing, grid straps, north and south pins
+     - north and south die pins, channel crossings
+   * - M6
+     - horizontal
+     - not used
+     - long strip nets, bank 0 and bank 3 egress over the neighbouring bank, west die pins, grid
+       straps off the strip's tracks
+   * - M7
+     - vertical
+     - not used
+     - north and south die pins, jogs into the strip, grid
+   * - M8, M9
+     - horizontal, vertical
+     - not used
+     - grid to the bump sites
+
+Clock plan
+==========
+
+The top's tree runs from ``clk`` at the middle of the south edge to a central point and from
+there to the five partition clock pins and to the strips' flops, which are balanced against each
+partition's own insertion delay. Each SRAM's clock pin, behind its wrapper's clock gate, hangs on
+the register tree rather than on a separate macro tree, to keep the macros within the registers'
+skew. Registers on both sides of a partition boundary are balanced with each other, and the port
+registers with the mean clock arrival. The flow uses LVT and RVT cells and SLVT only where timing
+needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - insertion delay to every flop and SRAM clock pin, over all levels
+     - at most 600 ps
+   * - a partition's own insertion
+     - at most 350 ps (estimate)
+   * - top tree from ``clk`` to the partition clock pins
+     - at most 250 ps (estimate)
+   * - skew over all levels
+     - at most 100 ps
+   * - registers on both sides of a partition boundary
+     - within 20 ps of each other
+   * - port registers
+     - within 30 ps of the mean clock arrival
+   * - SLVT cells
+     - at most 32%
+
+Power plan
+==========
+
+The partitions carry their grid up to M5, with rails on M1 and M2 and straps on M5 that also
+cross the SRAMs' M4 supply pins, and present their supply pins on M5. The top carries its grid on
+M6 and above and joins the partitions' M5 straps from M6. It is fed from bump sites 50 um apart on
+each rail, about 29 sites a rail over the die, and its straps keep off the M6 tracks that the
+router strip's long nets use.
+
+Static IR drop is at most 3% per rail over the whole block. Because the drops of the levels add,
+the limit is shared out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Static IR drop per rail
+   * - ``egu_bank``, ``egu_engine``
+     - M1 to M5
+     - 1.0%
+   * - ``egu``
+     - M6 to M9, bumps
+     - 2.0%
+
+Each 128x64 SRAM is counted at 2 mW and each 256x64 SRAM at 3 mW, 38 mW for the 18 macros.
+Sign-off adds these figures to what the macros' Liberty gives for the workload, so the drop is
+judged with margin.
+
+Scan plan
+=========
+
+Scan uses the kit's SDFH flops, swapped in by script after placement and stitched by location.
+Every partition has four chains. Top chain k (0 to 3) enters at ``scan_in[k]``, passes chain k of
+``u_bank0``, ``u_bank1``, ``u_engine``, ``u_bank2`` and ``u_bank3`` in that order, then the top's
+own chain-k flops stitched by location back toward the west edge, and leaves at ``scan_out[k]``.
+The ring-domain flops form chain 4. No chain mixes clocks or ends on a synchronizer's first
+stage. The SDFH flops have only an inverted output, so the data are inverted at every flop of a
+chain, and the scan shift simulation expects this. Clock gates take their test enable from
+``scan_en``, so every gated register and SRAM is clocked during shift.
+
+Late changes
+============
+
+Two functional changes follow netlist freeze, and both revisions are delivered. The frozen
+design's RTL and scripts stay as they are, so that make can rebuild its database. Each change is a script on the frozen database, with
+its RTL and test changes as patches in ``eco/`` that make applies to a copy, and it has its own
+sign-off configuration with the same limits.
+
+1. Admission reserve. ``RESERVE`` in ``egu_bank_admit`` goes from 0 to 2, so a new row is
+   admitted only while more than two entries are free. A new row's head that finds two or fewer
+   entries free stays in its queue, and its credit is withheld until it is admitted. The window
+   of sender rule 3 falls from 16 to 14 rows, and the link team must approve the change because
+   it alters the credit flow that their buffers assume.
+2. Overflow flag. Each bank sets a sticky flag when a partial sum leaving its adders is infinite
+   or NaN. The flag reaches the ring on ``spare_out`` and its clear comes back on ``spare_in``,
+   and the register map reserves addresses 0x04 and 0x05 for them. The flag's register layout
+   awaits the customer's approval of the register map.
+
+Each change adds at most 150 cells in all, a bank counted once, moves at most 1% of the cells and
+adds no clock buffer. New flops join existing clock leaves and scan chains by script. The flow
+leaves whitespace near the adders' outputs and near the admission logic for them.
+
+Timing budgets
+==============
+
+The budgets are set at the SS corner (0.63 V, 100 C) with 5% OCV and must also hold at the FF
+corner. Setup uncertainty is 33 ps and hold uncertainty 8 ps.
+
+Port budgets
+------------
+
+The external delays count from the mean clock arrival at the port registers. Every data port is
+registered next to its pins, so the time left holds a pin buffer, a short wire and the
+register's setup, or the register's clock-to-output, a short wire and a pin buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside (period − uncertainty − delay)
+   * - ``link*``, ``bcast_*``
+     - ``clk``
+     - 555 ps
+     - 523 ps
+   * - ``mem_*``
+     - ``clk``
+     - 445 ps
+     - 633 ps
+   * - ``local_*``
+     - ``clk``
+     - 390 ps
+     - 688 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4.0 ns
+     - 5.97 ns
+   * - ``scan_*`` (mode ``shift``)
+     - ``clk``, ``ring_clk``
+     - 4.0 ns
+     - 5.97 ns
+
+Partition boundaries
+--------------------
+
+Every signal between levels is launched by a flop and captured by a flop, so a flop-to-flop path
+across a boundary has 1,111 − 33 = 1,078 ps. A partition closes its own part of such a path, from
+the pin through a buffer and wire to the capture flop or from the launch flop to the pin, in
+328 ps, so its constraints set input and output delays of 750 ps. A flop and a buffer need far
+less than 328 ps, so the two levels' budgets overlap, and a path between two partitions is judged
+whole by the flat-timing script. If both partitions used their full share, 422 ps would remain
+for the top's wiring. The longest crossing, bank 0 to the engine over bank 1, is estimated at
+about 630 ps flop to flop, of which about 480 ps is wire and repeaters (estimate).
+
+Hold is the binding check at the boundary. At the fast corner a strip register reaches a bank's
+ingress flop in about 52 ps (estimate). With 100 ps of skew between the two sides, hold would
+fail by about 81 ps on every ingress bit. With the two sides within 20 ps and 8 ps of hold
+uncertainty, about 24 ps is left against the flop's hold time, which is not enough, so the cell
+budget holds one hold buffer for each boundary bit.
+
+Credit loops
+------------
+
+A credit loop of n cycles needs n credits for a transfer in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Cycles
+     - Depth
+   * - link and local receiver: entry freed and credit registered, partner's input register,
+       partner's flit register, pin register, entry written
+     - 4
+     - 4 entries, 4 credits
+   * - bank queue: router's send, bank queue written, beat leaves to L and the credit is
+       registered, credit captured at the top, next send
+     - 4
+     - 4 entries, 4 credits per port at each bank
+   * - broadcast: flit at the pin, partner's credit (4 cycles in the workload), credit captured
+     - about 6 (estimate)
+     - 4 credits, against one flit in 4 cycles needed
+
+The receiver's loop assumes that a link partner adds one register each way. A partner with more
+stages lowers that port's rate to 4 flits per loop. With two credits per port and bank, as first
+planned, the bank queue's 4-cycle loop would limit a port to half a beat a cycle.
+
+Accumulate loop
+---------------
+
+A beat enters L, is summed in A1 to A3 and is written in W 6 cycles after it entered L. The
+requirements bound this loop at 8 cycles. A later beat to the same address waits in its queue
+for 3 cycles at most before its operand exists.
+
+Engine rate
+-----------
+
+A row of D dimensions needs D squares and D steps, 2·D operations over ``LANES`` lanes. At two
+lanes a 64-dimension row takes 64 lane cycles, so the lanes bound the rate at 900 MHz / 64 =
+14.06 million rows a second, and their scheduler must leave no bubble in steady state. Every
+other resource needs less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Use per 64-dimension row
+     - Of 64 cycles
+   * - lanes, two
+     - 128 operations
+     - 64
+   * - memory read
+     - 1 state beat and 16 weight beats
+     - 17
+   * - memory write
+     - 1 state beat and 16 weight beats
+     - 17
+   * - broadcast
+     - 16 flits
+     - 16
+   * - each parking SRAM
+     - 16 writes and 16 reads
+     - 32
+   * - bank drain
+     - 16 beats
+     - 16 or more, when L uses the pairs
+   * - scalar chain
+     - one pass
+     - about 38 (estimate)
+
+At one lane a 64-dimension row takes 128 cycles and at three lanes 43. At three lanes the eight
+partial sums allow at most two squares a cycle, so the scheduler must then mix one row's squares
+with the previous row's steps in every cycle. Rows of 16 and 32 dimensions are bound by the
+scalar chain, not the lanes.
+
+Verification
+============
+
+The reference model and this specification come before the RTL. The reference model follows the
+arithmetic and the order of operations of the *Arawana-EGU interface* bit for bit and gives the
+expected memory writes and broadcast flits of every testbench run.
+
+Protocol models
+---------------
+
+Two Murphi models are checked before the bank and router RTL is written. ``make model`` runs them
+outside CI with rumur, whose C output is compiled with -O2 -mcx16.
+
+- The message model holds the ports, credits, row table, parking, broadcast and done messages,
+  at the smallest size at which requests collide: 2 table entries, 3 rows and 2 ports. A message
+  that a state does not expect is an error.
+- The pipeline model steps the bank pipeline cycle by cycle with its tables and only the stalls
+  and forwards stated here, with a producer at each of the five window positions.
+
+Both check ownership, data, order and deadlock. Idle fields are undefined to keep the state
+space small. A model that runs for more than five minutes is cut down, and what it leaves out is
+recorded under `Results`_. Each counterexample becomes a testbench case.
+
+Testbench
+---------
+
+The top-level testbench is self-checking and is written from this specification and the
+*Arawana-EGU interface* by someone other than the author of the RTL. It tests the partitions
+where they stand and compares every memory write and broadcast flit with the reference model.
+Rows whose contributions come from several ports use values whose sums are exact in any order,
+and rounding is checked with rows from one port. Its twelve runs take under 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``workload``
+     - sustained 64-dimension rows with an expected count of 2 over all banks, memory answering
+       32 cycles after a request and broadcast credits back 4 cycles after each flit. It prints
+       ``FIGURE row_cycles N`` (at most 64) and gives the activity for power.
+   * - ``table_full``
+     - 17 rows at one bank under sender rule 3, in both revisions
+   * - ``parity``
+     - contributions of two consecutive instances of one row interleaved beat by beat
+   * - ``write_before_read``
+     - ``mem_wr_ready`` low for 100 cycles over a row's last write beat while the row's next
+       instance finishes, the memory model flagging a read of a row whose write is incomplete
+   * - ``aligned``
+     - two and then five ports sending one row with their beats aligned, the bank at a beat a
+       cycle with exact sums
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, with links at zero credits, the broadcast partner full and a
+       read half returned, partners leaving reset up to 8 cycles apart, an access in the first
+       cycle after reset, and the first rows after reset exact with reloaded configuration
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone during and after a configuration transfer, frames with done set or a
+       non-zero hop count, ``LR`` written without ``EPS``, and a frame in the first cycle after
+       reset
+   * - ``malformed``
+     - every malformed header case, each followed by normal traffic with exact results
+   * - ``fp_specials``
+     - NaN, infinities, subnormals and signed zeros through the banks, the lanes and the scalar
+       chain
+   * - ``hazards``
+     - beats to one address at distances 1 to 6, one of them with a stall forced by a drain
+   * - ``drain_stream``
+     - a one-port stream into a bank while it drains another row
+   * - ``mixed``
+     - rows of 16, 32 and 64 dimensions from random ports and counts, with memory and broadcast
+       stalls
+
+Mutants are run from the first landing whose testbench passes, and a survivor is answered with a
+better test. Coverage is measured from RTL freeze on and must reach 90% of lines and branches.
+Gate-level simulation repeats every run on the synthesized and the final netlists.
+
+Own scripts
+-----------
+
+Sign-off does not trace scan chains, time the levels together or measure every target, so the
+project's own scripts cover these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - scan shift simulation
+     - a pattern flushed through every chain of the final netlist
+   * - four-state simulation (Icarus)
+     - no control output is unknown after reset
+   * - flat timing
+     - every level's final netlist and parasitics linked together, at the slow and fast
+       corners: boundary paths, hold at the boundaries, insertion and skew over all levels, the
+       20 ps boundary balance
+   * - targets
+     - SLVT share, outline, starting utilization, channel width, pin sides, macro orientation,
+       routing layers and the late changes' cell count, over all levels
+
+Results
+=======
+
+No figure in this document has been measured yet. Each figure below is filled in from the run
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Run
+     - Measured
+   * - cells of ``egu`` by module
+     - 9,000
+     - first synthesis of ``egu``
+     - to be measured by the first synthesis of ``egu``
+   * - cells of ``egu_bank`` and ``egu_engine``
+     - 20,000 and 26,000
+     - first synthesis of each partition
+     - to be measured by the first synthesis of each partition
+   * - partition utilization and size
+     - 46%, 48%, 60.5 and 74.5 um wide
+     - first placement run
+     - to be measured by the first placement run
+   * - router strip overflow
+     - zero
+     - the top's global route
+     - to be measured by the top's first global route
+   * - ``row_cycles``
+     - at most 64
+     - ``workload``
+     - to be measured by the first passing ``workload`` run
+   * - scalar chain, state beat to first step
+     - about 38 cycles
+     - ``workload``
+     - to be measured by the first passing ``workload`` run
+   * - insertion, skew, boundary balance
+     - 600, 100, 20 ps
+     - flat-timing script
+     - to be measured by the first routed top
+   * - SRAM power per macro
+     - 2 and 3 mW
+     - sign-off power
+     - to be measured by the first sign-off power run
+   * - static IR drop
+     - 1.0% and 2.0%
+     - sign-off IR
+     - to be measured by the first sign-off IR run
+   * - protocol models: states, time, what each leaves out
+     -
+     - ``make model``
+     - to be recorded by the first ``make model`` run
