@@ -30,6 +30,7 @@
     "rtl/egu_cdc_handshake.sv",
     "rtl/egu_ring_regs.sv",
     "rtl/egu_ring_node.sv",
+    "rtl/egu_reset_stage.sv",
     "rtl/egu.sv"
   ],
   "inc": [],

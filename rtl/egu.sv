@@ -48,9 +48,13 @@ module egu (
   assign scan_out = '0;
 
   // resets
-  logic       core_rst_n;
-  logic       ring_reset_n;
-  logic [4:0] partition_rst_n;
+  logic core_rst_n;
+  logic ring_reset_n;
+  logic bank0_rst_n;
+  logic bank1_rst_n;
+  logic bank2_rst_n;
+  logic bank3_rst_n;
+  logic engine_rst_n;
 
   egu_sync #(
     .WIDTH (1)
@@ -68,14 +72,36 @@ module egu (
     .q   (ring_reset_n)
   );
 
-  // one flop a partition, so each reset tree starts at its partition
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      partition_rst_n <= '0;
-    end else begin
-      partition_rst_n <= '1;
-    end
-  end
+  // one stage a partition, each in its own module so that none is merged
+  egu_reset_stage u_reset_bank0 (
+    .clk         (clk),
+    .reset_n_in  (core_rst_n),
+    .reset_n_out (bank0_rst_n)
+  );
+
+  egu_reset_stage u_reset_bank1 (
+    .clk         (clk),
+    .reset_n_in  (core_rst_n),
+    .reset_n_out (bank1_rst_n)
+  );
+
+  egu_reset_stage u_reset_bank2 (
+    .clk         (clk),
+    .reset_n_in  (core_rst_n),
+    .reset_n_out (bank2_rst_n)
+  );
+
+  egu_reset_stage u_reset_bank3 (
+    .clk         (clk),
+    .reset_n_in  (core_rst_n),
+    .reset_n_out (bank3_rst_n)
+  );
+
+  egu_reset_stage u_reset_engine (
+    .clk         (clk),
+    .reset_n_in  (core_rst_n),
+    .reset_n_out (engine_rst_n)
+  );
 
   // receivers
   logic [4:0]             receive_valid;
@@ -138,11 +164,14 @@ module egu (
   logic [3:0][127:0]  bank_data;
   logic [3:0]         bank_done_valid;
   logic [3:0][3:0]    bank_done_slot;
+  logic [3:0]         bank_rst_n;
+
+  assign bank_rst_n = {bank3_rst_n, bank2_rst_n, bank1_rst_n, bank0_rst_n};
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     egu_bank u_bank (
       .clk        (clk),
-      .rst_n      (partition_rst_n[bank]),
+      .rst_n      (bank_rst_n[bank]),
       .in_flit0   ({1'b0, send_flit[0]}),
       .in_flit1   ({1'b0, send_flit[1]}),
       .in_flit2   ({1'b0, send_flit[2]}),
@@ -192,7 +221,7 @@ module egu (
 
   egu_engine u_engine (
     .clk              (clk),
-    .rst_n            (partition_rst_n[4]),
+    .rst_n            (engine_rst_n),
     .bank0_req        (bank_req[0]),
     .bank1_req        (bank_req[1]),
     .bank2_req        (bank_req[2]),
@@ -393,8 +422,10 @@ module egu (
   );
 
   // error count to the ring, refreshed continuously
+  // the ring copy keeps its reset because ERRORS reads it without its valid
   egu_cdc_handshake #(
-    .WIDTH (16)
+    .WIDTH             (16),
+    .CLEAR_DESTINATION (1'b1)
   ) u_error_cdc (
     .source_clk        (clk),
     .source_rst_n      (core_rst_n),

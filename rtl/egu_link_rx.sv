@@ -20,7 +20,7 @@ module egu_link_rx (
 
   egu_clock_gate u_arrival_gate (
     .clk         (clk),
-    .enable      (pin_valid | ~rst_n),
+    .enable      (pin_valid),
     .test_enable (scan_en),
     .gated_clk   (arrival_clk)
   );
@@ -34,13 +34,8 @@ module egu_link_rx (
   end
 
   always_ff @(posedge arrival_clk) begin
-    if (!rst_n) begin
-      arrival_flit <= '0;
-      arrival_reserved <= 1'b0;
-    end else begin
-      arrival_flit <= pin_flit[174:0];
-      arrival_reserved <= pin_flit[175];
-    end
+    arrival_flit <= pin_flit[174:0];
+    arrival_reserved <= pin_flit[175];
   end
 
   // header fields
@@ -98,18 +93,20 @@ module egu_link_rx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 1'b0;
-      open_row <= '0;
-      open_count <= '0;
-      open_dims <= '0;
-      open_parity <= 1'b0;
       next_beat <= '0;
     end else if (write) begin
       open <= beat != last_beat;
+      next_beat <= beat + 4'd1;
+    end
+  end
+
+  // header of the open contribution, compared only while open is set
+  always_ff @(posedge clk) begin
+    if (write) begin
       open_row <= row;
       open_count <= count;
       open_dims <= dims;
       open_parity <= parity;
-      next_beat <= beat + 4'd1;
     end
   end
 
@@ -150,19 +147,14 @@ module egu_link_rx (
 
     egu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((write && write_pointer == index) || !rst_n),
+      .enable      (write && write_pointer == index),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        stored_flit <= '0;
-        stored_bank <= '0;
-      end else begin
-        stored_flit <= arrival_flit;
-        stored_bank <= owner;
-      end
+      stored_flit <= arrival_flit;
+      stored_bank <= owner;
     end
 
     assign entry_flit[index] = stored_flit;

@@ -50,17 +50,13 @@ module egu_port_bcast (
 
   egu_clock_gate u_pin_gate (
     .clk         (clk),
-    .enable      (go || !rst_n),
+    .enable      (go),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
 
   always_ff @(posedge pin_clk) begin
-    if (!rst_n) begin
-      pin_flit <= '0;
-    end else begin
-      pin_flit <= stage_flit;
-    end
+    pin_flit <= stage_flit;
   end
 
   // last beat of the row on the pins

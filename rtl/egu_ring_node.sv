@@ -43,11 +43,13 @@ module egu_ring_node (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
     end else begin
       out_valid <= in_valid;
-      out_data <= in_valid ? forwarded : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= forwarded;
   end
 
 endmodule

@@ -58,17 +58,13 @@ module egu_router (
     // send register
     egu_clock_gate u_send_gate (
       .clk         (clk),
-      .enable      (go || !rst_n),
+      .enable      (go),
       .test_enable (scan_en),
       .gated_clk   (send_clk)
     );
 
     always_ff @(posedge send_clk) begin
-      if (!rst_n) begin
-        sent <= '0;
-      end else begin
-        sent <= head_flit[port];
-      end
+      sent <= head_flit[port];
     end
 
     assign send_flit[port] = sent;

@@ -48,33 +48,25 @@ module egu_skid #(
   // output register, loaded from the skid entry first
   egu_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load || !rst_n),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
   // skid entry
   egu_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load || !rst_n),
+    .enable      (skid_load),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-    end else begin
-      skid_data <= in_data;
-    end
+    skid_data <= in_data;
   end
 
 endmodule
