@@ -67,9 +67,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=table_full",
+      "+test=parity",
+      "+test=write_before_read",
+      "+test=aligned",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=malformed",
+      "+test=fp_specials",
+      "+test=hazards",
+      "+test=drain_stream",
+      "+test=mixed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -232,7 +232,7 @@ beat therefore completes its contribution. A contribution that is never complete
 open in its bank until a core reset, because the bank cannot tell a late beat from a lost one. A well-formed flit with beat 0 opens a
 contribution, and a well-formed flit with beat D/4 − 1 closes it (for D = 16 a contribution is
 beats 0 to 3). A flit that arrives with no free entry breaks the credit rule; it is dropped and
-counted in ``ERRORS`` as well.
+counted in ``ERRORS`` as well, and no credit is returned for it.
 
 Routing
 -------
@@ -251,14 +251,18 @@ Every instance of every row completes when the senders keep these rules:
    contributions of step t before any contribution of step t+1.
 2. A sender sends a row's contribution for step t+2 only after it has received the broadcast of
    that row for step t.
-3. The senders of one step agree on one order of the step's rows and send their contributions in
-   that order. A sender starts a contribution to a row only while that row is among the first W
-   rows of its owner bank, in that order, whose broadcast for this step has not been received,
-   with W = 16 in this revision (the table size less the admission reserve).
+3. The senders agree on one order of all rows, with the rows of step t ahead of those of step
+   t+1, and send their contributions in that order. A sender starts a contribution to a row only
+   while that row is among the first W rows of its owner bank, in that order and over all steps,
+   whose broadcast has not been received, with W = 16 in this revision (the table size less the
+   admission reserve).
 
 Without rule 3 a burst of new rows can fill a bank's table with rows whose remaining
-contributions queue behind rows that can never get an entry, so the bank stops. The protocol
-model shows this case, and the testbench's table-full run keeps the rule with 17 rows.
+contributions queue behind rows that can never get an entry, so the bank stops. A window
+counted within one step is not enough either: senders with nothing to send in step t could open
+16 rows of step t+1 and leave a row of step t without an entry. The protocol model shows the
+first case. The testbench's table-full run sends a 17th row to a full bank beyond the window on
+one port, while the rows' other contributions arrive on another port, and every row completes.
 
 Bank
 ====
@@ -368,7 +372,10 @@ flit has left its pin register; only then does the engine send ``done_valid`` to
 The next instance of that row can therefore never read memory before the previous write
 completed.
 
-Rows leave the engine in the order it took them.
+Rows leave the engine in the order it took them, on ``mem_wr`` and on ``bcast`` alike, and the
+beats or flits of one row are never interleaved with another row's. Payload outputs
+(``mem_req_row``, ``mem_req_dims``, ``mem_req_state``, the ``mem_wr`` payload and ``bcast_flit``)
+hold no defined value while their valid is low.
 
 Memory ports
 ============
@@ -383,8 +390,8 @@ unchanged until the transfer.
    * - Transfer
      - Content
    * - read request
-     - ``mem_req_row``, ``mem_req_dims`` (code as in the flit), ``mem_req_state`` (1: the state
-       beat alone, 0: the D/4 weight beats)
+     - ``mem_req_row``, ``mem_req_dims`` (the row's code as in the flit, for state reads too),
+       ``mem_req_state`` (1: the state beat alone, 0: the D/4 weight beats)
    * - read response
      - beats in request order; a state beat carries the accumulator in bits 31:0 (bits 127:32
        are ignored); weight beat b carries dimensions 4b to 4b+3 as in a flit
@@ -429,7 +436,10 @@ The ring carries one 48-bit frame per ``ring_clk`` cycle with ``ring_in_valid``.
    * - 31:0
      - data
 
-Every valid frame leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived.
+Every valid frame leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived: a frame sampled
+on ``ring_in`` at one rising edge is driven on ``ring_out`` from that edge until the next.
+``ring_out_data`` has no meaning while ``ring_out_valid`` is low. The ring domain leaves reset
+three ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 - A frame with done set is forwarded unchanged.
 - A frame with done clear and hop count zero is executed by this node: a write stores the data
@@ -477,7 +487,7 @@ Register map
      - 0
      - reserved for later revisions; reads return zero, writes are ignored
 
-Every other address reads zero and ignores writes. The ``ERRORS`` value seen by the ring is a
+Every other address reads zero, and writes to it and to the read-only registers are ignored. The ``ERRORS`` value seen by the ring is a
 snapshot of the core's count, refreshed continuously through a request and acknowledge
 handshake, so a read can lag the count by up to 24 ``ring_clk`` cycles.
 
@@ -572,7 +582,8 @@ At one 64-dimension row every 64 cycles the engine retires 14.06 million rows a 
 testbench's workload run streams 64-dimension rows with an expected count of 2 over all banks,
 with memory answering a fixed 32 cycles after each accepted request and the broadcast partner
 returning each credit 4 cycles after its flit, and prints ``FIGURE row_cycles N``, the mean
-number of cycles between retirements of rows in steady state. The specification's goal is at
+number of cycles between retirements (last write beat accepted) of rows in steady state, leaving
+out the first 8 and the last 4 retirements. The specification's goal is at
 most 64. Rows of 16 and 32 dimensions are limited by the scalar unit and take more than D cycles.
 
 Partition interfaces
