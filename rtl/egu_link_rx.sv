@@ -137,17 +137,19 @@ module egu_link_rx (
   end
 
   // entries, each on its own gated clock
-  logic [174:0] entry_flit [4];
-  logic [1:0]   entry_bank [4];
+  logic [3:0][174:0] entry_flit;
+  logic [3:0][1:0]   entry_bank;
 
-  for (genvar index = 0; index < 4; index++) begin : g_entry
+  genvar entry;
+
+  for (entry = 0; entry < 4; entry++) begin : g_entry
     logic         entry_clk;
     logic [174:0] stored_flit;
     logic [1:0]   stored_bank;
 
     egu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write && write_pointer == index),
+      .enable      (write && write_pointer == entry),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -157,8 +159,8 @@ module egu_link_rx (
       stored_bank <= owner;
     end
 
-    assign entry_flit[index] = stored_flit;
-    assign entry_bank[index] = stored_bank;
+    assign entry_flit[entry] = stored_flit;
+    assign entry_bank[entry] = stored_bank;
   end
 
   // head select, one-hot so that it maps to and-or cells; the reserved bit is not kept
