@@ -14,6 +14,8 @@
     "rtl/egu_fp_fma.sv",
     "rtl/egu_fp_sqrt.sv",
     "rtl/egu_fp_div.sv",
+    "rtl/egu_engine_regfile.sv",
+    "rtl/egu_engine_queue.sv",
     "rtl/egu_scalar.sv",
     "rtl/egu_engine_park.sv",
     "rtl/egu_engine_mem.sv",
