@@ -89,7 +89,9 @@
   "model": "model/egu_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "egu_bank",
+    "egu_engine"
   ],
   "platform": "asap7",
   "flow": {
