@@ -192,7 +192,9 @@ Link, local and broadcast flits are 176 bits.
 
 A row of D dimensions has D/4 beats. A contribution is the D/4 beats of one row from one sender,
 sent in beat order on one port. All contributions of one instance of a row (the contributions
-of one training step) carry the same row, dimensions, expected count and parity.
+of one training step) carry the same row, dimensions, expected count and parity. A bank keeps
+the dimensions and count of the contribution that opened the entry; a later start with other
+values breaks this rule, and the instance may then finish early or never.
 
 Receive ports
 =============
@@ -249,13 +251,20 @@ Every instance of every row completes when the senders keep these rules:
 
 1. A sender sends each contribution whole, in beat order, on one port, and sends all of its
    contributions of step t before any contribution of step t+1.
-2. A sender sends a row's contribution for step t+2 only after it has received the broadcast of
-   that row for step t.
+2. A sender sends its contribution to a row for step t only after it has received the broadcast
+   of that row's latest earlier instance, unless that instance belongs to step t−1 and the
+   sender contributed to it. Updates of one row therefore reach memory in step order.
 3. The senders agree on one order of all rows, with the rows of step t ahead of those of step
    t+1, and send their contributions in that order. A sender starts a contribution to a row only
    while that row is among the first W rows of its owner bank, in that order and over all steps,
    whose broadcast has not been received, with W = 16 in this revision (the table size less the
    admission reserve).
+
+The plan's weaker form of rule 2 (step t+2 only after the broadcast of step t) is not enough.
+When port 0 alone contributes to a row in step t and both ports in step t+1, port 1 can open the
+row with the other parity first, and port 0's step t contribution then waits behind it for
+ever. When the two instances have different senders, the later step can also be written before
+the earlier one. The protocol model shows both cases.
 
 Without rule 3 a burst of new rows can fill a bank's table with rows whose remaining
 contributions queue behind rows that can never get an entry, so the bank stops. A window
@@ -349,7 +358,8 @@ Finished rows are offered to the engine one at a time, in the order they finishe
 raises ``out_req`` with ``out_hdr``; the engine answers with a one-cycle ``out_take`` and then
 sends up to D/4 one-cycle ``out_pull`` pulses. The bank answers each pull with the next beat of
 the row, in beat order, marked by ``out_valid``. It reads a beat through its pair's read port
-only in a cycle when L does not use that pair, so an answer can take several cycles. A beat
+only in a cycle when L does not use that pair, so an answer can take several cycles, and as
+long as L uses that pair in every cycle. The drain never stalls L. A beat
 whose written bit is clear reads as zero. After the last beat the entry moves to UPDATE, and
 ``done_valid`` with its slot moves it to FREE. The bank raises ``out_req`` for the next finished
 row only after the last beat of the current one has been sent.
