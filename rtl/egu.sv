@@ -168,32 +168,105 @@ module egu (
 
   assign bank_rst_n = {bank3_rst_n, bank2_rst_n, bank1_rst_n, bank0_rst_n};
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    egu_bank u_bank (
-      .clk        (clk),
-      .rst_n      (bank_rst_n[bank]),
-      .in_flit0   ({1'b0, send_flit[0]}),
-      .in_flit1   ({1'b0, send_flit[1]}),
-      .in_flit2   ({1'b0, send_flit[2]}),
-      .in_flit3   ({1'b0, send_flit[3]}),
-      .in_flit4   ({1'b0, send_flit[4]}),
-      .in_valid   (send_valid[bank]),
-      .in_credit  (bank_credit[bank]),
-      .out_req    (bank_req[bank]),
-      .out_hdr    (bank_hdr[bank]),
-      .out_take   (bank_take[bank]),
-      .out_pull   (bank_pull[bank]),
-      .out_valid  (bank_valid[bank]),
-      .out_data   (bank_data[bank]),
-      .done_valid (bank_done_valid[bank]),
-      .done_slot  (bank_done_slot[bank]),
-      .spare_in   (4'b0000),
-      .spare_out  (),
-      .scan_en    (scan_en),
-      .scan_in    (4'b0000),
-      .scan_out   ()
-    );
-  end
+  egu_bank u_bank0 (
+    .clk        (clk),
+    .rst_n      (bank_rst_n[0]),
+    .in_flit0   ({1'b0, send_flit[0]}),
+    .in_flit1   ({1'b0, send_flit[1]}),
+    .in_flit2   ({1'b0, send_flit[2]}),
+    .in_flit3   ({1'b0, send_flit[3]}),
+    .in_flit4   ({1'b0, send_flit[4]}),
+    .in_valid   (send_valid[0]),
+    .in_credit  (bank_credit[0]),
+    .out_req    (bank_req[0]),
+    .out_hdr    (bank_hdr[0]),
+    .out_take   (bank_take[0]),
+    .out_pull   (bank_pull[0]),
+    .out_valid  (bank_valid[0]),
+    .out_data   (bank_data[0]),
+    .done_valid (bank_done_valid[0]),
+    .done_slot  (bank_done_slot[0]),
+    .spare_in   (4'b0000),
+    .spare_out  (),
+    .scan_en    (scan_en),
+    .scan_in    (4'b0000),
+    .scan_out   ()
+  );
+
+  egu_bank u_bank1 (
+    .clk        (clk),
+    .rst_n      (bank_rst_n[1]),
+    .in_flit0   ({1'b0, send_flit[0]}),
+    .in_flit1   ({1'b0, send_flit[1]}),
+    .in_flit2   ({1'b0, send_flit[2]}),
+    .in_flit3   ({1'b0, send_flit[3]}),
+    .in_flit4   ({1'b0, send_flit[4]}),
+    .in_valid   (send_valid[1]),
+    .in_credit  (bank_credit[1]),
+    .out_req    (bank_req[1]),
+    .out_hdr    (bank_hdr[1]),
+    .out_take   (bank_take[1]),
+    .out_pull   (bank_pull[1]),
+    .out_valid  (bank_valid[1]),
+    .out_data   (bank_data[1]),
+    .done_valid (bank_done_valid[1]),
+    .done_slot  (bank_done_slot[1]),
+    .spare_in   (4'b0000),
+    .spare_out  (),
+    .scan_en    (scan_en),
+    .scan_in    (4'b0000),
+    .scan_out   ()
+  );
+
+  egu_bank u_bank2 (
+    .clk        (clk),
+    .rst_n      (bank_rst_n[2]),
+    .in_flit0   ({1'b0, send_flit[0]}),
+    .in_flit1   ({1'b0, send_flit[1]}),
+    .in_flit2   ({1'b0, send_flit[2]}),
+    .in_flit3   ({1'b0, send_flit[3]}),
+    .in_flit4   ({1'b0, send_flit[4]}),
+    .in_valid   (send_valid[2]),
+    .in_credit  (bank_credit[2]),
+    .out_req    (bank_req[2]),
+    .out_hdr    (bank_hdr[2]),
+    .out_take   (bank_take[2]),
+    .out_pull   (bank_pull[2]),
+    .out_valid  (bank_valid[2]),
+    .out_data   (bank_data[2]),
+    .done_valid (bank_done_valid[2]),
+    .done_slot  (bank_done_slot[2]),
+    .spare_in   (4'b0000),
+    .spare_out  (),
+    .scan_en    (scan_en),
+    .scan_in    (4'b0000),
+    .scan_out   ()
+  );
+
+  egu_bank u_bank3 (
+    .clk        (clk),
+    .rst_n      (bank_rst_n[3]),
+    .in_flit0   ({1'b0, send_flit[0]}),
+    .in_flit1   ({1'b0, send_flit[1]}),
+    .in_flit2   ({1'b0, send_flit[2]}),
+    .in_flit3   ({1'b0, send_flit[3]}),
+    .in_flit4   ({1'b0, send_flit[4]}),
+    .in_valid   (send_valid[3]),
+    .in_credit  (bank_credit[3]),
+    .out_req    (bank_req[3]),
+    .out_hdr    (bank_hdr[3]),
+    .out_take   (bank_take[3]),
+    .out_pull   (bank_pull[3]),
+    .out_valid  (bank_valid[3]),
+    .out_data   (bank_data[3]),
+    .done_valid (bank_done_valid[3]),
+    .done_slot  (bank_done_slot[3]),
+    .spare_in   (4'b0000),
+    .spare_out  (),
+    .scan_en    (scan_en),
+    .scan_in    (4'b0000),
+    .scan_out   ()
+  );
 
   // engine
   logic         engine_req_valid;

@@ -18,6 +18,11 @@ sdc = ["constraints/egu_bank.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# the other partition's macro, for the top-level testbench that tests this level where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
