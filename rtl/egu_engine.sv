@@ -75,7 +75,8 @@ module egu_engine #(
 );
 
   localparam int SLOTS = 16;
-  localparam int OUT_DEPTH = 6;
+  // result beats until both stages have taken them; each stage holds two beats more
+  localparam int OUT_DEPTH = 5;
 
   // room for the next row's 16 weight beats and 12 beats of the row being stepped, whose
   // 48 cycles of steps cover a weight read of about 40 cycles from request to lanes
@@ -94,6 +95,7 @@ module egu_engine #(
   logic        cfg_valid_q;
   logic [31:0] lr;
   logic [31:0] eps;
+  logic        cfg_held;
   logic        cfg_differs;
   logic [4:0]  cfg_users;
   logic        cfg_load;
@@ -112,27 +114,31 @@ module egu_engine #(
   logic       row_done;
   logic       state_busy;
 
-  assign take_allow = 5'(take_ptr - done_ptr) != 5'(SLOTS) && cfg_valid_q && !cfg_differs && !state_busy;
+  assign take_allow = 5'(take_ptr - done_ptr) != 5'(SLOTS) && cfg_valid_q && cfg_held && !cfg_differs && !state_busy;
+
+  // the pair has no reset; cfg_held marks it loaded, and the compare is forced until then
+  always_ff @(posedge clk) begin
+    cfg_lr_q <= cfg_lr;
+    cfg_eps_q <= cfg_eps;
+    if (cfg_load) begin
+      lr <= cfg_lr_q;
+      eps <= cfg_eps_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_lr_q <= '0;
-      cfg_eps_q <= '0;
       cfg_valid_q <= 1'b0;
-      lr <= '0;
-      eps <= '0;
+      cfg_held <= 1'b0;
       cfg_differs <= 1'b0;
       cfg_users <= '0;
       take_ptr <= '0;
       done_ptr <= '0;
     end else begin
-      cfg_lr_q <= cfg_lr;
-      cfg_eps_q <= cfg_eps;
       cfg_valid_q <= cfg_valid;
-      cfg_differs <= {cfg_lr_q, cfg_eps_q} != {lr, eps};
+      cfg_differs <= cfg_valid_q && (!cfg_held || {cfg_lr_q, cfg_eps_q} != {lr, eps});
       if (cfg_load) begin
-        lr <= cfg_lr_q;
-        eps <= cfg_eps_q;
+        cfg_held <= 1'b1;
       end
       cfg_users <= cfg_users + 5'(take) - 5'(config_release);
       take_ptr <= take_ptr + 5'(take);
@@ -153,7 +159,6 @@ module egu_engine #(
     .DEPTH (SLOTS)
   ) u_headers (
     .clk         (clk),
-    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (take),
     .write_index (take_ptr[3:0]),

@@ -39,15 +39,16 @@ module egu_engine_in (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_q <= '0;
-      hdr_q <= '0;
       valid_q <= '0;
-      data_q <= '0;
     end else begin
       req_q <= bank_req;
-      hdr_q <= bank_hdr;
       valid_q <= bank_valid;
-      data_q <= bank_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hdr_q <= bank_hdr;
+    data_q <= bank_data;
   end
 
   // drain state

@@ -46,6 +46,7 @@ module egu_engine_lanes #(
   logic        last_step;
   logic [3:0]  reserved;
   logic [31:0] sums [8];
+  logic [7:0]  sum_written;
 
   // partial sums that a square group touches
   logic [7:0] square_need;
@@ -85,6 +86,7 @@ module egu_engine_lanes #(
   assign factor_pop = issue_step && step_end && grad_last;
 
   assign sums_ready = hold && pending == '0;
+  // every row has at least 16 values, so all eight sums are written before they are read
   assign sums_data = {sums[{sums_pair, 1'b1}], sums[{sums_pair, 1'b0}]};
 
   always_ff @(posedge clk) begin
@@ -156,31 +158,27 @@ module egu_engine_lanes #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         operand_valid[lane] <= 1'b0;
-        operand_step[lane] <= 1'b0;
-        operand_index[lane] <= '0;
-        operand_sum[lane] <= '0;
-        operand_beat_end[lane] <= 1'b0;
-        operand_row_end[lane] <= 1'b0;
-        operand_a[lane] <= '0;
-        operand_b[lane] <= '0;
-        operand_c[lane] <= '0;
       end else begin
         operand_valid[lane] <= (issue_square && square_active) || (issue_step && step_active);
-        operand_step[lane] <= issue_step;
-        operand_index[lane] <= step_index;
-        operand_sum[lane] <= sum_index;
-        operand_beat_end[lane] <= step_end;
-        operand_row_end[lane] <= step_end && grad_last;
-        // the step factor enters with its sign inverted
-        if (issue_step) begin
-          operand_a[lane] <= {~factor[31], factor[30:0]};
-          operand_b[lane] <= step_value;
-          operand_c[lane] <= weight_value;
-        end else if (issue_square) begin
-          operand_a[lane] <= square_value;
-          operand_b[lane] <= square_value;
-          operand_c[lane] <= sums[sum_index];
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      operand_step[lane] <= issue_step;
+      operand_index[lane] <= step_index;
+      operand_sum[lane] <= sum_index;
+      operand_beat_end[lane] <= step_end;
+      operand_row_end[lane] <= step_end && grad_last;
+      // the step factor enters with its sign inverted
+      if (issue_step) begin
+        operand_a[lane] <= {~factor[31], factor[30:0]};
+        operand_b[lane] <= step_value;
+        operand_c[lane] <= weight_value;
+      end else begin
+        operand_a[lane] <= square_value;
+        operand_b[lane] <= square_value;
+        // a partial sum not yet written in this row reads as +0
+        operand_c[lane] <= sums[sum_index] & {32{sum_written[sum_index]}};
       end
     end
 
@@ -197,24 +195,20 @@ module egu_engine_lanes #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tag_valid[lane] <= '0;
-        tag_step[lane] <= '0;
-        tag_beat_end[lane] <= '0;
-        tag_row_end[lane] <= '0;
-        for (int stage = 0; stage < LATENCY; stage++) begin
-          tag_index[lane][stage] <= '0;
-          tag_sum[lane][stage] <= '0;
-        end
       end else begin
         tag_valid[lane] <= {tag_valid[lane][LATENCY-2:0], operand_valid[lane]};
-        tag_step[lane] <= {tag_step[lane][LATENCY-2:0], operand_step[lane]};
-        tag_beat_end[lane] <= {tag_beat_end[lane][LATENCY-2:0], operand_beat_end[lane]};
-        tag_row_end[lane] <= {tag_row_end[lane][LATENCY-2:0], operand_row_end[lane]};
-        tag_index[lane][0] <= operand_index[lane];
-        tag_sum[lane][0] <= operand_sum[lane];
-        for (int stage = 1; stage < LATENCY; stage++) begin
-          tag_index[lane][stage] <= tag_index[lane][stage-1];
-          tag_sum[lane][stage] <= tag_sum[lane][stage-1];
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tag_step[lane] <= {tag_step[lane][LATENCY-2:0], operand_step[lane]};
+      tag_beat_end[lane] <= {tag_beat_end[lane][LATENCY-2:0], operand_beat_end[lane]};
+      tag_row_end[lane] <= {tag_row_end[lane][LATENCY-2:0], operand_row_end[lane]};
+      tag_index[lane][0] <= operand_index[lane];
+      tag_sum[lane][0] <= operand_sum[lane];
+      for (int stage = 1; stage < LATENCY; stage++) begin
+        tag_index[lane][stage] <= tag_index[lane][stage-1];
+        tag_sum[lane][stage] <= tag_sum[lane][stage-1];
       end
     end
   end
@@ -236,24 +230,24 @@ module egu_engine_lanes #(
     end
   end
 
+  // each row starts from +0: a sum counts as written only from its first square of the row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
-      for (int i = 0; i < 8; i++) begin
-        sums[i] <= '0;
-      end
+      sum_written <= '0;
     end else begin
       pending <= (pending & ~sum_clear) | sum_set;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (tag_valid[lane][LATENCY-1] && !tag_step[lane][LATENCY-1]) begin
-          sums[tag_sum[lane][LATENCY-1]] <= product[lane];
-        end
-      end
-      // each row starts from +0
+      sum_written <= sum_written | sum_clear;
       if (sums_release) begin
-        for (int i = 0; i < 8; i++) begin
-          sums[i] <= '0;
-        end
+        sum_written <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tag_valid[lane][LATENCY-1] && !tag_step[lane][LATENCY-1]) begin
+        sums[tag_sum[lane][LATENCY-1]] <= product[lane];
       end
     end
   end
@@ -283,22 +277,18 @@ module egu_engine_lanes #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        assembly[i] <= '0;
-      end
       result_valid <= 1'b0;
-      result_data <= '0;
-      result_last <= 1'b0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        assembly[i] <= merged[i*32 +: 32];
-      end
       result_valid <= beat_done;
-      result_last <= row_done;
-      if (beat_done) begin
-        result_data <= merged;
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      assembly[i] <= merged[i*32 +: 32];
+    end
+    result_last <= row_done;
+    result_data <= merged;
   end
 
 endmodule

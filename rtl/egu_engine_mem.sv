@@ -66,6 +66,7 @@ module egu_engine_mem #(
   logic        request_state;
   logic        request_weight;
   logic        load;
+  logic        request_space;
 
   // the weight header arrives through a registered select and a register, two cycles after the slot changes
   logic [31:0] weight_row_q;
@@ -79,7 +80,7 @@ module egu_engine_mem #(
   assign weight_beats = 6'(4 << weight_dims_q);
   assign request_state = state_pending && record_count != 5'(RECORDS);
   assign request_weight = weight_fresh && weight_rows != 0 && record_count != 5'(RECORDS) && reserved + weight_beats <= 6'(WEIGHT_DEPTH);
-  assign load = (!mem_req_valid || mem_req_ready) && (request_state || request_weight);
+  assign load = request_space && (request_state || request_weight);
 
   // response side
   logic         response_valid;
@@ -100,7 +101,6 @@ module egu_engine_mem #(
     .DEPTH (RECORDS)
   ) u_records (
     .clk         (clk),
-    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (load),
     .write_index (record_tail),
@@ -108,23 +108,74 @@ module egu_engine_mem #(
     .entries     (records)
   );
 
+  // read requests
+  logic [34:0] request;
+
+  assign request = request_state ? {state_row, state_dims, 1'b1} : {weight_row_q, weight_dims_q, 1'b0};
+
+  // request stage, the port register and a spare behind it; the producer pushes only while the
+  // spare is empty, so mem_req_ready reaches only the two valid bits and the port register's gate
+  logic        request_spare_valid;
+  logic [34:0] request_spare;
+  logic        request_out_load;
+  logic        request_out_clk;
+  logic        request_spare_clk;
+
+  assign request_space = !request_spare_valid;
+  assign request_out_load = (mem_req_ready || !mem_req_valid) && (request_spare_valid || load);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_req_valid <= 1'b0;
-      mem_req_row <= '0;
-      mem_req_dims <= '0;
-      mem_req_state <= 1'b0;
+      request_spare_valid <= 1'b0;
+    end else begin
+      mem_req_valid <= request_spare_valid || load || (mem_req_valid && !mem_req_ready);
+      request_spare_valid <= !mem_req_ready && (request_spare_valid || (load && mem_req_valid));
+    end
+  end
+
+  egu_clock_gate u_request_out_gate (
+    .clk         (clk),
+    .enable      (request_out_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_out_clk)
+  );
+
+  always_ff @(posedge request_out_clk) begin
+    {mem_req_row, mem_req_dims, mem_req_state} <= request_spare_valid ? request_spare : request;
+  end
+
+  // the spare loads on every push behind a full port register and counts only if that one holds
+  egu_clock_gate u_request_spare_gate (
+    .clk         (clk),
+    .enable      (load && mem_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_spare_clk)
+  );
+
+  always_ff @(posedge request_spare_clk) begin
+    request_spare <= request;
+  end
+
+  // header reads, response data and the state read's row
+  always_ff @(posedge clk) begin
+    weight_row_q <= weight_row;
+    weight_dims_q <= weight_dims;
+    response_data <= mem_rsp_data;
+    if (take) begin
+      state_slot <= take_slot;
+      state_row <= take_row;
+      state_dims <= take_dims;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       mem_rsp_ready <= 1'b0;
-      weight_row_q <= '0;
-      weight_dims_q <= '0;
       weight_wait <= 2'd2;
       take_q <= 1'b0;
       response_valid <= 1'b0;
-      response_data <= '0;
       state_pending <= 1'b0;
-      state_slot <= '0;
-      state_row <= '0;
-      state_dims <= '0;
       weight_rows <= '0;
       weight_slot <= '0;
       reserved <= '0;
@@ -134,38 +185,22 @@ module egu_engine_mem #(
       response_beat <= '0;
     end else begin
       mem_rsp_ready <= 1'b1;
-      weight_row_q <= weight_row;
-      weight_dims_q <= weight_dims;
       if (weight_wait != 0) begin
         weight_wait <= weight_wait - 2'd1;
       end
       take_q <= take;
       response_valid <= mem_rsp_valid && mem_rsp_ready;
-      response_data <= mem_rsp_data;
 
       if (take) begin
         state_pending <= 1'b1;
-        state_slot <= take_slot;
-        state_row <= take_row;
-        state_dims <= take_dims;
       end
 
-      // request register, state reads first
-      if (mem_req_valid && mem_req_ready) begin
-        mem_req_valid <= 1'b0;
-      end
+      // requests, state reads first
       if (load) begin
-        mem_req_valid <= 1'b1;
         record_tail <= record_tail + 4'd1;
         if (request_state) begin
-          mem_req_row <= state_row;
-          mem_req_dims <= state_dims;
-          mem_req_state <= 1'b1;
           state_pending <= 1'b0;
         end else begin
-          mem_req_row <= weight_row_q;
-          mem_req_dims <= weight_dims_q;
-          mem_req_state <= 1'b0;
           weight_slot <= weight_slot + 4'd1;
           weight_wait <= 2'd2;
         end
@@ -213,7 +248,6 @@ module egu_engine_mem #(
     .DEPTH (16)
   ) u_accumulators (
     .clk         (clk),
-    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (acc_load),
     .write_index (acc_index),

@@ -80,23 +80,13 @@ module egu_engine_out #(
   assign done_fresh = done_wait == 0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_row_q <= '0;
-      write_acc_q <= '0;
-      flit_row_q <= '0;
-      flit_dims_q <= '0;
-      flit_parity_q <= 1'b0;
-      done_bank_q <= '0;
-      done_bank_slot_q <= '0;
-    end else begin
-      write_row_q <= write_row;
-      write_acc_q <= write_acc;
-      flit_row_q <= flit_row;
-      flit_dims_q <= flit_dims;
-      flit_parity_q <= flit_parity;
-      done_bank_q <= done_bank;
-      done_bank_slot_q <= done_bank_slot;
-    end
+    write_row_q <= write_row;
+    write_acc_q <= write_acc;
+    flit_row_q <= flit_row;
+    flit_dims_q <= flit_dims;
+    flit_parity_q <= flit_parity;
+    done_bank_q <= done_bank;
+    done_bank_slot_q <= done_bank_slot;
   end
 
   assign write_ready = write_count != 0;
@@ -108,7 +98,6 @@ module egu_engine_out #(
     .DEPTH (DEPTH)
   ) u_entries (
     .clk         (clk),
-    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (result_valid),
     .write_index (tail),
@@ -148,10 +137,12 @@ module egu_engine_out #(
   end
 
   // the state beat goes out once the row's first weight beat is here
-  logic [3:0] write_beat;
-  logic       write_entry_last;
+  logic [3:0]   write_beat;
+  logic         write_entry_last;
+  logic         write_space;
+  logic [165:0] write_data;
 
-  assign write_load = (!mem_wr_valid || mem_wr_ready) && write_ready && write_fresh;
+  assign write_load = write_space && write_ready && write_fresh;
   assign write_entry_last = write_entry[128];
 
   always_ff @(posedge clk) begin
@@ -161,16 +152,11 @@ module egu_engine_out #(
       write_head <= DEPTH'(1);
       write_slot <= '0;
       write_wait <= 2'd2;
-      mem_wr_valid <= 1'b0;
     end else begin
       if (write_wait != 0) begin
         write_wait <= write_wait - 2'd1;
       end
-      if (mem_wr_valid && mem_wr_ready) begin
-        mem_wr_valid <= 1'b0;
-      end
       if (write_load) begin
-        mem_wr_valid <= 1'b1;
         if (write_state) begin
           write_state <= 1'b0;
         end else begin
@@ -187,42 +173,66 @@ module egu_engine_out #(
     end
   end
 
-  // write payload, on a clock that runs only when it loads
-  logic write_clk;
-
-  egu_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_load || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    if (!rst_n) begin
-      mem_wr_row <= '0;
-      mem_wr_beat <= '0;
-      mem_wr_data <= '0;
-      mem_wr_last <= 1'b0;
+  // row, beat, data, last
+  always_comb begin
+    if (write_state) begin
+      write_data = {write_row_q, 5'd0, 96'd0, write_acc_q, 1'b0};
     end else begin
-      mem_wr_row <= write_row_q;
-      if (write_state) begin
-        mem_wr_beat <= 5'd0;
-        mem_wr_data <= {96'd0, write_acc_q};
-        mem_wr_last <= 1'b0;
-      end else begin
-        mem_wr_beat <= {1'b0, write_beat} + 5'd1;
-        mem_wr_data <= write_entry[127:0];
-        mem_wr_last <= write_entry_last;
-      end
+      write_data = {write_row_q, {1'b0, write_beat} + 5'd1, write_entry[127:0], write_entry_last};
     end
   end
 
-  // broadcast flits
-  logic [3:0] flit_beat;
-  logic       flit_entry_last;
-  logic       flit_clk;
+  // write stage, the port register and a spare behind it; the producer pushes only while the
+  // spare is empty, so mem_wr_ready reaches only the two valid bits and the port register's gate
+  logic         write_spare_valid;
+  logic [165:0] write_spare;
+  logic         write_out_load;
+  logic         write_out_clk;
+  logic         write_spare_clk;
 
-  assign flit_load = (!bcast_valid || bcast_ready) && flit_ready && flit_fresh;
+  assign write_space = !write_spare_valid;
+  assign write_out_load = (mem_wr_ready || !mem_wr_valid) && (write_spare_valid || write_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_wr_valid <= 1'b0;
+      write_spare_valid <= 1'b0;
+    end else begin
+      mem_wr_valid <= write_spare_valid || write_load || (mem_wr_valid && !mem_wr_ready);
+      write_spare_valid <= !mem_wr_ready && (write_spare_valid || (write_load && mem_wr_valid));
+    end
+  end
+
+  egu_clock_gate u_write_out_gate (
+    .clk         (clk),
+    .enable      (write_out_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_out_clk)
+  );
+
+  always_ff @(posedge write_out_clk) begin
+    {mem_wr_row, mem_wr_beat, mem_wr_data, mem_wr_last} <= write_spare_valid ? write_spare : write_data;
+  end
+
+  // the spare loads on every push behind a full port register and counts only if that one holds
+  egu_clock_gate u_write_spare_gate (
+    .clk         (clk),
+    .enable      (write_load && mem_wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_spare_clk)
+  );
+
+  always_ff @(posedge write_spare_clk) begin
+    write_spare <= write_data;
+  end
+
+  // broadcast flits
+  logic [3:0]   flit_beat;
+  logic         flit_entry_last;
+  logic         flit_space;
+  logic [175:0] flit_data;
+
+  assign flit_load = flit_space && flit_ready && flit_fresh;
   assign flit_entry_last = flit_entry[128];
 
   always_ff @(posedge clk) begin
@@ -231,16 +241,11 @@ module egu_engine_out #(
       flit_head <= DEPTH'(1);
       flit_slot <= '0;
       flit_wait <= 2'd2;
-      bcast_valid <= 1'b0;
     end else begin
       if (flit_wait != 0) begin
         flit_wait <= flit_wait - 2'd1;
       end
-      if (bcast_valid && bcast_ready) begin
-        bcast_valid <= 1'b0;
-      end
       if (flit_load) begin
-        bcast_valid <= 1'b1;
         flit_head <= {flit_head[DEPTH-2:0], flit_head[DEPTH-1]};
         flit_beat <= flit_beat + 4'd1;
         if (flit_entry_last) begin
@@ -252,20 +257,49 @@ module egu_engine_out #(
     end
   end
 
-  egu_clock_gate u_flit_gate (
+  // reserved bit, parity, dimensions, beat, count of one, row, values
+  assign flit_data = {1'b0, flit_parity_q, flit_dims_q, flit_beat, 8'd1, flit_row_q, flit_entry[127:0]};
+
+  // broadcast stage, built as the write stage
+  logic         flit_spare_valid;
+  logic [175:0] flit_spare;
+  logic         flit_out_load;
+  logic         flit_out_clk;
+  logic         flit_spare_clk;
+
+  assign flit_space = !flit_spare_valid;
+  assign flit_out_load = (bcast_ready || !bcast_valid) && (flit_spare_valid || flit_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bcast_valid <= 1'b0;
+      flit_spare_valid <= 1'b0;
+    end else begin
+      bcast_valid <= flit_spare_valid || flit_load || (bcast_valid && !bcast_ready);
+      flit_spare_valid <= !bcast_ready && (flit_spare_valid || (flit_load && bcast_valid));
+    end
+  end
+
+  egu_clock_gate u_flit_out_gate (
     .clk         (clk),
-    .enable      (flit_load || !rst_n),
+    .enable      (flit_out_load),
     .test_enable (scan_en),
-    .gated_clk   (flit_clk)
+    .gated_clk   (flit_out_clk)
   );
 
-  // reserved bit, parity, dimensions, beat, count of one, row, values
-  always_ff @(posedge flit_clk) begin
-    if (!rst_n) begin
-      bcast_flit <= '0;
-    end else begin
-      bcast_flit <= {1'b0, flit_parity_q, flit_dims_q, flit_beat, 8'd1, flit_row_q, flit_entry[127:0]};
-    end
+  always_ff @(posedge flit_out_clk) begin
+    bcast_flit <= flit_spare_valid ? flit_spare : flit_data;
+  end
+
+  egu_clock_gate u_flit_spare_gate (
+    .clk         (clk),
+    .enable      (flit_load && bcast_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flit_spare_clk)
+  );
+
+  always_ff @(posedge flit_spare_clk) begin
+    flit_spare <= flit_data;
   end
 
   // a row is done once the top reports its last write beat and last flit at the pins
@@ -287,7 +321,6 @@ module egu_engine_out #(
       done_slot <= '0;
       done_wait <= 2'd2;
       bank_done_valid <= '0;
-      bank_done_slot <= '0;
     end else begin
       wr_sent_q <= mem_wr_sent;
       bcast_sent_q <= bcast_sent;
@@ -300,9 +333,14 @@ module egu_engine_out #(
       if (done) begin
         done_wait <= 2'd2;
         bank_done_valid[done_bank_q] <= 1'b1;
-        bank_done_slot[done_bank_q*4 +: 4] <= done_bank_slot_q;
         done_slot <= done_slot + 4'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      bank_done_slot[done_bank_q*4 +: 4] <= done_bank_slot_q;
     end
   end
 

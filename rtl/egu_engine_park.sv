@@ -33,11 +33,7 @@ module egu_engine_park #(
   logic [1:0] read_dims_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_dims_q <= '0;
-    end else begin
-      read_dims_q <= read_dims;
-    end
+    read_dims_q <= read_dims;
   end
 
   // reads take the cycles that the drain leaves free

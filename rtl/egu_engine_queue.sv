@@ -34,7 +34,6 @@ module egu_engine_queue #(
     .INDEX (INDEX)
   ) u_entries (
     .clk         (clk),
-    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (push),
     .write_index (tail),
@@ -52,17 +51,13 @@ module egu_engine_queue #(
 
   egu_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (load || !rst_n),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (!rst_n) begin
-      head_data <= '0;
-    end else begin
-      head_data <= next;
-    end
+    head_data <= next;
   end
 
   always_ff @(posedge clk) begin

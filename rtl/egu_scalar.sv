@@ -58,14 +58,15 @@ module egu_scalar (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dims_q <= '0;
       acc_valid_q <= 1'b0;
-      acc_q <= '0;
     end else begin
-      dims_q <= dims;
       acc_valid_q <= acc_valid;
-      acc_q <= acc;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    dims_q <= dims;
+    acc_q <= acc;
   end
 
   logic [3:0]  state_a;
@@ -141,22 +142,18 @@ module egu_scalar (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      add_a <= '0;
-      add_b <= '0;
       tag_valid <= '0;
-      for (int stage = 0; stage <= ADD_LATENCY; stage++) begin
-        tag_to[stage] <= '0;
-      end
     end else begin
-      if (issue_a || issue_b) begin
-        add_a <= operand_a;
-        add_b <= operand_b;
-      end
       tag_valid <= {tag_valid[ADD_LATENCY-1:0], issue_a || issue_b};
-      tag_to[0] <= add_to;
-      for (int stage = 1; stage <= ADD_LATENCY; stage++) begin
-        tag_to[stage] <= tag_to[stage-1];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_a <= operand_a;
+    add_b <= operand_b;
+    tag_to[0] <= add_to;
+    for (int stage = 1; stage <= ADD_LATENCY; stage++) begin
+      tag_to[stage] <= tag_to[stage-1];
     end
   end
 
@@ -238,26 +235,17 @@ module egu_scalar (
       partial_valid <= '0;
       acc_done <= 1'b0;
       den_valid <= 1'b0;
-      den <= '0;
-      scaled <= '0;
-      root_hand <= '0;
-      for (int i = 0; i < 4; i++) begin
-        partial[i] <= '0;
-      end
     end else begin
       // adder results
       if (tag_valid[ADD_LATENCY]) begin
         case (tag_to[ADD_LATENCY])
           TO_ACC: begin
-            scaled <= sum;
             acc_done <= 1'b1;
           end
           TO_DEN: begin
-            den <= sum;
             den_valid <= 1'b1;
           end
           default: begin
-            partial[tag_to[ADD_LATENCY][1:0]] <= sum;
             partial_valid[tag_to[ADD_LATENCY][1:0]] <= 1'b1;
           end
         endcase
@@ -298,7 +286,6 @@ module egu_scalar (
         A_SCALE: begin
           if (partial_valid[0]) begin
             partial_valid[0] <= 1'b0;
-            scaled <= scale_result;
             state_a <= A_ACC;
           end
         end
@@ -326,7 +313,6 @@ module egu_scalar (
         // the root stays at the unit's output until its next start
         A_GIVE: begin
           if (state_b == B_IDLE) begin
-            root_hand <= root;
             state_a <= A_IDLE;
             slot <= slot + 4'd1;
           end
@@ -365,6 +351,29 @@ module egu_scalar (
     end
   end
 
+  // values of the step sequence, qualified by its state and valid bits
+  always_ff @(posedge clk) begin
+    if (tag_valid[ADD_LATENCY]) begin
+      case (tag_to[ADD_LATENCY])
+        TO_ACC: begin
+          scaled <= sum;
+        end
+        TO_DEN: begin
+          den <= sum;
+        end
+        default: begin
+          partial[tag_to[ADD_LATENCY][1:0]] <= sum;
+        end
+      endcase
+    end
+    if (state_a == A_SCALE && partial_valid[0]) begin
+      scaled <= scale_result;
+    end
+    if (state_a == A_GIVE && state_b == B_IDLE) begin
+      root_hand <= root;
+    end
+  end
+
   assign config_release = state_b == B_WAIT && divide_done;
 
   // step factors waiting for their rows
@@ -377,15 +386,18 @@ module egu_scalar (
   assign factor = result_entry[result_head];
 
   always_ff @(posedge clk) begin
+    if (config_release) begin
+      result_entry[result_tail] <= quotient;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_head <= 1'b0;
       result_tail <= 1'b0;
       result_count <= '0;
-      result_entry[0] <= '0;
-      result_entry[1] <= '0;
     end else begin
       if (config_release) begin
-        result_entry[result_tail] <= quotient;
         result_tail <= !result_tail;
       end
       if (factor_pop) begin
