@@ -6,6 +6,45 @@ synth = "build/egu_engine/1_synth.v"
 odb = "build/egu_engine/final.odb"
 gds = "build/egu_engine/final.gds"
 
+# partition budgets: every boundary signal is launched or captured by a flop at the top, which
+# takes 750 ps of the period with its wire; the reset comes from a register next to the pins
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bank*"
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mem_*"
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bcast_*"
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "spare_in*"
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/egu_engine.func.sdc"]
