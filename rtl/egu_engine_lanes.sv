@@ -258,13 +258,19 @@ module egu_engine_lanes #(
   logic         beat_done;
   logic         row_done;
 
+  // constant part-select bases only: a variable-base write reaches the Yosys netlist as a select
+  // with a negative base, which Verilator misreads
   always_comb begin
     merged = {assembly[3], assembly[2], assembly[1], assembly[0]};
     beat_done = 1'b0;
     row_done = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (tag_valid[lane][LATENCY-1] && tag_step[lane][LATENCY-1]) begin
-        merged[tag_index[lane][LATENCY-1]*32 +: 32] = product[lane];
+        for (int i = 0; i < 4; i++) begin
+          if (tag_index[lane][LATENCY-1] == 2'(i)) begin
+            merged[i*32 +: 32] = product[lane];
+          end
+        end
         if (tag_beat_end[lane][LATENCY-1]) begin
           beat_done = 1'b1;
         end

@@ -338,9 +338,12 @@ module egu_engine_out #(
     end
   end
 
+  // constant part-select bases, as in the lanes' beat assembly
   always_ff @(posedge clk) begin
-    if (done) begin
-      bank_done_slot[done_bank_q*4 +: 4] <= done_bank_slot_q;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (done && done_bank_q == 2'(bank)) begin
+        bank_done_slot[bank*4 +: 4] <= done_bank_slot_q;
+      end
     end
   end
 

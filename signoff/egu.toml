@@ -26,13 +26,13 @@ model = ["models/fakeram_256x64.v"]
 name = "egu_bank"
 lef = "build/egu_bank/abstract/egu_bank.lef"
 gds = "build/egu_bank/final.gds"
-lib = { slow = "build/egu_bank/abstract/egu_bank_ss.lib", fast = "build/egu_bank/abstract/egu_bank_ff.lib" }
+lib = { slow = "build/egu_bank/abstract/egu_bank_ss.lib", typical = "build/egu_bank/abstract/egu_bank_tt.lib", fast = "build/egu_bank/abstract/egu_bank_ff.lib" }
 
 [[macro]]
 name = "egu_engine"
 lef = "build/egu_engine/abstract/egu_engine.lef"
 gds = "build/egu_engine/final.gds"
-lib = { slow = "build/egu_engine/abstract/egu_engine_ss.lib", fast = "build/egu_engine/abstract/egu_engine_ff.lib" }
+lib = { slow = "build/egu_engine/abstract/egu_engine_ss.lib", typical = "build/egu_engine/abstract/egu_engine_tt.lib", fast = "build/egu_engine/abstract/egu_engine_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
