@@ -6,6 +6,71 @@ synth = "build/egu/1_synth.v"
 odb = "build/egu/final.odb"
 gds = "build/egu/final.gds"
 
+# functional ports in mode shift keep their functional budgets, and the clock and reset pins
+# have the same driver as every other port
+
+[[timing.port]]
+name = "link*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bcast_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "local_*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/egu.func.sdc"]
@@ -22,17 +87,13 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# the partitions stand here by their RTL ports until their hardened views (LEF, GDS and
+# Liberty per corner) are built
 [[macro]]
 name = "egu_bank"
-lef = "build/egu_bank/abstract/egu_bank.lef"
-gds = "build/egu_bank/final.gds"
-lib = { slow = "build/egu_bank/abstract/egu_bank_ss.lib", typical = "build/egu_bank/abstract/egu_bank_tt.lib", fast = "build/egu_bank/abstract/egu_bank_ff.lib" }
 
 [[macro]]
 name = "egu_engine"
-lef = "build/egu_engine/abstract/egu_engine.lef"
-gds = "build/egu_engine/final.gds"
-lib = { slow = "build/egu_engine/abstract/egu_engine_ss.lib", typical = "build/egu_engine/abstract/egu_engine_tt.lib", fast = "build/egu_engine/abstract/egu_engine_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
