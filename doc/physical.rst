@@ -1,0 +1,291 @@
+============================
+Arawana-EGU physical design
+============================
+
+The block is built as three levels. ``egu_bank`` is hardened once and placed four times at the top,
+``egu_engine`` is hardened once, and ``egu`` places the five partitions as hard blocks between a
+router strip in the north and a port strip in the south. The flow is the project's own Yosys and
+OpenROAD Tcl under ``flow/``, one script a stage, with the constraints under ``constraints/``.
+Figures that rest on the typical-only SRAM views or on a partition's abstract are estimates.
+
+Flow
+====
+
+Each stage reads the previous stage's database and writes its own under ``build/LEVEL/``. A
+stage runs again only when the hash of its script, the settings, the constraints, its inputs and
+its command differs from the one stored with its last good run (``flow/stage.sh``), so a fresh
+checkout with unchanged sources rebuilds nothing twice. Runs use ``NUM_THREADS`` threads (4 by
+default), so that they repeat exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+     - Work
+   * - synthesis
+     - ``synth.tcl``
+     - ``1_synth.v``
+     - ``read_slang``, every module kept, flops on DFFHQN, logic mapped by ABC for delay at
+       1,111 ps on LVT and RVT cells, empty adder map
+   * - floorplan
+     - ``floorplan.tcl``
+     - ``2_floorplan.odb``
+     - die and core from the synthesized area, tracks
+   * - macros
+     - ``macros.tcl``
+     - ``3_macros.odb``
+     - SRAMs or partitions placed by query, keep-outs, taps and end caps
+   * - pins
+     - ``pins.tcl``
+     - ``4_pins.odb``
+     - every pin placed from the pin plan, each on a track
+   * - power grid
+     - ``pdn.tcl``, ``pdn_top.tcl``
+     - ``5_pdn.odb``
+     - partitions to M5, top M6 to M9
+   * - global placement
+     - ``global_place.tcl``
+     - ``6_global_place.odb``
+     - routability-driven
+   * - detailed placement
+     - ``detail_place.tcl``
+     - ``7_detail_place.odb``
+     - legalization, one site of padding
+   * - timing repair
+     - ``repair.tcl``
+     - ``8_repair.odb``
+     - port buffers, design rules, setup repair of bounded effort
+   * - report
+     - ``report.tcl``
+     - ``reports/``
+     - setup at SS, hold at FF, cells by threshold voltage, utilization
+   * - abstract (partitions)
+     - ``abstract.tcl``
+     - ``abstract/``
+     - LEF, and Liberty for SS and FF, each corner in a session of its own
+
+``make egu_bank-place`` (and ``egu_engine-place``, ``egu-place``) runs a level through the
+report, and ``make place`` runs all three. The top's floorplan waits for both partitions'
+abstracts. Setup is timed at the SS corner and hold at the FF corner, with the kit's NLDM views of
+all three threshold voltages loaded for both.
+
+``make ci-place`` takes the bank from RTL through global placement and then runs
+``flow/place_checks.tcl`` in both modes. It fails on any warning while the SDC is read (a name
+that matches nothing among them), on an unconstrained endpoint, on a macro that is not fixed,
+lies outside the core, is off the manufacturing grid or overlaps another, and on a supply pin
+without a net or a supply net that is not one connected grid. ``scripts/check_floorplan.tcl`` holds a
+placed database to the floorplan described here.
+
+Floorplan
+=========
+
+Partition sizes
+---------------
+
+A partition's core area is its synthesized cell area plus its macro area over the starting
+utilization (46% for the bank, 48% for the engine). The width follows from the partition
+height, rounded up to 0.432 um, which is a whole number of sites and of M3 and M5 track pitches.
+
+The first synthesis gave the bank about twice and the engine about 1.7 times the planned cell
+area. At the planned height of 156 um the die would have been about 2.6:1. The partition height
+was therefore raised to keep the outline near 2:1 with the strips and channels as planned. With
+the partitions' core area A, the die is 71.8 + A / (h − 2.16) wide and h + 36 tall, so a 2:1
+outline needs h of about 189 um. The height is 190.08 um, the next multiple of 2.16 um, which is
+a whole number of rows and of M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (synthesis)
+     - Cell area (um²)
+     - Macros (um²)
+     - Start utilization
+     - Die (um)
+   * - ``egu_bank``
+     - 38,768
+     - 5,235
+     - 4 x 280.9
+     - 45.8%
+     - 76.032 x 190.08
+   * - ``egu_engine``
+     - 51,610
+     - 7,048
+     - 2 x 702.2
+     - 48.0%
+     - 95.904 x 190.08
+   * - ``egu``
+     - 16,492
+     - 2,965
+     - the partitions
+     -
+     - 460.992 x 226.08
+
+The top is the margins (6.48 um at the west and east edges), four banks, the engine and four
+12 um channels wide, and the 12 um south strip, a partition and the 24 um router strip tall,
+which gives 2.04:1. Every partition has a 1.08 um margin between its die and its core, which
+holds the pins.
+
+Macros
+------
+
+The bank's four SRAMs stand in one column, abutted, on the west edge of the core, centred in
+height and placed MY, so that their pins face east into the logic. Banks 2 and 3 are the same
+block mirrored about the y axis at the top, so their SRAMs are on the east edge there, which is
+again the outer edge. The engine's two SRAMs stand back to back at the middle of the core and
+centred in height, the western one R0 with its pins to the west and the eastern one MY with its
+pins to the east, so each faces the half of the block that its bank ports enter. Every macro has
+a keep-out of 1.08 um, where no row is made and no cell is placed.
+
+At the top the partitions are placed west to east as bank 0, bank 1, the engine, bank 2 and bank
+3, at the top of the 12 um south strip. ``place_macro`` puts each on the track grid, so the
+mirrored banks' pins land on their tracks too.
+
+Pin plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and edge
+     - Pins
+     - Layers
+     - Order
+   * - bank north
+     - 890: ``in_flit0`` to ``in_flit4``, ``in_valid``, ``in_credit``
+     - M3
+     - bit k of the five streams side by side, valids and credits in the middle
+   * - bank east (toward the engine)
+     - 176: ``out_*``, ``done_*``
+     - M4
+     - 20 um to 160 um from the south edge, below the router strip's overflow band
+   * - bank south
+     - ``clk`` at the middle, ``rst_n``, spares and scan beside it
+     - M3
+     -
+   * - engine west, east
+     - 352 each: banks 0 and 1, banks 3 and 2
+     - M4
+     - the two banks' bits interleaved, in the banks' egress band
+   * - engine north
+     - broadcast, ``bcast_sent``, configuration
+     - M3 and M5 alternately
+     -
+   * - engine south
+     - memory ports, ``clk``, ``rst_n``, spares, scan
+     - M3 and M5 alternately
+     - read ports west of the clock, write port east
+   * - top north
+     - ``link0``, ``link1``, ``bcast``, ``link2``, ``link3``
+     - M5 and M7 alternately
+     - one fifth of the edge each
+   * - top south
+     - ``local`` west of the middle, ``clk`` and ``rst_n`` at the middle, memory east
+     - M5 and M7 alternately
+     -
+   * - top west
+     - ring, ``ring_clk``, ``ring_rst_n``, scan
+     - M4 and M6 alternately
+     - over the partitions' height
+
+The bank's ingress pins are on M3 alone, although alternating M3 and M5 would halve their
+density. The bank's width is a multiple of both pitches, so a mirrored bank keeps its M3 pins on
+the M3 tracks (36 nm pitch, 9 nm offset) only if its left edge is 18 nm past a multiple of 36 nm,
+and its M5 pins on the M5 tracks (48 nm pitch, 12 nm offset) only if the edge is 24 nm past a
+multiple of 48 nm. No position meets both, and both layers are right-way-on-grid-only. On M3
+alone the 890 pins stand every 2.2 tracks on average.
+
+Power grid
+==========
+
+Each partition has M1 and M2 rails on every row and M5 straps (0.12 um, VDD and VSS 0.192 um
+apart, a pair every 5.4 um) joined to the rails by via stacks and to the SRAMs' M4 supply bars.
+The straps end at the core edge, clear of the pins, and are the block's supply pins. A
+partition uses no layer above M5.
+
+The top has rails and the same M5 straps in the strips and channels, M6 straps (0.288 um, a pair
+every 10.8 um), M7 straps (0.544 um, a pair every 10.8 um), and M8 and M9 straps (1.6 um, a pair
+every 25 um), so that each rail has an M9 strap every 50 um under the bump sites. The M9 straps
+are the top's supply pins. The top's M6 straps land on the partitions' M5 straps. No M6 strap
+runs over the partitions' northern 20 um, where the router strip's overflow nets run. The M6 to
+M7 cuts are 0.34 um by 0.08 um apart and the M8 to M9 cuts 0.114 um apart, to hold the deck's
+cut spacing.
+
+Layer plan
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails and local wiring
+     - rails and local wiring
+   * - M3
+     - routing, bank north and south pins
+     - short wiring
+   * - M4
+     - routing, east and west pins
+     - long strip nets, west pins
+   * - M5
+     - routing, grid straps, engine north and south pins
+     - north and south pins, strap in the strips, channel crossings
+   * - M6
+     - not used
+     - long strip nets, bank 0 and bank 3 egress over their neighbours, grid
+   * - M7
+     - not used
+     - north and south pins, jogs into the strip, grid
+   * - M8, M9
+     - not used
+     - grid to the bump sites
+
+Partitions route from M2 to M5 and the top from M2 to M7. Clock nets route from M4 up, and the
+flow estimates clock wires with M5's resistance.
+
+Constraints
+===========
+
+Each level has one SDC for mode ``func`` and one for mode ``shift``, in ps and fF. A partition's
+ports have 750 ps outside and 328 ps inside the 1,078 ps that a flop-to-flop path across a
+boundary has. ``rst_n`` is the exception: its register at the top stands next to the pin, so it
+has 300 ps outside and 778 ps inside, which the fan-out to every flop of the block needs. The
+top's ports have the budgets of the specification. The crossings between ``clk`` and
+``ring_clk`` and the two asynchronous resets are bounded to 1,111 ps with
+``-ignore_clock_latency`` and have no hold check. A partition's timing views are written
+without port drivers, because ``write_timing_model`` would count the driver into every arc.
+
+Changes from the planned floorplan
+==================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Now
+     - Reason
+   * - partition height
+     - 156 um
+     - 190.08 um
+     - the synthesized areas, to keep the outline near 2:1
+   * - bank, engine width
+     - 60.5 um, 74.5 um
+     - 76.032 um, 95.904 um
+     - synthesized cell area at the starting utilizations
+   * - die
+     - 377 x 192 um
+     - 460.992 x 226.08 um
+     - the partitions above
+   * - bank ingress pins
+     - M3 and M5 alternately
+     - M3
+     - the mirrored banks keep only one vertical pin layer on its tracks
+   * - bank egress band
+     - edge toward the engine
+     - 20 um to 160 um from the south edge
+     - clear of the router strip's overflow band

@@ -1,0 +1,20 @@
+# floorplan
+set router_strip 24.0
+set south_strip 12.0
+set channel 12.0
+set edge_margin 6.48
+set core_margin 1.08
+set macro_halo 1.08
+
+# routing
+set min_layer M2
+set max_layer M7
+
+# placement
+set place_density 0.55
+# the strips are thin, and congestion inflation made the placer diverge there
+set routability_driven 0
+
+# test
+set scan_chains 5
+set scan_stitched 0

@@ -1,0 +1,25 @@
+# floorplan
+set die_height 190.08
+set core_margin 1.08
+set utilization 0.46
+set utilization_band 0.05
+set macro_halo 1.08
+set macro_orient MY
+
+# routing
+set min_layer M2
+set max_layer M5
+
+# placement
+set place_density 0.62
+set routability_driven 1
+
+# test
+set scan_chains 4
+set scan_stitched 0
+
+# die width grid: whole sites and M3 and M5 track pitches
+set width_grid 0.432
+
+# power grid
+set strap_pitch 5.4
