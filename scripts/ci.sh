@@ -28,12 +28,12 @@ verdict() {
 early_synth() {
   local level=$1
   make --no-print-directory NUM_THREADS=$threads $level-synth &&
-    verdict "$logs/$level.early.out" signoff/$level.toml --early build/$level/1_synth.v --out build/ci/signoff-$level-early
+    verdict "$logs/$level.early.out" signoff/$level.toml --early build/$level/1_synth.v -j 2 --out build/ci/signoff-$level-early
 }
 
 bank_place() {
   make --no-print-directory NUM_THREADS=$threads ci-place &&
-    verdict "$logs/egu_bank.early.out" signoff/egu_bank.toml --early build/egu_bank/6_global_place.odb --out build/ci/signoff-egu_bank-early &&
+    verdict "$logs/egu_bank.early.out" signoff/egu_bank.toml --early build/egu_bank/6_global_place.odb -j 2 --out build/ci/signoff-egu_bank-early &&
     env LEVEL=egu_bank DATABASE=build/egu_bank/6_global_place.odb openroad -no_init -exit -threads $threads scripts/check_floorplan.tcl
 }
 
@@ -49,7 +49,7 @@ start early_engine early_synth egu_engine
 start early_top early_synth egu
 
 for level in egu egu_bank egu_engine; do
-  start bench_$level verdict "$logs/bench_$level.out" signoff/$level.toml --only lock,design,bench,mutants --out build/ci/signoff-$level
+  start bench_$level verdict "$logs/bench_$level.out" signoff/$level.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff-$level
 done
 
 passed=0
