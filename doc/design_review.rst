@@ -194,7 +194,8 @@ second review.
    * - 2
      - With two credits per port and bank, the 4-cycle loop from the router's send to the
        credit's reuse limits a port to half a beat a cycle.
-     - Bank queues hold 4 entries and the router counts 4 credits per port and bank.
+     - Bank queues hold 5 entries and the router counts 5 credits per port and bank, for a
+       5-cycle loop that includes the bank's input register.
        *Arawana-EGU interface*, "Queues and credits".
      - ``aligned``, ``workload``
      - open

@@ -286,10 +286,13 @@ address {slot, beat[3:1]}.
 Queues and credits
 ------------------
 
-Each bank has a 4-entry queue for each of the five ports. The top counts 4 credits for each port
-at each bank, and the bank returns one on ``in_credit`` for each beat that leaves the queue. The
-loop from the top's send to the reuse of that credit is 4 cycles, so one port can deliver a beat
-every cycle to one bank.
+Each bank registers every input next to its pins and has a 5-entry queue for each of the five
+ports. The top counts 5 credits for each port at each bank, and the bank returns one on
+``in_credit`` for each beat that leaves the queue. A beat sent by the top at edge 0 is in the
+bank's input register at edge 1, has its row compared with the table in the next cycle and is
+in its queue entry at edge 2, can be picked by L in the cycle after that, and frees its credit
+at edge 3. The top captures the credit at edge 4 and can send on it at edge 5. With 5 credits
+over this 5-cycle loop, one port can deliver a beat every cycle to one bank.
 
 Admission
 ---------
@@ -317,7 +320,8 @@ Accumulate pipeline
      - Work
    * - L
      - pick a head, look up or allocate its entry, compare its address with R, A1, A2, A3 and
-       W, issue the SRAM read of pair beat[0] at {slot, beat[3:1]}
+       W, issue the SRAM read of pair beat[0] at {slot, beat[3:1]} (a pair whose head waits may
+       also be read, and the data is then not used)
    * - R
      - SRAM read data; select the operand
    * - A1, A2, A3

@@ -78,9 +78,9 @@ parameter.
 The top's figure is the least certain. A flop inventory of the receivers, bank-side registers, skid
 stages and ring gives about 5,600 flops (estimate), which could bring the top to 12,000 or 13,000
 cells with repeaters, so the first synthesis of ``egu`` sets the figure used for the floorplan. The
-bank's figure was set for two-entry port queues. The four-entry queues that the credit loop needs
-(see `Credit loops`_) add about 1,760 flops to each bank, and the first synthesis of ``egu_bank``
-shows what they do to its size.
+bank's figure was set for two-entry port queues. The input registers and five-entry queues that
+the credit loop needs (see `Credit loops`_) add about 2,600 flops to each bank, and the first
+synthesis of ``egu_bank`` shows what they do to its size.
 
 Clocking and reset
 ==================
@@ -129,8 +129,8 @@ the forwarding window and the drain are specified in the *Arawana-EGU interface*
    * - Stage
      - Work
    * - Q
-     - a four-entry queue for each of the five ports, whose entries capture the beats at the
-       partition boundary
+     - an input register for each port at the partition boundary, then a five-entry queue for
+       each of the five ports; each beat's row is compared with the table as it enters its queue
    * - L
      - ``egu_bank_admit`` picks one admissible head, round robin over the ports.
        ``egu_row_table`` compares the head's row with the 16 entries and takes the hit or the
@@ -574,17 +574,18 @@ A credit loop of n cycles needs n credits for a transfer in every cycle.
        partner's flit register, pin register, entry written
      - 4
      - 4 entries, 4 credits
-   * - bank queue: router's send, bank queue written, beat leaves to L and the credit is
-       registered, credit captured at the top, next send
-     - 4
-     - 4 entries, 4 credits per port at each bank
+   * - bank queue: router's send, bank input register, row compared and queue written, beat
+       leaves to L and the credit is registered, credit captured at the top, next send
+     - 5
+     - 5 entries, 5 credits per port at each bank
    * - broadcast: flit at the pin, partner's credit (4 cycles in the workload), credit captured
      - about 6 (estimate)
      - 4 credits, against one flit in 4 cycles needed
 
 The receiver's loop assumes that a link partner adds one register each way. A partner with more
 stages lowers that port's rate to 4 flits per loop. With two credits per port and bank, as first
-planned, the bank queue's 4-cycle loop would limit a port to half a beat a cycle.
+planned, the bank queue's loop would limit a port to under half a beat a cycle. The bank's
+input register, which keeps the row compare off the boundary wire, adds the fifth cycle.
 
 Accumulate loop
 ---------------

@@ -25,15 +25,15 @@ module egu_bank (
 
   logic [4:0][174:0]       in_flit;
   logic [4:0]              head_valid;
-  logic [4:0][3:0]         head_pointer;
+  logic [4:0][4:0]         head_pointer;
   logic [4:0][31:0]        head_row;
   logic [4:0][3:0]         head_beat;
   logic [4:0][1:0]         head_dims;
   logic [4:0]              head_parity;
-  logic [4:0][3:0][174:0]  entry_flit;
-  logic [4:0][3:0][14:0]   entry_header;
-  logic [4:0][31:0]        in_row;
-  logic [4:0][15:0]        in_match;
+  logic [4:0][4:0][174:0]  entry_flit;
+  logic [4:0][4:0][14:0]   entry_header;
+  logic [4:0][31:0]        arrival_row;
+  logic [4:0][15:0]        arrival_match;
   logic [4:0][15:0]        head_match;
   logic [15:0]             allocating;
   logic [15:0]             freeing;
@@ -61,12 +61,15 @@ module egu_bank (
   logic                    drain_parity;
   logic [15:0]             drain_written;
 
+  logic [1:0]              pick_pair;
   logic [1:0]              pick_read_enable;
+  logic [4:0][15:0]        window_slot;
+  logic [4:0][4:0]         stage_slot_hit;
   logic [1:0][6:0]         read_address;
   logic [1:0]              drain_read_request;
   logic [15:0]             pick_slot;
   logic [3:0]              pick_beat;
-  logic [19:0]             pick_entry;
+  logic [24:0]             pick_entry;
   logic [6:0]              drain_read_address;
   logic [1:0]              write_enable;
   logic [6:0]              write_address;
@@ -83,34 +86,39 @@ module egu_bank (
   assign in_flit[3] = in_flit3[174:0];
   assign in_flit[4] = in_flit4[174:0];
 
-  for (genvar p = 0; p < 5; p++) begin : g_in_row
-    assign in_row[p] = in_flit[p][159:128];
-    for (genvar i = 0; i < 4; i++) begin : g_header
-      assign entry_header[p][i] = entry_flit[p][i][174:160];
+  genvar port;
+  genvar entry;
+  genvar pair;
+  genvar half;
+
+  for (port = 0; port < 5; port++) begin : g_header
+    for (entry = 0; entry < 5; entry++) begin : g_entry
+      assign entry_header[port][entry] = entry_flit[port][entry][174:160];
     end
   end
 
   // port queues
-  for (genvar p = 0; p < 5; p++) begin : g_port
+  for (port = 0; port < 5; port++) begin : g_port
     egu_bank_queue u_queue (
       .clk          (clk),
       .rst_n        (rst_n),
       .test_enable  (scan_en),
-      .in_valid     (in_valid[p]),
-      .in_flit      (in_flit[p]),
-      .in_match     (in_match[p]),
+      .in_valid     (in_valid[port]),
+      .in_flit      (in_flit[port]),
+      .arrival_row  (arrival_row[port]),
+      .arrival_match (arrival_match[port]),
       .allocating   (allocating),
       .freeing      (freeing),
       .allocated_row (allocated_row),
-      .pop          (grant[p]),
-      .head_valid   (head_valid[p]),
-      .head_pointer (head_pointer[p]),
-      .head_row     (head_row[p]),
-      .head_match   (head_match[p]),
-      .head_beat    (head_beat[p]),
-      .head_dims    (head_dims[p]),
-      .head_parity  (head_parity[p]),
-      .entry_flit   (entry_flit[p])
+      .pop          (grant[port]),
+      .head_valid   (head_valid[port]),
+      .head_pointer (head_pointer[port]),
+      .head_row     (head_row[port]),
+      .head_match   (head_match[port]),
+      .head_beat    (head_beat[port]),
+      .head_dims    (head_dims[port]),
+      .head_parity  (head_parity[port]),
+      .entry_flit   (entry_flit[port])
     );
   end
 
@@ -118,8 +126,8 @@ module egu_bank (
   egu_row_table u_table (
     .clk            (clk),
     .rst_n          (rst_n),
-    .in_row         (in_row),
-    .in_match       (in_match),
+    .arrival_row    (arrival_row),
+    .arrival_match  (arrival_match),
     .allocating     (allocating),
     .freeing        (freeing),
     .allocated_row  (allocated_row),
@@ -133,6 +141,8 @@ module egu_bank (
     .head_present   (head_present),
     .head_joinable  (head_joinable),
     .head_slot      (head_slot),
+    .stage_slot     (window_slot),
+    .stage_slot_hit (stage_slot_hit),
     .head_written   (head_written),
     .head_finishing (head_finishing),
     .free_entries   (free_entries),
@@ -182,11 +192,15 @@ module egu_bank (
     .head_finishing (head_finishing),
     .head_pointer   (head_pointer),
     .allocate_slot  (allocate_slot),
+    .stage_slot_hit (stage_slot_hit),
+    .head_valid     (head_valid),
     .head_busy      (head_busy),
+    .window_slot    (window_slot),
     .grant          (grant),
     .picking        (picking),
     .entry_flit     (entry_flit),
     .drain_address  (drain_read_address),
+    .pick_pair      (pick_pair),
     .read_enable    (pick_read_enable),
     .read_address   (read_address),
     .read_data      (read_data),
@@ -214,7 +228,7 @@ module egu_bank (
     .drain_written (drain_written),
     .drained_valid (drained_valid),
     .drained_slot  (drained_slot),
-    .busy_pair     (pick_read_enable),
+    .busy_pair     (pick_pair),
     .read_request  (drain_read_request),
     .read_address  (drain_read_address),
     .read_data     (read_data),
@@ -230,25 +244,27 @@ module egu_bank (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
-      done_index <= '0;
     end else begin
       done <= done_valid;
-      done_index <= done_slot;
     end
   end
 
+  always_ff @(posedge clk) begin
+    done_index <= done_slot;
+  end
+
   // accumulator memory, pair p holds the beats with beat[0] = p
-  for (genvar p = 0; p < 2; p++) begin : g_pair
-    for (genvar h = 0; h < 2; h++) begin : g_half
+  for (pair = 0; pair < 2; pair++) begin : g_pair
+    for (half = 0; half < 2; half++) begin : g_half
       egu_sram_2p128x64 u_sram (
         .clk           (clk),
         .test_enable   (scan_en),
-        .read_enable   (pick_read_enable[p] | drain_read_request[p]),
-        .read_address  (read_address[p]),
-        .read_data     (read_data[p][64*h +: 64]),
-        .write_enable  (write_enable[p]),
+        .read_enable   (pick_read_enable[pair] | drain_read_request[pair]),
+        .read_address  (read_address[pair]),
+        .read_data     (read_data[pair][64*half +: 64]),
+        .write_enable  (write_enable[pair]),
         .write_address (write_address),
-        .write_data    (write_data[64*h +: 64])
+        .write_data    (write_data[64*half +: 64])
       );
     end
   end

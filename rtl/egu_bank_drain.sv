@@ -79,12 +79,10 @@ module egu_bank_drain (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order <= '0;
       order_write <= '0;
       order_read <= '0;
       state <= IDLE;
       out_req <= 1'b0;
-      out_hdr <= '0;
       written <= '0;
       pending <= '0;
       beat <= '0;
@@ -94,14 +92,12 @@ module egu_bank_drain (
       issued_last <= 1'b0;
     end else begin
       if (finish_valid) begin
-        order[order_write[3:0]] <= finish_index;
         order_write <= order_write + 5'd1;
       end
 
       if ((state == IDLE) & !order_empty) begin
         state <= OFFER;
         out_req <= 1'b1;
-        out_hdr <= {drain_parity, drain_slot, drain_dims, drain_row};
         written <= drain_written;
         beat <= '0;
         order_read <= order_read + 5'd1;
@@ -125,6 +121,16 @@ module egu_bank_drain (
     end
   end
 
+  // payloads, qualified by the pointers and the state
+  always_ff @(posedge clk) begin
+    if (finish_valid) begin
+      order[order_write[3:0]] <= finish_index;
+    end
+    if ((state == IDLE) & !order_empty) begin
+      out_hdr <= {drain_parity, drain_slot, drain_dims, drain_row};
+    end
+  end
+
   // the pair's read port is enabled by this request or by L, and L takes the address
   assign read_request[0] = want & !beat[0];
   assign read_request[1] = want & beat[0];
@@ -135,7 +141,7 @@ module egu_bank_drain (
 
   egu_clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (issued | ~rst_n),
+    .enable      (issued),
     .test_enable (test_enable),
     .gated_clk   (answer_clk)
   );
@@ -149,11 +155,7 @@ module egu_bank_drain (
   end
 
   always_ff @(posedge answer_clk) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else begin
-      out_data <= {128{issued_written}} & read_data[issued_pair];
-    end
+    out_data <= {128{issued_written}} & read_data[issued_pair];
   end
 
   assign drained_valid = issued & issued_last;

@@ -4,84 +4,115 @@ module egu_bank_queue (
   input  logic                 test_enable,
   input  logic                 in_valid,
   input  logic [174:0]         in_flit,
-  input  logic [15:0]          in_match,
+  output logic [31:0]          arrival_row,
+  input  logic [15:0]          arrival_match,
   input  logic [15:0]          allocating,
   input  logic [15:0]          freeing,
   input  logic [31:0]          allocated_row,
   input  logic                 pop,
   output logic                 head_valid,
-  output logic [3:0]           head_pointer,
+  output logic [4:0]           head_pointer,
   output logic [31:0]          head_row,
   output logic [15:0]          head_match,
   output logic [3:0]           head_beat,
   output logic [1:0]           head_dims,
   output logic                 head_parity,
-  output logic [3:0][174:0]    entry_flit
+  output logic [4:0][174:0]    entry_flit
 );
 
-  logic [3:0]         write_pointer;
-  logic [3:0]         read_pointer;
-  logic [3:0]         next_read_pointer;
-  logic [1:0]         read_index;
-  logic [3:0]         occupied;
-  logic [3:0]         next_occupied;
-  logic [3:0]         entry_clk;
-  logic [3:0][174:0]  entry;
-  logic [3:0][15:0]   match;
-  logic [3:0][15:0]   kept_match;
+  genvar entry;
 
-  // entries load straight from the ports, so each one has its own clock gate
-  for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic         load;
-    logic [174:0] flit;
+  // input register next to the pins
+  logic         arrival_valid;
+  logic         arrival_clk;
+  logic [174:0] arrival;
 
-    assign load = in_valid & write_pointer[i];
+  egu_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival <= in_flit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= in_valid;
+    end
+  end
+
+  assign arrival_row = arrival[159:128];
+
+  // entries
+  logic [4:0]         write_pointer;
+  logic [4:0]         read_pointer;
+  logic [4:0]         next_read_pointer;
+  logic [2:0]         read_index;
+  logic [4:0]         occupied;
+  logic [4:0]         next_occupied;
+  logic [4:0]         load;
+  logic [4:0]         entry_clk;
+  logic [4:0][174:0]  stored_n;
+  logic [4:0][31:0]   entry_row;
+  logic [4:0][6:0]    entry_control;
+  logic [4:0][15:0]   match;
+  logic [4:0][15:0]   kept_match;
+
+  // payloads are stored inverted, because the kit's flop has an inverted output only and the
+  // inverter then sits once on the shared write data instead of once per stored bit
+  for (entry = 0; entry < 5; entry++) begin : g_entry
+    assign load[entry] = arrival_valid & write_pointer[entry];
 
     egu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load | ~rst_n),
+      .enable      (load[entry]),
       .test_enable (test_enable),
-      .gated_clk   (entry_clk[i])
+      .gated_clk   (entry_clk[entry])
     );
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (!rst_n) begin
-        flit <= '0;
-      end else begin
-        flit <= in_flit;
-      end
+    always_ff @(posedge entry_clk[entry]) begin
+      stored_n[entry] <= ~arrival;
     end
 
-    assign entry[i] = flit;
+    assign entry_flit[entry] = ~stored_n[entry];
+    assign entry_row[entry] = entry_flit[entry][159:128];
+    assign entry_control[entry] = entry_flit[entry][174:168];
 
     // table entries holding this row; an allocation is folded in by the edge that applies it
-    assign kept_match[i] = (match[i] & ~allocating & ~freeing) | (allocating & {16{flit[159:128] == allocated_row}});
+    assign kept_match[entry] = (match[entry] & ~allocating & ~freeing) | (allocating & {16{entry_row[entry] == allocated_row}});
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        match[i] <= '0;
+        match[entry] <= '0;
+      end else if (load[entry]) begin
+        match[entry] <= arrival_match;
       end else begin
-        match[i] <= load ? in_match : kept_match[i];
+        match[entry] <= kept_match[entry];
       end
     end
   end
 
   // pointers
-  assign next_read_pointer = pop ? {read_pointer[2:0], read_pointer[3]} : read_pointer;
-  assign next_occupied = (occupied & ~({4{pop}} & read_pointer)) | ({4{in_valid}} & write_pointer);
+  assign next_read_pointer = pop ? {read_pointer[3:0], read_pointer[4]} : read_pointer;
+  assign next_occupied = (occupied & ~({5{pop}} & read_pointer)) | load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'b0001;
-      read_pointer <= 4'b0001;
+      write_pointer <= 5'b00001;
+      read_pointer <= 5'b00001;
       read_index <= '0;
       occupied <= '0;
     end else begin
-      if (in_valid) begin
-        write_pointer <= {write_pointer[2:0], write_pointer[3]};
+      if (arrival_valid) begin
+        write_pointer <= {write_pointer[3:0], write_pointer[4]};
       end
       if (pop) begin
-        read_index <= read_index + 2'd1;
+        read_index <= (read_index == 3'd4) ? 3'd0 : read_index + 3'd1;
       end
       read_pointer <= next_read_pointer;
       occupied <= next_occupied;
@@ -90,25 +121,24 @@ module egu_bank_queue (
 
   // head register
   // the head's lookup fields are loaded one edge ahead, so L starts from flops instead of a pointer select
-  // a flit arriving into the next head position goes straight to the head register, which keeps the port path short
   logic        arrival_to_head;
   logic [15:0] stay_match;
   logic [15:0] advance_match;
   logic [6:0]  stay_control;
   logic [6:0]  advance_control;
 
-  assign arrival_to_head = in_valid & (pop ? |(write_pointer & {read_pointer[2:0], read_pointer[3]}) : |(write_pointer & read_pointer));
+  assign arrival_to_head = |(load & next_read_pointer);
 
   always_comb begin
     stay_match = '0;
     advance_match = '0;
     stay_control = '0;
     advance_control = '0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       stay_match = stay_match | ({16{read_pointer[i]}} & kept_match[i]);
-      advance_match = advance_match | ({16{read_pointer[(i + 3) % 4]}} & kept_match[i]);
-      stay_control = stay_control | ({7{read_pointer[i]}} & entry[i][174:168]);
-      advance_control = advance_control | ({7{read_pointer[(i + 3) % 4]}} & entry[i][174:168]);
+      advance_match = advance_match | ({16{read_pointer[(i + 4) % 5]}} & kept_match[i]);
+      stay_control = stay_control | ({7{read_pointer[i]}} & entry_control[i]);
+      advance_control = advance_control | ({7{read_pointer[(i + 4) % 5]}} & entry_control[i]);
     end
   end
 
@@ -122,18 +152,20 @@ module egu_bank_queue (
     end else begin
       head_valid <= |(next_occupied & next_read_pointer);
       if (arrival_to_head) begin
-        head_match <= in_match;
-        {head_parity, head_dims, head_beat} <= in_flit[174:168];
+        head_match <= arrival_match;
+        {head_parity, head_dims, head_beat} <= arrival[174:168];
+      end else if (pop) begin
+        head_match <= advance_match;
+        {head_parity, head_dims, head_beat} <= advance_control;
       end else begin
-        head_match <= pop ? advance_match : stay_match;
-        {head_parity, head_dims, head_beat} <= pop ? advance_control : stay_control;
+        head_match <= stay_match;
+        {head_parity, head_dims, head_beat} <= stay_control;
       end
     end
   end
 
   // the row goes through its own binary pointer, off the lookup path
-  assign head_row = entry[read_index][159:128];
+  assign head_row = entry_row[read_index];
   assign head_pointer = read_pointer;
-  assign entry_flit = entry;
 
 endmodule

@@ -37,7 +37,7 @@ module egu_router (
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          credits[bank] <= 3'd4;
+          credits[bank] <= 3'd5;
         end else begin
           credits[bank] <= credits[bank] + {2'b00, credit_returned[bank][port]} - {2'b00, go && target[bank]};
         end

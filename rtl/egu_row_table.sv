@@ -2,8 +2,8 @@ module egu_row_table (
   input  logic                 clk,
   input  logic                 rst_n,
 
-  input  logic [4:0][31:0]     in_row,
-  output logic [4:0][15:0]     in_match,
+  input  logic [4:0][31:0]     arrival_row,
+  output logic [4:0][15:0]     arrival_match,
   output logic [15:0]          allocating,
   output logic [15:0]          freeing,
   output logic [31:0]          allocated_row,
@@ -19,6 +19,8 @@ module egu_row_table (
   output logic [4:0]           head_present,
   output logic [4:0]           head_joinable,
   output logic [4:0][15:0]     head_slot,
+  input  logic [4:0][15:0]     stage_slot,
+  output logic [4:0][4:0]      stage_slot_hit,
   output logic [4:0]           head_written,
   output logic [4:0]           head_finishing,
   output logic [15:0]          free_entries,
@@ -27,8 +29,8 @@ module egu_row_table (
   input  logic [4:0]           grant,
   input  logic [15:0]          pick_slot,
   input  logic [3:0]           pick_beat,
-  input  logic [19:0]          pick_entry,
-  input  logic [4:0][3:0][14:0] entry_header,
+  input  logic [24:0]          pick_entry,
+  input  logic [4:0][4:0][14:0] entry_header,
 
   input  logic                 finish_valid,
   input  logic [15:0]          finish_slot,
@@ -48,6 +50,10 @@ module egu_row_table (
   localparam logic [1:0] OPEN = 2'd1;
   localparam logic [1:0] DRAIN = 2'd2;
   localparam logic [1:0] UPDATE = 2'd3;
+
+  genvar port;
+  genvar slot;
+  genvar entry;
 
   logic [15:0][1:0]   state;
   logic [15:0][31:0]  row;
@@ -80,23 +86,15 @@ module egu_row_table (
   logic               pick_parity;
 
   // entry status
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      in_use[k] = state[k] != FREE;
-      open[k] = state[k] == OPEN;
-      can_start[k] = starts_left[k] != 8'd0;
-      one_end_left[k] = ends_left[k] == 8'd1;
-    end
+  for (slot = 0; slot < 16; slot++) begin : g_status
+    assign in_use[slot] = state[slot] != FREE;
+    assign open[slot] = state[slot] == OPEN;
+    assign can_start[slot] = starts_left[slot] != 8'd0;
+    assign one_end_left[slot] = ends_left[slot] == 8'd1;
+    assign freeing[slot] = done_valid & (done_slot == slot);
   end
 
   assign allocating = {16{pick_new}} & pick_slot;
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      freeing[k] = done_valid & (done_slot == 4'(k));
-    end
-  end
-
   assign free_entries = ~(in_use | allocating);
 
   // lowest free entry
@@ -109,24 +107,18 @@ module egu_row_table (
     end
   end
 
-  // row compare of the arriving flits
-  // the compare runs before the queue captures the flit, so a fresh head is looked up without a compare in L
+  // row compare of the beats in the input registers, applied as they move into their queue entries
   // a queued match covers entries in use only, because the queues clear an entry's bit as it is freed
-  always_comb begin
-    for (int p = 0; p < 5; p++) begin
-      for (int k = 0; k < 16; k++) begin
-        in_match[p][k] = allocating[k] ? (in_row[p] == allocated_row) : (in_use[k] & !freeing[k] & (row[k] == in_row[p]));
-      end
+  for (port = 0; port < 5; port++) begin : g_compare
+    for (slot = 0; slot < 16; slot++) begin : g_slot
+      assign arrival_match[port][slot] = allocating[slot] ? (arrival_row[port] == allocated_row) : (in_use[slot] & !freeing[slot] & (row[slot] == arrival_row[port]));
     end
   end
 
-
   // rows equal to a head allocated in this cycle
   // the queues learn of that entry one edge later, so the compare with the picked head is registered here
-  always_comb begin
-    for (int p = 0; p < 5; p++) begin
-      candidate_row[p] = head_valid[p] ? head_row[p] : in_row[p];
-    end
+  for (port = 0; port < 5; port++) begin : g_candidate
+    assign candidate_row[port] = head_valid[port] ? head_row[port] : arrival_row[port];
   end
 
   always_ff @(posedge clk) begin
@@ -149,52 +141,81 @@ module egu_row_table (
   // head lookup
   // a beat after the first follows its port's open contribution, so only first beats use the match
   // an entry allocated in the previous cycle has an empty written mask until this edge
-  always_comb begin
-    for (int p = 0; p < 5; p++) begin
-      head_first[p] = head_beat[p] == 4'd0;
-      last_beat[p] = head_beat[p] == {head_dims[p][1], |head_dims[p], 2'b11};
-      open_slot[p] = (pick_port[p] & pick_first) ? pick_slot : port_slot[p];
-      for (int k = 0; k < 16; k++) begin
-        match[p][k] = head_match[p][k] | (allocating[k] & allocated_equal[p]);
-        written_at_beat[p][k] = written[k][head_beat[p]] & !allocating[k];
-      end
-      head_slot[p] = head_first[p] ? match[p] : open_slot[p];
-      head_present[p] = !head_first[p] | (|match[p]);
-      head_joinable[p] = !head_first[p] | (|(match[p] & open & can_start & ~(parity ^ {16{head_parity[p]}})));
-      head_written[p] = |(head_slot[p] & written_at_beat[p]);
-      head_finishing[p] = last_beat[p] & (|(head_slot[p] & one_end_left));
+  for (port = 0; port < 5; port++) begin : g_lookup
+    for (slot = 0; slot < 16; slot++) begin : g_slot
+      assign match[port][slot] = head_match[port][slot] | (allocating[slot] & allocated_equal[port]);
+      assign written_at_beat[port][slot] = written[slot][head_beat[port]] & !allocating[slot];
+    end
+
+    assign head_first[port] = head_beat[port] == 4'd0;
+    assign last_beat[port] = head_beat[port] == {head_dims[port][1], |head_dims[port], 2'b11};
+    assign open_slot[port] = (pick_port[port] & pick_first) ? pick_slot : port_slot[port];
+    assign head_slot[port] = head_first[port] ? match[port] : open_slot[port];
+    assign head_present[port] = !head_first[port] | (|match[port]);
+    assign head_joinable[port] = !head_first[port] | (|(match[port] & open & can_start & ~(parity ^ {16{head_parity[port]}})));
+    assign head_written[port] = |(head_slot[port] & written_at_beat[port]);
+    assign head_finishing[port] = last_beat[port] & (|(head_slot[port] & one_end_left));
+  end
+
+  // window compare by slot
+  // each source of the head's slot is compared on its own and the result selected after, to keep the select off the pick path
+  logic [4:0][4:0]    match_hit;
+  logic [4:0][4:0]    port_hit;
+  logic [4:0]         pick_hit;
+  logic [4:0]         allocating_hit;
+  genvar stage;
+
+  for (stage = 0; stage < 5; stage++) begin : g_stage_hit
+    assign pick_hit[stage] = |(pick_slot & stage_slot[stage]);
+    assign allocating_hit[stage] = |(allocating & stage_slot[stage]);
+  end
+
+  for (port = 0; port < 5; port++) begin : g_window
+    for (stage = 0; stage < 5; stage++) begin : g_stage
+      assign match_hit[port][stage] = (|(head_match[port] & stage_slot[stage])) | (allocated_equal[port] & allocating_hit[stage]);
+      assign port_hit[port][stage] = |(port_slot[port] & stage_slot[stage]);
+      assign stage_slot_hit[port][stage] = head_first[port] ? match_hit[port][stage] : ((pick_port[port] & pick_first) ? pick_hit[stage] : port_hit[port][stage]);
     end
   end
 
-  // pick record, with the row registered because the queues compare against it
+  // pick record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_port <= '0;
       pick_first <= 1'b0;
       pick_new <= 1'b0;
       pick_last <= 1'b0;
-      allocated_row <= '0;
     end else begin
       pick_port <= grant;
       pick_first <= |(grant & head_first);
       pick_new <= |(grant & ~head_present);
       pick_last <= |(grant & last_beat);
-      allocated_row <= '0;
-      for (int p = 0; p < 5; p++) begin
-        if (grant[p]) begin
-          allocated_row <= head_row[p];
-        end
+    end
+  end
+
+  // the picked row is registered because the queues compare against it
+  always_ff @(posedge clk) begin
+    allocated_row <= '0;
+    for (int p = 0; p < 5; p++) begin
+      if (grant[p]) begin
+        allocated_row <= head_row[p];
       end
     end
   end
 
   // rest of the picked header, still held by its queue entry because the credit returns only now
+  logic [24:0][14:0] header_term;
+
+  for (port = 0; port < 5; port++) begin : g_header
+    for (entry = 0; entry < 5; entry++) begin : g_entry
+      assign header_term[5 * port + entry] = {15{pick_entry[5 * port + entry]}} & entry_header[port][entry];
+    end
+  end
+
   always_comb begin
     pick_header = '0;
-    for (int p = 0; p < 5; p++) begin
-      for (int i = 0; i < 4; i++) begin
-        pick_header = pick_header | ({15{pick_entry[4*p + i]}} & entry_header[p][i]);
-      end
+    for (int i = 0; i < 25; i++) begin
+      pick_header = pick_header | header_term[i];
     end
   end
 
@@ -203,47 +224,46 @@ module egu_row_table (
   assign pick_parity = pick_header[14];
 
   // entries
-  for (genvar k = 0; k < 16; k++) begin : g_entry
-    logic update;
-
-    assign update = pick_slot[k];
-
+  for (slot = 0; slot < 16; slot++) begin : g_entry
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[k] <= FREE;
-        row[k] <= '0;
-        dims[k] <= '0;
-        parity[k] <= 1'b0;
-        starts_left[k] <= '0;
-        ends_left[k] <= '0;
-        written[k] <= '0;
+        state[slot] <= FREE;
+        starts_left[slot] <= '0;
+        ends_left[slot] <= '0;
+        written[slot] <= '0;
       end else begin
-        if (allocating[k]) begin
-          state[k] <= OPEN;
-          row[k] <= allocated_row;
-          dims[k] <= pick_dims;
-          parity[k] <= pick_parity;
-          starts_left[k] <= pick_count - 8'd1;
-          ends_left[k] <= pick_count;
-          written[k] <= 16'd1;
-        end else if (update) begin
-          written[k] <= written[k] | (16'd1 << pick_beat);
+        if (allocating[slot]) begin
+          state[slot] <= OPEN;
+          starts_left[slot] <= pick_count - 8'd1;
+          ends_left[slot] <= pick_count;
+          written[slot] <= 16'd1;
+        end else if (pick_slot[slot]) begin
+          written[slot] <= written[slot] | (16'd1 << pick_beat);
           if (pick_first) begin
-            starts_left[k] <= starts_left[k] - 8'd1;
+            starts_left[slot] <= starts_left[slot] - 8'd1;
           end
           if (pick_last) begin
-            ends_left[k] <= ends_left[k] - 8'd1;
+            ends_left[slot] <= ends_left[slot] - 8'd1;
           end
         end
-        if (finish_valid & finish_slot[k]) begin
-          state[k] <= DRAIN;
+        if (finish_valid & finish_slot[slot]) begin
+          state[slot] <= DRAIN;
         end
-        if (drained_valid & (drained_slot == k)) begin
-          state[k] <= UPDATE;
+        if (drained_valid & (drained_slot == slot)) begin
+          state[slot] <= UPDATE;
         end
-        if (freeing[k]) begin
-          state[k] <= FREE;
+        if (freeing[slot]) begin
+          state[slot] <= FREE;
         end
+      end
+    end
+
+    // row fields are read only while the entry is in use
+    always_ff @(posedge clk) begin
+      if (allocating[slot]) begin
+        row[slot] <= allocated_row;
+        dims[slot] <= pick_dims;
+        parity[slot] <= pick_parity;
       end
     end
   end

@@ -143,17 +143,17 @@ module egu_xcheck_tb;
     end
   end
 
-  // control outputs of the core domain, from 5 cycles after the domain leaves reset
+  // control outputs of the core domain, from 5 cycles after the domain leaves reset; the payload,
+  // mem_wr_last included, only while its valid is high
   // each signal is tested alone, because Icarus misjudges $isunknown of a concatenation
   function automatic bit unknown_core();
     bit result;
     result = $isunknown(port_credit) || $isunknown(bcast_valid) || $isunknown(mem_req_valid)
-             || $isunknown(mem_rsp_ready) || $isunknown(mem_wr_valid) || $isunknown(mem_wr_last)
-             || $isunknown(scan_out);
+             || $isunknown(mem_rsp_ready) || $isunknown(mem_wr_valid) || $isunknown(scan_out);
     if (mem_req_valid === 1'b1)
       result = result || $isunknown(mem_req_row) || $isunknown(mem_req_dims) || $isunknown(mem_req_state);
     if (mem_wr_valid === 1'b1)
-      result = result || $isunknown(mem_wr_row) || $isunknown(mem_wr_beat);
+      result = result || $isunknown(mem_wr_row) || $isunknown(mem_wr_beat) || $isunknown(mem_wr_last);
     if (bcast_valid === 1'b1)
       result = result || $isunknown(bcast_flit[175:128]);
     return result;
