@@ -23,4 +23,5 @@ xcheck:
 	bash scripts/xcheck.sh
 
 include flow/flow.mk
--include model/murphi/model.mk
+include model/murphi/model.mk
+-include flow/backend.mk
