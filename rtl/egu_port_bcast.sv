@@ -12,18 +12,21 @@ module egu_port_bcast (
 );
 
   logic         stage_valid;
-  logic [175:0] stage_flit;
+  logic [166:0] stage_flit;
+  logic [166:0] pin_fields;
   logic         go;
 
+  // the reserved bit and the count field of a broadcast flit are constants, so they are not
+  // carried from the engine and leave the pins as constants
   egu_skid #(
-    .WIDTH (176)
+    .WIDTH (167)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
-    .in_data   (in_flit),
+    .in_data   ({in_flit[174:168], in_flit[159:0]}),
     .out_valid (stage_valid),
     .out_ready (go),
     .out_data  (stage_flit)
@@ -56,8 +59,10 @@ module egu_port_bcast (
   );
 
   always_ff @(posedge pin_clk) begin
-    pin_flit <= stage_flit;
+    pin_fields <= stage_flit;
   end
+
+  assign pin_flit = {1'b0, pin_fields[166:160], 8'd1, pin_fields[159:0]};
 
   // last beat of the row on the pins
   logic [3:0] last_beat;

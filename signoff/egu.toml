@@ -95,6 +95,11 @@ name = "egu_bank"
 [[macro]]
 name = "egu_engine"
 
+[[allow]]
+what = "constant_output"
+names = ["bcast_flit[175]", "bcast_flit[160]", "bcast_flit[161]", "bcast_flit[162]", "bcast_flit[163]", "bcast_flit[164]", "bcast_flit[165]", "bcast_flit[166]", "bcast_flit[167]"]
+reason = "a broadcast flit's reserved bit is 0 and its expected count is 1, as the interface states"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
