@@ -91,9 +91,11 @@ height, rounded up to 0.432 um, which is a whole number of sites and of M3 and M
 The first synthesis gave the bank about twice and the engine about 1.7 times the planned cell
 area. At the planned height of 156 um the die would have been about 2.6:1. The partition height
 was therefore raised to keep the outline near 2:1 with the strips and channels as planned. With
-the partitions' core area A, the die is 71.8 + A / (h − 2.16) wide and h + 36 tall, so a 2:1
-outline needs h of about 189 um. The height is 190.08 um, the next multiple of 2.16 um, which is
-a whole number of rows and of M4 tracks.
+the partitions' core area A, the die is 71.76 + A / (h − 2.16) um wide and h + 36 um tall, so a
+2:1 outline needed h of about 189 um for the first netlists. The height is 190.08 um, a multiple
+of 2.16 um, which is a whole number of rows and of M4 tracks. The banks have grown since, and
+the die is now 2.12:1; with the present netlists a 2:1 outline needs 196.56 um, which is to
+be set once at RTL freeze, since every level is placed again when it changes.
 
 .. list-table::
    :header-rows: 1
@@ -105,28 +107,27 @@ a whole number of rows and of M4 tracks.
      - Start utilization
      - Die (um)
    * - ``egu_bank``
-     - 38,768
-     - 5,235
+     - 40,866
+     - 5,810
      - 4 x 280.9
-     - 45.8%
-     - 76.032 x 190.08
+     - 45.9%
+     - 82.512 x 190.08
    * - ``egu_engine``
-     - 51,610
-     - 7,048
+     - 40,380
+     - 6,278
      - 2 x 702.2
-     - 48.0%
-     - 95.904 x 190.08
+     - 47.8%
+     - 87.696 x 190.08
    * - ``egu``
-     - 16,492
-     - 2,965
+     - 16,556
+     - 2,970
      - the partitions
      -
-     - 460.992 x 226.08
+     - 478.704 x 226.08
 
 The top is the margins (6.48 um at the west and east edges), four banks, the engine and four
-12 um channels wide, and the 12 um south strip, a partition and the 24 um router strip tall,
-which gives 2.04:1. Every partition has a 1.08 um margin between its die and its core, which
-holds the pins.
+12 um channels wide, and the 12 um south strip, a partition and the 24 um router strip tall.
+Every partition has a 1.08 um margin between its die and its core, which holds the pins.
 
 Macros
 ------
@@ -207,8 +208,8 @@ partition uses no layer above M5.
 
 The top has rails and the same M5 straps in the strips and channels, M6 straps (0.288 um, a pair
 every 10.8 um), M7 straps (0.544 um, a pair every 10.8 um), and M8 and M9 straps (1.6 um, a pair
-every 25 um), so that each rail has an M9 strap every 50 um under the bump sites. The M9 straps
-are the top's supply pins. The top's M6 straps land on the partitions' M5 straps. No M6 strap
+every 25 um), twice as dense as the bump sites, which stand 50 um apart on each rail. The M9
+straps are the top's supply pins. The top's M6 straps land on the partitions' M5 straps. No M6 strap
 runs over the partitions' northern 20 um, where the router strip's overflow nets run. The M6 to
 M7 cuts are 0.34 um by 0.08 um apart and the M8 to M9 cuts 0.114 um apart, to hold the deck's
 cut spacing.
@@ -275,11 +276,11 @@ Changes from the planned floorplan
      - the synthesized areas, to keep the outline near 2:1
    * - bank, engine width
      - 60.5 um, 74.5 um
-     - 76.032 um, 95.904 um
+     - 82.512 um, 87.696 um
      - synthesized cell area at the starting utilizations
    * - die
      - 377 x 192 um
-     - 460.992 x 226.08 um
+     - 478.704 x 226.08 um
      - the partitions above
    * - bank ingress pins
      - M3 and M5 alternately
@@ -289,3 +290,46 @@ Changes from the planned floorplan
      - edge toward the engine
      - 20 um to 160 um from the south edge
      - clear of the router strip's overflow band
+   * - top placement
+     - 
+     - not routability-driven
+     - the placer diverged in the thin strips with it
+
+Results
+=======
+
+Placed timing, with ideal clocks, at the SS corner for setup and the FF corner for hold, after
+the repair stage. The SRAMs are timed on their typical view with a 10% derate and the top on
+the partitions' abstracts, so these are estimates. Hold is repaired after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - SLVT
+     - Utilization
+     - Setup WNS
+     - Setup TNS
+     - Worst path
+   * - ``egu_bank``
+     - 42,682
+     - 3.0%
+     - 47.8%
+     - -2.4 ps
+     - -4.7 ps
+     - inside a port queue
+   * - ``egu_engine``
+     - 41,943
+     - 2.5%
+     - 49.1%
+     - -3.7 ps
+     - -32.3 ps
+     - ``u_lanes`` into an FMA lane
+   * - ``egu``
+     - 18,692
+     - 0.1%
+     - 77.8% with the partitions
+     - +1.2 ps
+     - 0
+     - inside a link receiver

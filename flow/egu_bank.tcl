@@ -9,6 +9,7 @@ set macro_orient MY
 # routing
 set min_layer M2
 set max_layer M5
+set max_supply_layer M5
 
 # placement
 set place_density 0.62

@@ -13,6 +13,12 @@ while [ "$1" != "--" ]; do
 done
 shift
 
+# one stage of a level at a time: a second make of the same level waits here, then finds the
+# stage up to date
+mkdir -p "$(dirname "$stamp")"
+exec 9> "$(dirname "$stamp")/.lock"
+flock 9
+
 hash=$( { echo "$*"; for file in "${inputs[@]}"; do echo "== $file"; cat "$file"; done; } | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ -e "$output" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "up to date: $output"

@@ -35,7 +35,7 @@ now has a bounded effort (20% of the failing endpoints, 3,000 iterations), so th
 only the RTL can fix does not hold a run for hours.
 
 At 156 um the die would have been about 2.6:1 against the required 2:1, which set the
-partition height to 190.08 um (see the physical design document, section "Partition sizes").
+partition height to 190.08 um (see *Arawana-EGU physical design*, section "Partition sizes").
 
 .. list-table::
    :header-rows: 1

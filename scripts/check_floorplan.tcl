@@ -180,7 +180,7 @@ switch $level {
       lappend wrong "west [[lindex $ordered 0] getOrient], east [[lindex $ordered 1] getOrient]"
     }
     set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-    if {abs([[lindex $ordered 0] getBBox] xMax] - $middle) > $dbu} {
+    if {abs([[[lindex $ordered 0] getBBox] xMax] - $middle) > $dbu} {
       lappend wrong "pair off the middle"
     }
     set detail "[llength $macros] SRAMs back to back at the middle, west R0 and east MY"
@@ -240,33 +240,37 @@ if {!$scan_stitched} {
   result [expr {$complete == $scan_chains}] "scan chains" "$complete of $scan_chains chains run from scan_in to scan_out"
 }
 
-# routing layers: the plan's range, and nothing placed above it
-set plan [expr {$level eq "egu" ? "M2 M7" : "M2 M5"}]
-set top_level [[$tech findLayer $max_layer] getRoutingLevel]
+# routing layers: the plan's range, no signal pin above it, and the grid no higher than planned
+set plan [expr {$level eq "egu" ? "M2 M7 M9" : "M2 M5 M5"}]
+set signal_top [[$tech findLayer $max_layer] getRoutingLevel]
+set supply_top [[$tech findLayer $max_supply_layer] getRoutingLevel]
 set above {}
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_top : $signal_top}]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
         lappend above "pin [$bterm getName]"
       }
     }
   }
 }
 foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_top : $signal_top}]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       set layer [$wire getTechLayer]
       if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-      if {[$layer getRoutingLevel] > $top_level} {
+      if {[$layer getRoutingLevel] > $limit} {
         lappend above "[$net getName] on [$layer getName]"
         break
       }
     }
   }
 }
-result [expr {"$min_layer $max_layer" eq $plan && [llength [lsort -unique $above]] == 0}] "routing layers" \
-  "$min_layer to $max_layer, plan [join $plan { to }], [llength [lsort -unique $above]] shapes above [lrange [lsort -unique $above] 0 3]"
+set above [lsort -unique $above]
+result [expr {"$min_layer $max_layer $max_supply_layer" eq $plan && [llength $above] == 0}] "routing layers" \
+  "signals $min_layer to $max_layer, grid to $max_supply_layer, plan [lindex $plan 0] to [lindex $plan 1] and [lindex $plan 2], [llength $above] shapes above [lrange $above 0 3]"
 
 if {$failures} {
   utl::error FLW 20 "$failures floorplan checks failed on $database"

@@ -1,0 +1,106 @@
+====
+Runs
+====
+
+Every run below used the flow in ``flow/`` with 4 threads. Slack is at the SS corner for setup
+and the FF corner for hold, with ideal clocks, since no run has a clock tree yet, and the SRAMs
+are timed on their typical view with a 10% derate, so every figure is an estimate. No run has
+been routed, so there is no overflow or DRC figure yet. Area is the cell area of the level's own
+cells, taps included, without macros or partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - 01
+     - ``egu_bank``, 156 um tall
+     - detailed placement (repair stopped)
+     - -1,969.6
+     - -2,188.9
+     - not run
+     - not routed
+     - not routed
+     - 4,880 (synthesis)
+   * - 02
+     - ``egu_engine``
+     - report
+     - -66.8
+     - -12.6
+     - -3.6
+     - not routed
+     - not routed
+     - 7,185
+   * - 03
+     - ``egu``
+     - macro placement (failed)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 04
+     - ``egu_bank``
+     - report
+     - -328.7
+     - -128.2
+     - -8.6
+     - not routed
+     - not routed
+     - 5,460
+   * - 05
+     - ``egu``, abstracts from detailed placement
+     - report
+     - -346.7
+     - -67.5
+     - -5.2
+     - not routed
+     - not routed
+     - 3,800
+   * - 06
+     - ``egu_bank``, ``make ci-place`` from a clean copy
+     - global placement and checks
+     - not timed
+     -
+     -
+     - not routed
+     - not routed
+     -
+   * - 07
+     - ``egu_bank``, later RTL
+     - report
+     - -2.4
+     - -0.005
+     - -6.2
+     - not routed
+     - not routed
+     - 6,100
+   * - 07
+     - ``egu_engine``, later RTL
+     - report
+     - -3.7
+     - -0.032
+     - -5.2
+     - not routed
+     - not routed
+     - 6,488
+   * - 07
+     - ``egu``, abstracts from the repaired partitions
+     - report
+     - +1.2
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 3,585
+
+Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
+after the tree.
