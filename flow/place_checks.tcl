@@ -1,4 +1,3 @@
-# placed-database checks for CI: constraints, macros and supplies
 source flow/common.tcl
 
 set mode $::env(MODE)
