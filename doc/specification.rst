@@ -737,53 +737,66 @@ project's own scripts cover these.
 Results
 =======
 
-No figure in this document has been measured yet. Each figure below is filled in from the run
-named.
+The figures below come from the flow's runs recorded under ``runs/`` and from the testbench on the
+RTL of the same commit. Slack is at SS for setup and at FF for hold, with ideal clocks after
+placement and timing repair, and the SRAMs are timed on their typical view with a 10% derate, so
+every timing figure is an estimate until the levels are routed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Planned
-     - Run
      - Measured
-   * - cells of ``egu`` by module
+     - Run
+   * - cells of ``egu_bank`` at synthesis
+     - 20,000
+     - 40,866
+     - flow synthesis (first synthesis: 38,768)
+   * - cells of ``egu_engine`` at synthesis, two lanes
+     - 26,000
+     - 40,380
+     - flow synthesis (first synthesis: 51,610)
+   * - cells of ``egu`` at synthesis, partitions aside
      - 9,000
-     - first synthesis of ``egu``
-     - to be measured by the first synthesis of ``egu``
-   * - cells of ``egu_bank`` and ``egu_engine``
-     - 20,000 and 26,000
-     - first synthesis of each partition
-     - to be measured by the first synthesis of each partition
-   * - partition utilization and size
-     - 46%, 48%, 60.5 and 74.5 um wide
-     - first placement run
-     - to be measured by the first placement run
-   * - router strip overflow
-     - zero
-     - the top's global route
-     - to be measured by the top's first global route
+     - 16,502
+     - flow synthesis (first synthesis: 16,492)
+   * - placed cells over all levels
+     - about 115,000
+     - 231,279 (4 x 42,682, 41,943, 18,608)
+     - runs 06, 07 and the top's placement
+   * - worst setup slack after placement at SS
+     - no worse than -55 ps
+     - bank -2.4 ps, engine -3.7 ps, top -5.8 ps
+     - runs 06, 07 and the top's placement
    * - ``row_cycles``
      - at most 64
+     - 64
      - ``workload``
-     - to be measured by the first passing ``workload`` run
-   * - scalar chain, state beat to first step
-     - about 38 cycles
-     - ``workload``
-     - to be measured by the first passing ``workload`` run
-   * - insertion, skew, boundary balance
-     - 600, 100, 20 ps
-     - flat-timing script
-     - to be measured by the first routed top
-   * - SRAM power per macro
-     - 2 and 3 mW
-     - sign-off power
-     - to be measured by the first sign-off power run
-   * - static IR drop
-     - 1.0% and 2.0%
-     - sign-off IR
-     - to be measured by the first sign-off IR run
-   * - protocol models: states, time, what each leaves out
+   * - state beat to its state write
+     - within the previous row's steps
+     - 99 cycles (write_before_read), rows retire every 64 cycles in ``workload``
+     - ``write_before_read``, ``workload``
+   * - router strip overflow, IR drop, insertion and skew
+     - zero, 3%, 600 ps, 100 ps
+     - not measured yet; no level is routed
      -
-     - ``make model``
-     - to be recorded by the first ``make model`` run
+
+Cell count and lane count
+-------------------------
+
+The first synthesis put the block at about twice the planned 115,000 cells. The row table of a
+bank (17,059 cells) compares the rows of five ports with 16 entries every cycle, the five
+five-entry port queues with their input registers hold about 4,400 payload flops, and four
+adders take 6,636 cells, so a bank is 40,866 cells against 20,000 planned. The engine holds a
+28-beat weight queue in flops (about 6,500 cells) that the plan did not count, because memory
+answers a beat a cycle while the steps use one beat every 4 cycles. The top's five receivers
+hold 4 flits each behind a pin register. Removing the reset from payload flops took the top from
+18,675 to 13,937 cells and the engine from 49,333 to 40,416; storing wide register files
+inverted, because the flow's flops have only an inverted output, saved a further 5,800 engine
+cells and 2,600 bank cells.
+
+``LANES`` moves the engine from 30,330 cells (one lane) to 35,885 (two) and 43,213 (three) in a
+synthesis of the engine alone. One lane comes nearest 115,000 in total, but it retires a
+64-dimension row every 127 cycles, against the specification's 64, so ``LANES`` stays at 2. The
+total remains about twice the planned figure; no function was cut to reach it.
