@@ -6,6 +6,7 @@ import os
 import random
 import struct
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
@@ -461,8 +462,26 @@ def table_full(case):
         case.contribute(instance, LINK1, exact_values(case.rng, 16), window=False,
                         at=400 if index == 0 else 0)
     case.ports[LINK1][0].waits.append((other.index, 1))
+
+    # slots 4 to 7 finish while slots 0 to 3 are still open
+    early = [case.row(16, bank=0) for _ in range(8)]
+    instances = [case.instance(row) for row in early]
+    for i, instance in enumerate(instances):
+        case.contribute(instance, LINK2, random_values(case.rng, 16), at=1700 if i == 0 else 0)
+    for i in (4, 5, 6, 7, 0, 1, 2, 3):
+        case.contribute(instances[i], LINK3, random_values(case.rng, 16), at=1760 if i == 4 else 2060 if i == 0 else 0)
+
+    # every slot holds a row of 33 to 48 contributions, one port each, so every counter bit toggles
+    for port in (LINK0, LINK1, LINK2, LINK3):
+        crowd = [case.instance(case.row(16, bank=0)) for _ in range(4)]
+        counts = [case.rng.randint(33, 48) for _ in crowd]
+        for instance in crowd:
+            case.contribute(instance, port, random_values(case.rng, 16), at=2300)
+        for instance, count in zip(crowd, counts):
+            for _ in range(count - 1):
+                case.contribute(instance, port, random_values(case.rng, 16))
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(watchdog=8000)
+    case.config.update(watchdog=12000)
 
 
 def parity(case):
@@ -483,6 +502,11 @@ def parity(case):
         third = case.instance(row)
         case.contribute(third, LOCAL, exact_values(rng, dims), at=start + 60)
         case.contribute(third, LINK0, exact_values(rng, dims), at=start + 70)
+    # the next instance right behind on the same port waits in the bank queue while the row is freed
+    for port in range(5):
+        row = case.row(16, bank=0)
+        for _ in range(2):
+            case.contribute(case.instance(row), port, random_values(rng, 16), at=1000 + 200 * port)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
     case.config.update(watchdog=6000)
 
@@ -540,6 +564,9 @@ def core_reset(case):
     case.ring_read(REG_ERRORS, completed=1, delay=40, errors=1)
     case.ring_read(REG_ID, flags=RING_DURING_CORE_RESET, delay=0)
     case.ring_read(REG_LR, flags=RING_DURING_CORE_RESET, delay=1)
+    # a ring reset inside the core reset holds the configuration back until well after the first rows
+    # of the new epoch wait in their banks, so the engine must take none before the new pair is loaded
+    case.ring_reset(40, flags=RING_DURING_CORE_RESET, delay=3)
     first = case.row(16, bank=1, optional=True)
     stalled = case.row(64, bank=1, optional=True)
     blocked = case.row(16, bank=1, optional=True)
@@ -551,7 +578,8 @@ def core_reset(case):
         row = case.row(64, bank=(2 + i) % 4, optional=True)
         case.contribute(case.instance(row), LINK1 + i, random_values(rng, 64), at=760 + 10 * i)
 
-    # after the reset: fresh rows, the first sent at the first credit
+    # after the reset: fresh rows, the first sent at the first credit, all with the ring's reset pair
+    case.pair = RESET_PAIR
     after = case.row(16, bank=2)
     case.contribute(case.instance(after), LOCAL, random_values(rng, 16), epoch=True)
     for i, port in enumerate((LINK0, LINK1, LINK2, LINK3)):
@@ -561,11 +589,11 @@ def core_reset(case):
     instance = case.instance(shared)
     case.contribute(instance, LINK0, exact_values(rng, 64))
     case.contribute(instance, LOCAL, exact_values(rng, 64))
-    case.ring_read(REG_LR, flags=RING_AFTER_CORE_RESET, delay=0)
+    case.ring_read(REG_LR, flags=RING_AFTER_CORE_RESET, delay=48)
     case.ring_read(REG_EPS)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
     case.config.update(mem_latency=48, mem_gap=12, bcast_hold_start=680, bcast_hold_end=NONE32,
-                       reset_at=800, reset_hold=40, reset_conditions=15, reset_deadline=3000, watchdog=12000)
+                       reset_at=800, reset_hold=150, reset_conditions=15, reset_deadline=3000, watchdog=12000)
 
 
 def ring_reset(case):
@@ -728,17 +756,23 @@ def malformed(case):
     case.contribute(last, LOCAL, exact_values(rng, 64))
 
     # a flit with no free entry: the held broadcast keeps the second row in update, its next instance
-    # fills link0's bank queue, a third row fills the receiver, and one more flit breaks the credit rule
+    # and the first beat of a third row fill link0's five bank queue entries, the rest of the third
+    # row and the first beat of a fourth fill the receiver, and one more flit breaks the credit rule;
+    # the fourth row's other beats follow once the hold ends
     held = case.row(16, bank=0)
     stalled = case.row(16, bank=0)
     behind = case.row(16, bank=0)
+    tail = case.row(16, bank=0)
     case.contribute(case.instance(held), LINK0, random_values(rng, 16), window=False)
     case.ports[LINK0][-4].waits.append((row.index, 1))
     case.contribute(case.instance(stalled), LINK0, random_values(rng, 16), window=False)
     case.contribute(case.instance(stalled), LINK0, random_values(rng, 16), window=False)
     case.contribute(case.instance(behind), LINK0, random_values(rng, 16), window=False)
-    extra = case.raw(LINK0, model.flit(zeros, row_in_bank(rng, 1), 1, 0, 16, 0))
+    case.contribute(case.instance(tail), LINK0, random_values(rng, 16), window=False)
+    # the forced flit repeats the fourth row's beat 1, so only the missing entry makes it an error
+    extra = case.raw(LINK0, case.ports[LINK0][-3].word)
     extra.flags |= FLIT_FORCE
+    case.ports[LINK0].insert(len(case.ports[LINK0]) - 4, case.ports[LINK0].pop())
     case.config.update(bcast_hold_row=held.index, bcast_hold_cycles=600)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=30, errors=case.malformed)
     case.config.update(watchdog=8000)
@@ -837,8 +871,75 @@ def fp_specials(case):
     seen = configure(case, inf, RESET_EPS, completed=done, delay=2)
     row = row_of(16, 3, one)
     case.contribute(case.instance(row), LOCAL, [one] * 8 + [0] * 8, ring_seen=seen, delay=60)
+    scalar_corners(case, len(case.instances))
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(watchdog=12000)
+    case.config.update(watchdog=16000)
+
+
+def power_of_two(exponent):
+    return (exponent + 127) << 23
+
+
+def mean_of(exponent):
+    """Gradients of a 16-dimension row whose mean square T is exactly 2^exponent."""
+    # one square when 16T is an even power of two, else two equal squares
+    if exponent % 2 == 0:
+        return [power_of_two((exponent + 4) // 2)] + [0] * 15
+    return [power_of_two((exponent + 3) // 2)] * 2 + [0] * 14
+
+
+def scalar_corners(case, done):
+    rng = case.rng
+    seen = configure(case, RESET_LR, RESET_EPS, completed=done, delay=2)
+    rows = []
+
+    # acc + T with T = 2 for every leading-zero count of the scalar adder (0 to 25)
+    accumulators = [0x40400000, 0x3F000000] + [0xC0000000 | (1 << m) for m in range(23)] + [0xBFFFFFFF]
+    rows += [(accumulator, mean_of(1), None) for accumulator in accumulators]
+
+    # a rounding carry out of the significand, after an addition (the exponent moves up) and after a
+    # subtraction (the sum falls below a power of two and rounds back to it), at several exponents
+    for field in (254, 253, 168, 83, 126, 128):
+        rows.append(((field << 23) | 0x7FFFFF, mean_of(field - 151), None))
+    for field in (254, 200, 131, 60):
+        rows.append((0x80000000 | (field << 23), mean_of(field - 153), None))
+
+    # NaN accumulators with a single payload bit
+    for sign, bit in ((0, 13), (1, 13), (0, 0), (1, 5), (0, 17), (1, 22)):
+        rows.append(((sign << 31) | 0x7F800000 | (1 << bit), random_values(rng, 16), None))
+
+    # sqrt(acc') next to a rounding midpoint; a zero weight takes -s g exactly, so the root's last bit shows
+    for field in (120, 127, 127, 128, 140, 141):
+        midpoint = Fraction((1 << 24) + 2 * rng.getrandbits(23) + 1, 1 << 24) * Fraction(2) ** (field - 127)
+        rows.append((model.round_fraction(midpoint * midpoint), [0x35800000] + [0] * 15, [0] + random_values(rng, 15)))
+
+    ports = (LINK0, LINK1, LINK2, LINK3, LOCAL)
+    for i, (accumulator, values, weights) in enumerate(rows):
+        row = case.row(16, bank=rng.randrange(4), accumulator=accumulator, weights=weights)
+        case.contribute(case.instance(row), ports[i % 5], values, ring_seen=seen, delay=60 if i == 0 else 0)
+
+    # the same corners in every bank's adders, as add(add(first, -0), second) on one port
+    pairs = [(0x40000000, value) for value in accumulators]
+    for field in (254, 253, 168, 83, 126, 128):
+        pairs.append(((field << 23) | 0x7FFFFF, power_of_two(field - 151)))
+    for field in (254, 200, 131, 60):
+        pairs.append((0x80000000 | (field << 23), power_of_two(field - 153)))
+    for sign, bit in ((0, 13), (1, 13), (0, 0), (1, 5), (0, 17), (1, 22)):
+        pairs.append((0x3F800000, (sign << 31) | 0x7F800000 | (1 << bit)))
+        pairs.append(((sign << 31) | 0x7F800000 | (1 << (22 - bit)), 0x3F800000))
+    pairs += [(0, 0)] * (-len(pairs) % 16)
+    for bank in range(4):
+        for start in range(0, len(pairs), 16):
+            instance = case.instance(case.row(16, bank=bank))
+            for half in range(2):
+                case.contribute(instance, ports[(start // 16 + bank) % 5],
+                                [pair[half] for pair in pairs[start:start + 16]], ring_seen=seen)
+    done = len(case.instances)
+
+    # a NaN epsilon with a single payload bit
+    seen = configure(case, RESET_LR, 0x7F802000, completed=done, delay=2)
+    row = case.row(16, bank=rng.randrange(4))
+    case.contribute(case.instance(row), LINK1, random_values(rng, 16), ring_seen=seen, delay=60)
 
 
 def hazards(case):
@@ -870,8 +971,25 @@ def hazards(case):
             case.contribute(instance, LINK0, exact_values(rng, 16), at=at)
             case.contribute(instance, LINK3, exact_values(rng, 16), at=at + distance)
         start += 220
+    # one row opened by two ports at once in an empty bank, the second port next in the round robin,
+    # so its first beat is looked up in the cycle after the entry was allocated
+    for port in range(5):
+        lone = case.row(16, bank=0)
+        case.contribute(case.instance(lone), (port + 3) % 5, exact_values(rng, 16), at=start)
+        row = case.row(16, bank=0)
+        instance = case.instance(row)
+        for sender in ((port + 4) % 5, port):
+            case.contribute(instance, sender, exact_values(rng, 16), at=start + 250)
+        start += 400
+        # the same with the second port's first beat 1 to 3 cycles behind
+        for lag in (1, 2, 3):
+            row = case.row(16, bank=0)
+            instance = case.instance(row)
+            case.contribute(instance, (port + 4) % 5, exact_values(rng, 16), at=start)
+            case.contribute(instance, port, exact_values(rng, 16), at=start + lag)
+            start += 200
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(watchdog=8000)
+    case.config.update(watchdog=12000)
 
 
 def drain_stream(case):
@@ -906,6 +1024,8 @@ def mixed(case):
     for step in range(3):
         order = list(rows)
         rng.shuffle(order)
+        if step == 0:
+            held = order[0][0]
         for row, port in order:
             if step == 2 and rng.random() < 0.4:
                 continue
@@ -913,8 +1033,15 @@ def mixed(case):
             for _ in range(rng.choice((1, 1, 2, 3))):
                 case.contribute(instance, port, random_values(rng, row.dims, -20, 20),
                                 gap=rng.randrange(6), beat_gap=rng.choice((0, 0, 1, 3)))
+    # expected counts of 8, 40 and 255 in bank 0, one port each
+    for port, count in ((LINK2, 255), (LINK3, 40), (LOCAL, 8)):
+        instance = case.instance(case.row(16, bank=0))
+        for _ in range(count):
+            case.contribute(instance, port, random_values(rng, 16))
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(mem_latency=20, req_ready_low=64, wr_ready_low=64, bcast_delay=9, watchdog=16000)
+    # the broadcast stalls for a while behind the first row, while memory writes go on
+    case.config.update(mem_latency=20, req_ready_low=64, wr_ready_low=64, bcast_delay=9, watchdog=16000,
+                       bcast_hold_row=held.index, bcast_hold_cycles=250)
 
 
 FILES = [
