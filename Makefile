@@ -3,7 +3,7 @@
 NUM_THREADS ?= 4
 LEVELS = egu_bank egu_engine egu
 
-.PHONY: test ci fp-test model-selftest xcheck cases
+.PHONY: test ci fp-test model-selftest xcheck cases picture
 
 test: ci
 
@@ -25,3 +25,16 @@ xcheck:
 include flow/flow.mk
 include model/murphi/model.mk
 -include flow/backend.mk
+
+# layout picture of the placed top for the README (runs/egu_placed.png)
+PYTHON_EXE ?= python3
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+picture: egu-place
+	mkdir -p build/picture
+	echo "read_db build/egu/8_repair.odb; write_def build/picture/egu_placed.def" > build/picture/def.tcl
+	openroad -no_init -exit build/picture/def.tcl > build/picture/def.log
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/egu_placed.def runs/egu_placed.png \
+	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+	  build/egu_bank/abstract/egu_bank.lef build/egu_engine/abstract/egu_engine.lef

@@ -764,11 +764,11 @@ every timing figure is an estimate until the levels are routed.
    * - placed cells over all levels
      - about 115,000
      - 231,279 (4 x 42,682, 41,943, 18,608)
-     - runs 06, 07 and the top's placement
+     - runs 07 and 08
    * - worst setup slack after placement at SS
      - no worse than -55 ps
      - bank -2.4 ps, engine -3.7 ps, top -5.8 ps
-     - runs 06, 07 and the top's placement
+     - runs 07 and 08
    * - ``row_cycles``
      - at most 64
      - 64

@@ -101,6 +101,15 @@ cells, taps included, without macros or partitions.
      - not routed
      - not routed
      - 3,585
+   * - `08 <08_top_constant_fields.rst>`_
+     - ``egu``, broadcast constants at the pins
+     - report
+     - -5.8
+     - -0.006
+     - -5.2
+     - not routed
+     - not routed
+     - 3,567
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree.

@@ -12,15 +12,48 @@ ring clocked at 100 MHz.
 The design has three levels: the top `egu`, the bank partition `egu_bank` (placed four times)
 and the engine partition `egu_engine`, with 18 SRAMs in all.
 
-LAYOUT_PICTURE
+![Placed top level: router strip in the north, four banks and the engine, port strip in the south](runs/egu_placed.png)
+
+The placed top level (478.7 x 226.1 um): the router strip in the north, banks 0 and 1, the engine
+and the mirrored banks 2 and 3 as hard partitions, and the port strip in the south. The picture
+is written by `make picture` (`scripts/layout_picture.py`).
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the commit that adds this table, with the runs named; timing figures are
+after placement and timing repair, with ideal clocks and typical-only SRAM views, so they are
+estimates until the levels are routed.
+
+| Target (specification) | Measured | Source |
+|---|---|---|
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | worst setup slack: bank -2.4 ps, engine -3.7 ps, top -5.8 ps (within 5% of the period) | placement runs 07 (partitions) and 08 (top) in `runs/` |
+| hold at FF, uncertainty 8 ps | bank -6.2 ps, engine -5.2 ps, top -5.2 ps before any clock tree or hold repair | same runs |
+| one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
+| about 115,000 placed cells | 231,279 (4 x 42,682 bank, 41,943 engine, 18,608 top) | runs 07 and 08 |
+| 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
+| SLVT at most 32% of cells | bank 3.0%, engine 2.5%, top 0.1% | runs 07 and 08 |
+| outline about 2:1, pins on their sides | 478.7 x 226.1 um, 2.12:1; links and broadcast north, memory and local south, ring and scan west | run 08, `scripts/check_floorplan.tcl` |
+| start utilization 46% in banks, 48% in the engine | 47.8% and 49.1% | run 07 |
+| channels between partitions at most 12 um | 12 um | top floorplan |
+| port budgets, uncertainties, derates, drivers and loads | `signoff --early` passes sdc, constrained and exceptions at every level | CI |
+| insertion at most 600 ps, skew 100 ps | not measured: no clock tree yet | |
+| partitions to M5, top to M7; static IR drop 3% per rail | layer ranges set; not routed, IR not measured | |
+| testbench: twelve runs under 40 s, coverage 90%, mutants | twelve runs pass in about 2 s; lines 99.7%, branches 99.1% at the top | `signoff --only bench,coverage,mutants` |
+
 
 ## Status
 
-STATUS_TEXT
+The RTL, the reference model, the protocol models and the testbench are complete, and every
+level is placed on its floorplan with setup within 6 ps at SS. The design is **not signed off**:
+no level has a clock tree, routing or GDS yet, so `signoff run` has only run its function checks
+(`lock`, `design`, `bench`, `coverage`, `mutants`) and its early checks on placed or synthesized
+databases. Scan flops are not swapped in and the chains are not stitched. The placed cell count is
+about twice the planned 115,000, for the reasons in the specification's "Cell count and lane
+count" section. Open items with their figures are listed in `signoff/pending`.
+
+Yosys writes a part-select with a computed base as a select with a negative signed base, which
+Verilator 5.046 reads wrongly; the sign-off mutant check simulates that form. The RTL therefore
+writes such selects with constant bases under an index compare (proved equal by Yosys).
 
 ## Layout of the repository
 
