@@ -4,7 +4,11 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through it, and every
 fault that a case could show is listed below with the fix now specified. Findings 1 to 10 are
-serious and 11 to 15 minor. A finding stays open until its covering test or run has passed.
+serious and 11 to 15 minor. A finding stays open until its covering test or run has passed. The
+testbench runs and the protocol models named below pass on the commit that closed them; the
+first synthesis of ``egu`` gave 16,502 cells, which the floorplan took in. Findings 9, 10, 14
+and 15 wait for the routed levels: the floorplan check in CI already holds the bank's SRAMs to
+their orientation and pin side, but the bank's global route has not run.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +31,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
        constant of ``egu_bank_admit``. Sender rule 3 bounds the rows that senders open at a
        bank. *Arawana-EGU interface*, "Queues and credits", "Admission", "Sender rules".
      - ``table_full`` in both revisions, protocol models
-     - open
+     - closed
    * - 2
      - D = 16, count 2. Contribution A is complete, B on link1 is in progress, and C, the first
        contribution of the row's next instance, interleaves on link2 as B0 C0 B1 C1. Counting
@@ -38,7 +42,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
        the other step parity (bit 174) is not admissible. A beat whose written bit is clear
        drains as zero. *Arawana-EGU interface*, "Flit format", "Bank", "Admission", "Drain".
      - ``parity``, protocol models
-     - open
+     - closed
    * - 3
      - The engine passes a row's last write beat to the top's skid stage while
        ``mem_wr_ready`` is low and raises ``done_valid``. The row's next instance finishes and
@@ -48,7 +52,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
      - The top reports ``mem_wr_sent`` and ``bcast_sent``, and ``done_valid`` waits for both.
        *Arawana-EGU interface*, "Engine", "Where requests meet", "Partition interfaces".
      - ``write_before_read``
-     - open
+     - closed
    * - 4
      - With state and weights in one in-order stream, a row's state beat arrives only after the
        previous row's weights have been stepped. The scalar chain (about 38 cycles) then sits
@@ -59,7 +63,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
        overlaps the previous row's steps. *Arawana-EGU interface*, "Memory ports", "Engine",
        "Performance".
      - ``workload`` (``row_cycles`` at most 64, state beat to first step)
-     - open
+     - closed
    * - 5
      - Ports A and B send one 64-dimension row with their beats aligned. Under a plain round
        robin B0 waits three cycles behind A0 in the window, and the bank takes 2 beats in 5
@@ -68,7 +72,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
      - The pick skips a head whose address is in the window while another head is admissible.
        *Arawana-EGU interface*, "Admission", "Accumulate pipeline".
      - ``aligned``
-     - open
+     - closed
    * - 6
      - Learning rate and epsilon are written from the ring, then ``rst_n`` pulses alone. The
        core's copies clear, nothing sends them again, and every later row steps by zero (or by
@@ -81,7 +85,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
        latches the pair for each row. *Arawana-EGU interface*, "Configuration transfer", "Core
        reset alone", "Ring reset alone".
      - ``core_reset``, ``ring_reset``
-     - open
+     - closed
    * - 7
      - ``rst_n`` alone in mid-traffic. A link sender at zero credits never gets them back, the
        broadcast partner is overfilled, and outstanding memory responses are taken as beats of
@@ -92,7 +96,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
        zero with initial credits. *Arawana-EGU interface*, "Core reset alone", "Initial
        credits".
      - ``core_reset``
-     - open
+     - closed
    * - 8
      - The top's flop inventory (about 5,600 flops in receivers, bank-side registers, skid
        stages and ring, with selects built from AND-OR cells) comes to about 9,900 cells before
@@ -102,7 +106,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
        entries are clock-gated, and the top's count is taken from the first synthesis into the
        floorplan. Specification, "Levels and hierarchy", "Partition sizes".
      - first synthesis of ``egu``
-     - open
+     - closed
    * - 9
      - ``fakeregfile_128x64`` charges 1.345 pJ on every edge of ``rclk`` and ``wclk``, about
        5.4 mW a macro ungated at 900 MHz against the 2 mW that the grid is planned for, about
@@ -133,7 +137,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
        a one-cycle hold of it. The SRAM model returns X for a read of the address being written.
        *Arawana-EGU interface*, "Accumulate pipeline".
      - ``hazards``, protocol models (pipeline model at all five positions)
-     - open
+     - closed
    * - 12
      - A drain that answers ``out_pull`` at a fixed latency falls into step with a single
        contribution and halves the bank's rate while it drains.
@@ -141,7 +145,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
      - The drain reads only in cycles when L leaves the pair free, and ``out_valid`` marks each
        answer. *Arawana-EGU interface*, "Drain".
      - ``drain_stream``
-     - open
+     - closed
    * - 13
      - A flit with count 0, dimensions code 3 or a beat index out of range holds an entry for
        ever or drains stale data.
@@ -149,7 +153,7 @@ serious and 11 to 15 minor. A finding stays open until its covering test or run 
      - The receivers check every header, drop a malformed flit with its credit returned and
        count it in ``ERRORS``. *Arawana-EGU interface*, "Header check", "Register map".
      - ``malformed``
-     - open
+     - closed
    * - 14
      - The SRAM table put the signal pins on a short side. Both macros have all their signal
        pins on a long side, on M4.
@@ -190,7 +194,7 @@ second review.
        is clear, and the ring side repeats the transfer until it sees the bit set.
        *Arawana-EGU interface*, "Core reset alone", "Configuration transfer".
      - ``core_reset``
-     - open
+     - closed
    * - 2
      - With two credits per port and bank, the 4-cycle loop from the router's send to the
        credit's reuse limits a port to half a beat a cycle.
@@ -198,7 +202,7 @@ second review.
        5-cycle loop that includes the bank's input register.
        *Arawana-EGU interface*, "Queues and credits".
      - ``aligned``, ``workload``
-     - open
+     - closed
    * - 3
      - A link partner that leaves reset first can send on its initial credits into a receiver
        that is still in reset.
@@ -206,18 +210,18 @@ second review.
        cycles after its reset ends, with partners leaving reset within 8 cycles of each other.
        *Arawana-EGU interface*, "Initial credits".
      - ``core_reset``
-     - open
+     - closed
    * - 4
      - A frame executed at hop count zero reaches every following node with hop count zero and
        is executed again by each of them.
      - A node executes only a frame with done clear and hop count zero, and forwards a frame
        with done set unchanged. *Arawana-EGU interface*, "Register ring".
      - ``ring_reset``
-     - open
+     - closed
    * - 5
      - Rows taken between a learning-rate write and an epsilon write use the new learning rate
        with the old epsilon.
      - A write of ``LR`` only stages the value, and the write of ``EPS`` commits both and sends
        them as one transfer. *Arawana-EGU interface*, "Register map", "Configuration transfer".
      - ``ring_reset``
-     - open
+     - closed

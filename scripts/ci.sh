@@ -49,7 +49,7 @@ start early_engine early_synth egu_engine
 start early_top early_synth egu
 
 for level in egu egu_bank egu_engine; do
-  start bench_$level verdict "$logs/bench_$level.out" signoff/$level.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff-$level
+  start bench_$level verdict "$logs/bench_$level.out" signoff/$level.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff-$level
 done
 
 passed=0
