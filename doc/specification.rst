@@ -700,7 +700,8 @@ and rounding is checked with rows from one port. Its twelve runs take under 40 s
      - NaN, infinities, subnormals and signed zeros through the banks, the lanes and the scalar
        chain
    * - ``hazards``
-     - beats to one address at distances 1 to 6, one of them with a stall forced by a drain
+     - beats to one address at distances 1 to 6, one of them while a drain reads the same pair
+       (the drain never stalls L, so the review's drain-forced stall cannot occur)
    * - ``drain_stream``
      - a one-port stream into a bank while it drains another row
    * - ``mixed``
