@@ -11,6 +11,7 @@
     "rtl/egu_engine_queue.sv",
     "rtl/egu_scalar.sv",
     "rtl/egu_engine_park.sv",
+    "rtl/egu_engine_port.sv",
     "rtl/egu_engine_mem.sv",
     "rtl/egu_engine_in.sv",
     "rtl/egu_engine_lanes.sv",

@@ -113,49 +113,20 @@ module egu_engine_mem #(
 
   assign request = request_state ? {state_row, state_dims, 1'b1} : {weight_row_q, weight_dims_q, 1'b0};
 
-  // request stage, the port register and a spare behind it; the producer pushes only while the
-  // spare is empty, so mem_req_ready reaches only the two valid bits and the port register's gate
-  logic        request_spare_valid;
-  logic [34:0] request_spare;
-  logic        request_out_load;
-  logic        request_out_clk;
-  logic        request_spare_clk;
-
-  assign request_space = !request_spare_valid;
-  assign request_out_load = (mem_req_ready || !mem_req_valid) && (request_spare_valid || load);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mem_req_valid <= 1'b0;
-      request_spare_valid <= 1'b0;
-    end else begin
-      mem_req_valid <= request_spare_valid || load || (mem_req_valid && !mem_req_ready);
-      request_spare_valid <= !mem_req_ready && (request_spare_valid || (load && mem_req_valid));
-    end
-  end
-
-  egu_clock_gate u_request_out_gate (
-    .clk         (clk),
-    .enable      (request_out_load),
-    .test_enable (scan_en),
-    .gated_clk   (request_out_clk)
+  // request stage
+  egu_engine_port #(
+    .WIDTH (35)
+  ) u_request_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (load),
+    .push_data (request),
+    .space     (request_space),
+    .valid     (mem_req_valid),
+    .data      ({mem_req_row, mem_req_dims, mem_req_state}),
+    .ready     (mem_req_ready)
   );
-
-  always_ff @(posedge request_out_clk) begin
-    {mem_req_row, mem_req_dims, mem_req_state} <= request_spare_valid ? request_spare : request;
-  end
-
-  // the spare loads on every push behind a full port register and counts only if that one holds
-  egu_clock_gate u_request_spare_gate (
-    .clk         (clk),
-    .enable      (load && mem_req_valid),
-    .test_enable (scan_en),
-    .gated_clk   (request_spare_clk)
-  );
-
-  always_ff @(posedge request_spare_clk) begin
-    request_spare <= request;
-  end
 
   // header reads, response data and the state read's row
   always_ff @(posedge clk) begin

@@ -182,55 +182,27 @@ module egu_engine_out #(
     end
   end
 
-  // write stage, the port register and a spare behind it; the producer pushes only while the
-  // spare is empty, so mem_wr_ready reaches only the two valid bits and the port register's gate
-  logic         write_spare_valid;
-  logic [165:0] write_spare;
-  logic         write_out_load;
-  logic         write_out_clk;
-  logic         write_spare_clk;
-
-  assign write_space = !write_spare_valid;
-  assign write_out_load = (mem_wr_ready || !mem_wr_valid) && (write_spare_valid || write_load);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mem_wr_valid <= 1'b0;
-      write_spare_valid <= 1'b0;
-    end else begin
-      mem_wr_valid <= write_spare_valid || write_load || (mem_wr_valid && !mem_wr_ready);
-      write_spare_valid <= !mem_wr_ready && (write_spare_valid || (write_load && mem_wr_valid));
-    end
-  end
-
-  egu_clock_gate u_write_out_gate (
-    .clk         (clk),
-    .enable      (write_out_load),
-    .test_enable (scan_en),
-    .gated_clk   (write_out_clk)
+  // write stage
+  egu_engine_port #(
+    .WIDTH (166)
+  ) u_write_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (write_load),
+    .push_data (write_data),
+    .space     (write_space),
+    .valid     (mem_wr_valid),
+    .data      ({mem_wr_row, mem_wr_beat, mem_wr_data, mem_wr_last}),
+    .ready     (mem_wr_ready)
   );
-
-  always_ff @(posedge write_out_clk) begin
-    {mem_wr_row, mem_wr_beat, mem_wr_data, mem_wr_last} <= write_spare_valid ? write_spare : write_data;
-  end
-
-  // the spare loads on every push behind a full port register and counts only if that one holds
-  egu_clock_gate u_write_spare_gate (
-    .clk         (clk),
-    .enable      (write_load && mem_wr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (write_spare_clk)
-  );
-
-  always_ff @(posedge write_spare_clk) begin
-    write_spare <= write_data;
-  end
 
   // broadcast flits
   logic [3:0]   flit_beat;
   logic         flit_entry_last;
   logic         flit_space;
-  logic [175:0] flit_data;
+  logic [166:0] flit_data;
+  logic [166:0] flit_fields;
 
   assign flit_load = flit_space && flit_ready && flit_fresh;
   assign flit_entry_last = flit_entry[128];
@@ -258,49 +230,24 @@ module egu_engine_out #(
   end
 
   // reserved bit, parity, dimensions, beat, count of one, row, values
-  assign flit_data = {1'b0, flit_parity_q, flit_dims_q, flit_beat, 8'd1, flit_row_q, flit_entry[127:0]};
+  assign flit_data = {flit_parity_q, flit_dims_q, flit_beat, flit_row_q, flit_entry[127:0]};
 
-  // broadcast stage, built as the write stage
-  logic         flit_spare_valid;
-  logic [175:0] flit_spare;
-  logic         flit_out_load;
-  logic         flit_out_clk;
-  logic         flit_spare_clk;
-
-  assign flit_space = !flit_spare_valid;
-  assign flit_out_load = (bcast_ready || !bcast_valid) && (flit_spare_valid || flit_load);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bcast_valid <= 1'b0;
-      flit_spare_valid <= 1'b0;
-    end else begin
-      bcast_valid <= flit_spare_valid || flit_load || (bcast_valid && !bcast_ready);
-      flit_spare_valid <= !bcast_ready && (flit_spare_valid || (flit_load && bcast_valid));
-    end
-  end
-
-  egu_clock_gate u_flit_out_gate (
-    .clk         (clk),
-    .enable      (flit_out_load),
-    .test_enable (scan_en),
-    .gated_clk   (flit_out_clk)
+  // broadcast stage; the reserved bit and the count field are constants and need no register
+  egu_engine_port #(
+    .WIDTH (167)
+  ) u_flit_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (flit_load),
+    .push_data (flit_data),
+    .space     (flit_space),
+    .valid     (bcast_valid),
+    .data      (flit_fields),
+    .ready     (bcast_ready)
   );
 
-  always_ff @(posedge flit_out_clk) begin
-    bcast_flit <= flit_spare_valid ? flit_spare : flit_data;
-  end
-
-  egu_clock_gate u_flit_spare_gate (
-    .clk         (clk),
-    .enable      (flit_load && bcast_valid),
-    .test_enable (scan_en),
-    .gated_clk   (flit_spare_clk)
-  );
-
-  always_ff @(posedge flit_spare_clk) begin
-    flit_spare <= flit_data;
-  end
+  assign bcast_flit = {1'b0, flit_fields[166:160], 8'd1, flit_fields[159:0]};
 
   // a row is done once the top reports its last write beat and last flit at the pins
   logic       wr_sent_q;

@@ -62,6 +62,11 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["bcast_flit[175]", "bcast_flit[160]", "bcast_flit[161]", "bcast_flit[162]", "bcast_flit[163]", "bcast_flit[164]", "bcast_flit[165]", "bcast_flit[166]", "bcast_flit[167]"]
+reason = "a broadcast flit's reserved bit is 0 and its expected count is 1, as the interface states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
