@@ -480,6 +480,35 @@ def table_full(case):
         for instance, count in zip(crowd, counts):
             for _ in range(count - 1):
                 case.contribute(instance, port, random_values(case.rng, 16))
+
+    # in the empty bank, the next instance waits on local behind a row in slot 0 as the slot is freed;
+    # 8 beats a turn move the waiting beat through all five queue entries
+    previous = None
+    for turn in range(5):
+        lone = case.row(16, bank=0)
+        for _ in range(2):
+            entries = case.contribute(case.instance(lone), LOCAL, random_values(case.rng, 16),
+                                      at=5400 if turn == 0 else 0)
+            if previous is not None:
+                entries[0].waits.append((previous.index, 2))
+                previous = None
+        previous = lone
+
+    # sixteen rows fill the slots in order and finish in two halves, slots s and s ^ 4 in different
+    # halves, so each slot is freed or still open when its partner drains; then every row again
+    # slot 12 finishes last, so its row drains with the bank idle and its parity of 1 shows
+    table = [case.instance(case.row(16, bank=0), parity=1) for _ in range(16)]
+    for slot, instance in enumerate(table):
+        case.contribute(instance, LOCAL, random_values(case.rng, 16), at=5800 if slot == 0 else 0)
+    halves = [[slot for slot in range(16) if not slot & 4], [4, 5, 6, 7, 13, 14, 15, 12]]
+    for half, delay in zip(halves, (0, 400)):
+        for slot in half:
+            case.contribute(table[slot], LOCAL, random_values(case.rng, 16), delay=delay if slot == half[0] else 0)
+    again = [case.instance(instance.row, parity=0) for instance in table]
+    for slot, instance in enumerate(again):
+        entries = case.contribute(instance, LOCAL, random_values(case.rng, 16))
+        if slot == 0:
+            entries[0].waits.append((table[halves[1][-1]].row.index, 1))
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
     case.config.update(watchdog=12000)
 
@@ -507,6 +536,16 @@ def parity(case):
         row = case.row(16, bank=0)
         for _ in range(2):
             case.contribute(case.instance(row), port, random_values(rng, 16), at=1000 + 200 * port)
+    # a parity 0 instance of two contributions waits on link0 behind its row's update, then its beats
+    # leave the full queue back to back; 16 beats a row move the queue's start by 1 of its 5 entries
+    for turn in range(5):
+        row = case.row(32, bank=0)
+        first = case.instance(row, parity=1)
+        case.contribute(first, LINK0, random_values(rng, 32), at=2200 if turn == 0 else 0)
+        second = case.instance(row, parity=0)
+        case.contribute(second, LINK0, exact_values(rng, 32))
+        entries = case.contribute(second, LINK1, exact_values(rng, 32), delay=100)
+        entries[0].waits.append((row.index, 1))
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
     case.config.update(watchdog=6000)
 
@@ -927,6 +966,8 @@ def scalar_corners(case, done):
     for sign, bit in ((0, 13), (1, 13), (0, 0), (1, 5), (0, 17), (1, 22)):
         pairs.append((0x3F800000, (sign << 31) | 0x7F800000 | (1 << bit)))
         pairs.append(((sign << 31) | 0x7F800000 | (1 << (22 - bit)), 0x3F800000))
+    # every corner in all four lanes
+    pairs = [pair for pair in pairs for _ in range(4)]
     pairs += [(0, 0)] * (-len(pairs) % 16)
     for bank in range(4):
         for start in range(0, len(pairs), 16):
@@ -988,8 +1029,25 @@ def hazards(case):
             case.contribute(instance, (port + 4) % 5, exact_values(rng, 16), at=start)
             case.contribute(instance, port, exact_values(rng, 16), at=start + lag)
             start += 200
+    # link1 allocates a row in slot 0 of the empty bank while link0, next in the round robin after
+    # its own lone row, holds the same row in its head
+    for _ in range(2):
+        lone = case.row(16, bank=0)
+        case.contribute(case.instance(lone), LINK0, exact_values(rng, 16), at=start)
+        row = case.row(16, bank=0)
+        instance = case.instance(row)
+        for sender in (LINK1, LINK0):
+            entries = case.contribute(instance, sender, exact_values(rng, 16), delay=20)
+            entries[0].waits.append((lone.index, 1))
+        start += 300
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
     case.config.update(watchdog=12000)
+
+
+# the offset puts the bank's reset between the pick of the row's last beat and its write, found in
+# simulation of the idle bank; a change of the receive or bank latency needs a new value
+RESET_ROW_AT = 2600
+RESET_AFTER_ROW = 6
 
 
 def drain_stream(case):
@@ -1011,8 +1069,15 @@ def drain_stream(case):
         start += 400
     case.measure(rows[0], 4, limit=4, relative=1)
     case.measure(rows[3], 4, limit=4, relative=1)
+
+    # a short core reset lands just after the last beat of a row is picked in the idle bank 0, so the
+    # row is dropped and nothing of it may finish after the reset; a fresh row follows in the new epoch
+    dropped = case.row(16, bank=0, optional=True)
+    case.contribute(case.instance(dropped), LINK2, random_values(rng, 16), at=RESET_ROW_AT)
+    fresh = case.row(16, bank=0)
+    case.contribute(case.instance(fresh), LINK3, random_values(rng, 16), epoch=True)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(watchdog=6000)
+    case.config.update(watchdog=6000, reset_at=RESET_ROW_AT + RESET_AFTER_ROW, reset_hold=4)
 
 
 def mixed(case):
