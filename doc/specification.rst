@@ -801,3 +801,44 @@ cells and 2,600 bank cells.
 synthesis of the engine alone. One lane comes nearest 115,000 in total, but it retires a
 64-dimension row every 127 cycles, against the specification's 64, so ``LANES`` stays at 2. The
 total remains about twice the planned figure; no function was cut to reach it.
+
+Verification results
+--------------------
+
+All twelve testbench runs pass on the RTL in about 3 seconds together. Sign-off's coverage check
+gave 99.7% of lines and 99.1% of branches over the runs at the top. Its mutant checks gave the
+figures below, each drawn from the level's own modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``egu``
+     - 28 of 30
+     - 16 of 20
+   * - ``egu_bank``
+     - 29 of 30
+     - 20 of 20
+   * - ``egu_engine``
+     - 30 of 30
+     - 18 of 20
+
+The top's figures were measured before the last bank cases were added. These survivors are
+left, with the reason no run reaches them:
+
+- ``egu_row_table``, the allocation bypass of slot 0 for port 0. The bypass matters only for a
+  first beat of the row being allocated, whose address equals that of the beat in R, so the
+  window already holds it back through its own match term.
+- ``egu_fp_div``, the divisor registers loaded in every cycle. The divisor is written only by the
+  row's own epsilon add, which the scalar unit issues after the previous division has ended, so
+  it never changes during a division.
+- ``egu_fp_sqrt``, the rounding flag inverted. Its only effect is a done pulse in the first cycle
+  after reset, when no root can have been asked for.
+- ``egu_engine_out``, the last-flit flag stuck at one. It slows the broadcast to one flit in three
+  cycles, which no figure of this specification bounds; a 64-dimension row still retires every 64
+  cycles.
+
+Gate-level simulation, equivalence and the crossing checks have not run yet, because no level
+has a final netlist.
