@@ -764,12 +764,12 @@ every timing figure is an estimate until the levels are routed.
      - flow synthesis (first synthesis: 16,492)
    * - placed cells over all levels
      - about 115,000
-     - 231,279 (4 x 42,682, 41,943, 18,608)
-     - runs 07 and 08
+     - 231,428 (4 x 42,682, 42,092, 18,608)
+     - run 09
    * - worst setup slack after placement at SS
      - no worse than -55 ps
-     - bank -2.4 ps, engine -3.7 ps, top -5.8 ps
-     - runs 07 and 08
+     - bank -2.4 ps, engine -3.2 ps, top -5.8 ps
+     - run 09
    * - ``row_cycles``
      - at most 64
      - 64

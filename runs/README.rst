@@ -110,6 +110,15 @@ cells, taps included, without macros or partitions.
      - not routed
      - not routed
      - 3,567
+   * - `09 <09_clean_rebuild.rst>`_
+     - all three, clean copy
+     - report
+     - -2.4, -3.2, -5.8
+     - -0.005, -0.007, -0.006
+     - -6.2, -5.2, -5.2
+     - not routed
+     - not routed
+     - 6,100, 6,528, 3,567
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree.

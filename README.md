@@ -26,14 +26,14 @@ estimates until the levels are routed.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | worst setup slack: bank -2.4 ps, engine -3.7 ps, top -5.8 ps (within 5% of the period) | placement runs 07 (partitions) and 08 (top) in `runs/` |
-| hold at FF, uncertainty 8 ps | bank -6.2 ps, engine -5.2 ps, top -5.2 ps before any clock tree or hold repair | same runs |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | worst setup slack: bank -2.4 ps, engine -3.2 ps, top -5.8 ps (within 5% of the period) | run 09 in `runs/` (all levels from a clean copy) |
+| hold at FF, uncertainty 8 ps | bank -6.2 ps, engine -5.2 ps, top -5.2 ps before any clock tree or hold repair | run 09 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells | 231,279 (4 x 42,682 bank, 41,943 engine, 18,608 top) | runs 07 and 08 |
+| about 115,000 placed cells | 231,428 (4 x 42,682 bank, 42,092 engine, 18,608 top) | run 09 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | bank 3.0%, engine 2.5%, top 0.1% | runs 07 and 08 |
-| outline about 2:1, pins on their sides | 478.7 x 226.1 um, 2.12:1; links and broadcast north, memory and local south, ring and scan west | run 08, `scripts/check_floorplan.tcl` |
-| start utilization 46% in banks, 48% in the engine | 47.8% and 49.1% | run 07 |
+| SLVT at most 32% of cells | bank 3.0%, engine 2.9%, top 0.1% | run 09 |
+| outline about 2:1, pins on their sides | 478.7 x 226.1 um, 2.12:1; links and broadcast north, memory and local south, ring and scan west | run 09, `scripts/check_floorplan.tcl` |
+| start utilization 46% in banks, 48% in the engine | 47.8% and 49.4% | run 09 |
 | channels between partitions at most 12 um | 12 um | top floorplan |
 | port budgets, uncertainties, derates, drivers and loads | `signoff --early` passes sdc, constrained and exceptions at every level | CI |
 | insertion at most 600 ps, skew 100 ps | not measured: no clock tree yet | |
