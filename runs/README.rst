@@ -119,6 +119,43 @@ cells, taps included, without macros or partitions.
      - not routed
      - not routed
      - 6,100, 6,528, 3,567
+   * - `20 <20_engine_first_clock_tree.rst>`_
+     - ``egu_engine``, first clock tree and global routing
+     - global routing
+     - -48.7
+     - -0.050
+     - +6.0
+     - 0
+     - not routed
+     - not recorded
+   * - `21 <21_bank_clock_tree.rst>`_
+     - ``egu_bank``, clock tree, SRAM gates on the register tree
+     - clock tree
+     - -24.7
+     - -0.054
+     - +9.4
+     - not routed
+     - not routed
+     - 6,827
+   * - `22 <22_engine_detailed_route.rst>`_
+     - ``egu_engine``, detailed routing
+     - detailed routing (stopped, DRT-0255)
+     - -58.1
+     - -0.058
+     - +9.1
+     - 0
+     - not reached
+     - 7,425
+   * - `23 <23_bank_global_route.rst>`_
+     - ``egu_bank``, global routing
+     - global routing (failed)
+     - not timed
+     -
+     -
+     - 50,055
+     - not routed
+     - 6,827
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
-after the tree.
+after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
+stage became one module, so their databases are stale against the landing RTL.

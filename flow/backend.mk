@@ -1,0 +1,36 @@
+# partitions from the placed database to GDS: make LEVEL-cts, LEVEL-route, LEVEL-final; each
+# stage is stamped by flow/stage.sh like those in flow/flow.mk
+
+# detailed routing may take up to 8 threads when it runs alone
+ROUTE_THREADS ?= 4
+run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
+
+.PHONY: $(foreach level,$(PARTITIONS),$(level)-cts $(level)-global_route $(level)-detail_route \
+  $(level)-route $(level)-final $(level)-image)
+
+define backend_rules
+$(1)-cts: $(1)-repair
+	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/8_repair.stamp -- $(call run_openroad,$(1)) flow/cts.tcl
+
+$(1)-global_route: $(1)-cts
+	@$(STAGE) build/$(1)/11_global_route.stamp build/$(1)/11_global_route.odb -- flow/global_route.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/10_cts.stamp -- $(call run_openroad,$(1)) flow/global_route.tcl
+
+$(1)-detail_route: $(1)-global_route
+	@$(STAGE) build/$(1)/12_detail_route.stamp build/$(1)/12_detail_route.odb -- flow/detail_route.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/11_global_route.stamp -- $(call run_router,$(1)) flow/detail_route.tcl
+
+$(1)-route: $(1)-detail_route
+
+$(1)-final: $(1)-detail_route
+	@$(STAGE) build/$(1)/final.stamp build/$(1)/final.gds -- flow/finish.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/12_detail_route.stamp -- $(call run_openroad,$(1)) flow/finish.tcl
+	@cat build/$(1)/reports/final_summary.txt
+
+# layout picture for the run records
+$(1)-image: $(1)-final
+	env LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))

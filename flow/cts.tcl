@@ -1,0 +1,89 @@
+source flow/common.tcl
+load_stage 8_repair
+
+# SRAM clock gates
+# each SRAM clock pin hangs behind its own clock gate, which the tree builder would put on the
+# macro tree and clock about 150 ps ahead of the flops: the gates leave the root net for the build
+# and join a leaf of the register tree after it. An ICGx1 would drive the macro's clock pin at
+# about 390 ps of slew, so the gates take the x4 size.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set sram_gates {}
+foreach pin [get_pins -hierarchical */u_macro/*clk] {
+  set gate [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates $gate
+}
+
+# clock tree
+# no non-default rule on the trunk, because repair_timing on such a tree has stopped with ODB-0445
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# up through the tree's buffers to the clock port, never through a gate
+proc on_register_tree {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [llength [$net getBTerms]]
+}
+
+# each SRAM gate on the leaf net of the nearest flop that the register tree clocks
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+foreach gate $sram_gates {
+  lassign [$gate getLocation] x y
+  set ranked {}
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    lappend ranked [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop]
+  }
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+    if {[on_register_tree $leaf]} {
+      [$gate findITerm CLK] connect $leaf
+      puts "[$gate getName] on [$leaf getName]"
+      break
+    }
+  }
+}
+
+# tree and repair cells are legalized without the placement's one-site padding, which left no
+# room for the bank's hold buffers
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# port budgets move to the mean clock arrival once the tree exists
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+# setup, then hold with a margin for flat timing at the top
+repair_timing -setup -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup -scenes ss > $build/reports/cts_skew_ss.txt
+report_clock_skew -hold -scenes ff > $build/reports/cts_skew_ff.txt
+report_clock_latency -scenes ss > $build/reports/cts_latency_ss.txt
+
+save_stage 10_cts

@@ -1,0 +1,39 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 10_cts
+
+pin_access
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair against the routed parasitics; only the nets that moved are routed again
+# scan_en is held by case analysis in both modes, so neither buffer_ports nor repair_design
+# would buffer its fan-out to the clock gates: the case is lifted for this repair
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# the kit's technology LEF has no antenna rules, so there is nothing to repair
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route_electrical.txt
+
+save_stage 11_global_route
