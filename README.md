@@ -45,9 +45,11 @@ estimates until the levels are routed.
 
 The RTL, the reference model, the protocol models and the testbench are complete, and every
 level is placed on its floorplan with setup within 6 ps at SS. The design is **not signed off**:
-no level has a clock tree, routing or GDS yet, so `signoff run` has only run its function checks
-(`lock`, `design`, `bench`, `coverage`, `mutants`) and its early checks on placed or synthesized
-databases. Scan flops are not swapped in and the chains are not stitched. The placed cell count is
+the partitions have been through a first clock tree and global route (runs 20 to 23), but no level
+has a routed database or GDS yet, so `signoff run` has only run its function checks (`lock`,
+`design`, `bench`, `coverage`, `mutants`) and its early checks on placed or synthesized
+databases. The engine's detailed route stops at SRAM pins that lie off the M4 tracks, and the
+bank's global route overflows along its north edge. Scan flops are not swapped in and the chains are not stitched. The placed cell count is
 about twice the planned 115,000, for the reasons in the specification's "Cell count and lane
 count" section. Open items with their figures are listed in `signoff/pending`.
 
@@ -85,6 +87,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the CI checks (`scripts/ci.sh`); ends with `ci: N passed, N failed` |
 | `make egu_bank-place`, `make egu_engine-place`, `make egu-place` | synthesis to timing repair after placement for one level |
+| `make egu_engine-final`, `make egu_bank-final` | clock tree, routing and finish of a partition (not yet completing) |
 | `make model` | the protocol models (outside CI, about six minutes) |
 | `make fp-test` | the floating-point unit tests |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases |
