@@ -806,8 +806,9 @@ Verification results
 --------------------
 
 All twelve testbench runs pass on the RTL in about 3 seconds together. Sign-off's coverage check
-gave 99.7% of lines and 99.1% of branches over the runs at the top. Its mutant checks gave the
-figures below, each drawn from the level's own modules.
+gave 99.7% of lines and 99.3% of branches at the top, 100% and 100% in the bank and 99.8% and
+99.2% in the engine. Its mutant checks gave the figures below, each drawn from the level's own
+modules, in the CI run of the landing commit.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +818,7 @@ figures below, each drawn from the level's own modules.
      - Control logic
    * - ``egu``
      - 28 of 30
-     - 16 of 20
+     - 17 of 20
    * - ``egu_bank``
      - 29 of 30
      - 20 of 20
@@ -825,8 +826,7 @@ figures below, each drawn from the level's own modules.
      - 30 of 30
      - 18 of 20
 
-The top's figures were measured before the last bank cases were added. These survivors are
-left, with the reason no run reaches them:
+These survivors are left in the bank and the engine, with the reason no run reaches them:
 
 - ``egu_row_table``, the allocation bypass of slot 0 for port 0. The bypass matters only for a
   first beat of the row being allocated, whose address equals that of the beat in R, so the

@@ -38,7 +38,7 @@ estimates until the levels are routed.
 | port budgets, uncertainties, derates, drivers and loads | `signoff --early` passes sdc, constrained and exceptions at every level | CI |
 | insertion at most 600 ps, skew 100 ps | not measured: no clock tree yet | |
 | partitions to M5, top to M7; static IR drop 3% per rail | layer ranges set; not routed, IR not measured | |
-| testbench: twelve runs under 40 s, coverage 90%, mutants | twelve runs pass in about 2 s; lines 99.7%, branches 99.1% at the top | `signoff --only bench,coverage,mutants` |
+| testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage of lines and branches 99.7% and 99.3% (top), 100% and 100% (bank), 99.8% and 99.2% (engine); mutants caught 28/30 and 17/20 (top), 29/30 and 20/20 (bank), 30/30 and 18/20 (engine) | `signoff --only lock,design,bench,coverage,mutants` in CI |
 
 
 ## Status
