@@ -826,7 +826,7 @@ modules, in the CI run of the landing commit.
      - 30 of 30
      - 18 of 20
 
-These survivors are left in the bank and the engine, with the reason no run reaches them:
+These survivors are left, with the reason no run reaches them where one is known:
 
 - ``egu_row_table``, the allocation bypass of slot 0 for port 0. The bypass matters only for a
   first beat of the row being allocated, whose address equals that of the beat in R, so the
@@ -839,6 +839,13 @@ These survivors are left in the bank and the engine, with the reason no run reac
 - ``egu_engine_out``, the last-flit flag stuck at one. It slows the broadcast to one flit in three
   cycles, which no figure of this specification bounds; a 64-dimension row still retires every 64
   cycles.
+
+- ``egu_skid`` of the write port, the output register loaded whenever it is free. It then loads
+  payload while ``mem_wr_valid`` stays low, which the interface leaves undefined.
+- ``egu_bank_accumulate`` in bank 1, a constant bit of the read-data select, and ``egu_fp_add`` in
+  lane 3 of bank 3, one bit of the leading-zero count. Both are open test weaknesses: the
+  adder's corner cases now reach every lane of every bank, but this count bit still survives, and
+  the select has not been analysed.
 
 Gate-level simulation, equivalence and the crossing checks have not run yet, because no level
 has a final netlist.
