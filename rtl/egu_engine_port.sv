@@ -15,11 +15,10 @@ module egu_engine_port #(
 );
 
   // the port register and a spare behind it; the producer pushes only while the spare is
-  // empty, so ready reaches only the two valid bits and the port register's gate
+  // empty, so ready reaches only the two valid bits and the port register's load enable
   logic             spare_valid;
   logic [WIDTH-1:0] spare;
   logic             out_load;
-  logic             out_clk;
   logic             spare_clk;
 
   assign space = !spare_valid;
@@ -35,15 +34,12 @@ module egu_engine_port #(
     end
   end
 
-  egu_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    data <= spare_valid ? spare : push_data;
+  // ready comes from the other level late in the cycle, so the port register takes a load
+  // enable at its data pins rather than a clock gate, whose enable must settle a tree earlier
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      data <= spare_valid ? spare : push_data;
+    end
   end
 
   // the spare loads on every push behind a full port register and counts only if that one holds
