@@ -23,33 +23,34 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# every port is launched and captured by a flop at the other level: 750 ps outside, 328 ps inside
+# every port is launched and captured by a flop at the other level: 750 ps outside, 328 ps inside;
+# an input arrives no earlier than that flop's fastest clock-to-output, taken as 20 ps
 
 # ingress from the router strip
 set_input_delay {*}$core -max 750 [get_ports {in_valid* in_flit*}]
-set_input_delay {*}$core -min 0 [get_ports {in_valid* in_flit*}]
+set_input_delay {*}$core -min 20 [get_ports {in_valid* in_flit*}]
 set_output_delay {*}$core -max 750 [get_ports in_credit*]
 set_output_delay {*}$core -min 0 [get_ports in_credit*]
 
 # egress to the engine
 set_input_delay {*}$core -max 750 [get_ports {out_take out_pull done_valid done_slot*}]
-set_input_delay {*}$core -min 0 [get_ports {out_take out_pull done_valid done_slot*}]
+set_input_delay {*}$core -min 20 [get_ports {out_take out_pull done_valid done_slot*}]
 set_output_delay {*}$core -max 750 [get_ports {out_req out_hdr* out_valid out_data*}]
 set_output_delay {*}$core -min 0 [get_ports {out_req out_hdr* out_valid out_data*}]
 
 # reset from the top's register stage, which stands next to the pin: 300 ps outside, so
 # that the fan-out to every flop gets 778 ps inside
 set_input_delay {*}$core -max 300 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min 20 [get_ports rst_n]
 
 # spares
 set_input_delay {*}$core -max 750 [get_ports spare_in*]
-set_input_delay {*}$core -min 0 [get_ports spare_in*]
+set_input_delay {*}$core -min 20 [get_ports spare_in*]
 set_output_delay {*}$core -max 750 [get_ports spare_out*]
 set_output_delay {*}$core -min 0 [get_ports spare_out*]
 
 # scan
 set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 20 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

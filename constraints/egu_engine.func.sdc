@@ -23,17 +23,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# every port is launched and captured by a flop at the other level: 750 ps outside, 328 ps inside
+# every port is launched and captured by a flop at the other level: 750 ps outside, 328 ps inside;
+# an input arrives no earlier than that flop's fastest clock-to-output, taken as 20 ps
 
 # banks
 set_input_delay {*}$core -max 750 [get_ports {bank?_req bank?_hdr* bank?_valid bank?_data*}]
-set_input_delay {*}$core -min 0 [get_ports {bank?_req bank?_hdr* bank?_valid bank?_data*}]
+set_input_delay {*}$core -min 20 [get_ports {bank?_req bank?_hdr* bank?_valid bank?_data*}]
 set_output_delay {*}$core -max 750 [get_ports {bank?_take bank?_pull bank?_done_valid bank?_done_slot*}]
 set_output_delay {*}$core -min 0 [get_ports {bank?_take bank?_pull bank?_done_valid bank?_done_slot*}]
 
 # memory
 set_input_delay {*}$core -max 750 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data* mem_wr_ready mem_wr_sent}]
-set_input_delay {*}$core -min 0 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data* mem_wr_ready mem_wr_sent}]
+set_input_delay {*}$core -min 20 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data* mem_wr_ready mem_wr_sent}]
 set_output_delay {*}$core -max 750 [get_ports {mem_req_valid mem_req_row* mem_req_dims* mem_req_state mem_rsp_ready}]
 set_output_delay {*}$core -min 0 [get_ports {mem_req_valid mem_req_row* mem_req_dims* mem_req_state mem_rsp_ready}]
 set_output_delay {*}$core -max 750 [get_ports {mem_wr_valid mem_wr_row* mem_wr_beat* mem_wr_data* mem_wr_last}]
@@ -41,27 +42,27 @@ set_output_delay {*}$core -min 0 [get_ports {mem_wr_valid mem_wr_row* mem_wr_bea
 
 # broadcast
 set_input_delay {*}$core -max 750 [get_ports {bcast_ready bcast_sent}]
-set_input_delay {*}$core -min 0 [get_ports {bcast_ready bcast_sent}]
+set_input_delay {*}$core -min 20 [get_ports {bcast_ready bcast_sent}]
 set_output_delay {*}$core -max 750 [get_ports {bcast_valid bcast_flit*}]
 set_output_delay {*}$core -min 0 [get_ports {bcast_valid bcast_flit*}]
 
 # configuration
 set_input_delay {*}$core -max 750 [get_ports cfg_*]
-set_input_delay {*}$core -min 0 [get_ports cfg_*]
+set_input_delay {*}$core -min 20 [get_ports cfg_*]
 
 # reset from the top's register stage, which stands next to the pin: 300 ps outside, so
 # that the fan-out to every flop gets 778 ps inside
 set_input_delay {*}$core -max 300 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min 20 [get_ports rst_n]
 
 # spares
 set_input_delay {*}$core -max 750 [get_ports spare_in*]
-set_input_delay {*}$core -min 0 [get_ports spare_in*]
+set_input_delay {*}$core -min 20 [get_ports spare_in*]
 set_output_delay {*}$core -max 750 [get_ports spare_out*]
 set_output_delay {*}$core -min 0 [get_ports spare_out*]
 
 # scan
 set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 20 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

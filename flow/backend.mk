@@ -1,12 +1,12 @@
-# partitions from the placed database to GDS: make LEVEL-cts, LEVEL-route, LEVEL-final; each
+# every level from the placed database to GDS: make LEVEL-cts, LEVEL-route, LEVEL-final; each
 # stage is stamped by flow/stage.sh like those in flow/flow.mk
 
 # detailed routing may take up to 8 threads when it runs alone
 ROUTE_THREADS ?= 4
 run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
 
-.PHONY: $(foreach level,$(PARTITIONS),$(level)-cts $(level)-global_route $(level)-detail_route \
-  $(level)-route $(level)-final $(level)-image)
+.PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route \
+  $(level)-route $(level)-final $(level)-image) $(foreach level,$(PARTITIONS),$(level)-abstract)
 
 define backend_rules
 $(1)-cts: $(1)-repair
@@ -33,4 +33,15 @@ $(1)-image: $(1)-final
 	env LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
+$(foreach level,$(PARTITIONS) egu,$(eval $(call backend_rules,$(level))))
+
+# abstracts of a routed partition for the top: LEF, and Liberty at SS, TT and FF, one corner a
+# session
+define abstract_rules
+$(1)-abstract: $(1)-final
+	@$(STAGE) build/$(1)/abstract.stamp build/$(1)/abstract/$(1).lef -- flow/abstract.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/final.stamp -- \
+	  bash -c 'for corner in ss tt ff; do env CORNERS=$$$$corner $(call run_openroad,$(1)) flow/abstract.tcl || exit 1; done'
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))

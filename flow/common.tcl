@@ -2,6 +2,7 @@ source flow/platform.tcl
 
 set level $::env(LEVEL)
 set build build/$level
+if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
 source flow/$level.tcl
 
 set_thread_count $::env(NUM_THREADS)

@@ -69,13 +69,20 @@ puts $summary [format "cell area       %8.1f um2" $cell_area]
 puts $summary [format "route markers   %8d" $markers]
 close $summary
 
-# GDS: the kit's cells merged into the DEF by the platform's layer map. The SRAM macros have no
-# layout in the kit, so their cells stay empty and count as black boxes.
+# GDS: the kit's cells, and at the top the partitions' own GDS, merged into the DEF by the
+# platform's layer map. The SRAM macros have no layout in the kit, so their cells stay empty and
+# count as black boxes. LEF paths in the layer file count from the DEF's folder, so they are absolute.
 set handle [open $platform_dir/KLayout/asap7.lyt]
 set tech [read $handle]
 close $handle
 set lef_entries ""
-foreach lef [concat $tech_lef $cell_lefs $macro_lefs] {
+set partition_lefs {}
+set partition_gds {}
+foreach partition [partition_names] {
+  lappend partition_lefs [file normalize build/$partition/abstract/$partition.lef]
+  lappend partition_gds [file normalize build/$partition/final.gds]
+}
+foreach lef [concat $tech_lef $cell_lefs $macro_lefs $partition_lefs] {
   append lef_entries "<lef-files>$lef</lef-files>"
 }
 regsub {<lef-files>.*?</lef-files>} $tech $lef_entries tech
@@ -83,7 +90,7 @@ set handle [open $build/klayout.lyt w]
 puts -nonewline $handle $tech
 close $handle
 
-set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
+set gds_files [concat [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds] $partition_gds]
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$level -rd in_def=$build/final.def -rd in_files=$gds_files \
   -rd seal_file= -rd layer_map= -rd out_file=$build/final.gds -rd tech_file=$build/klayout.lyt \

@@ -70,16 +70,7 @@ endef
 
 $(foreach level,$(PARTITIONS) egu,$(eval $(call level_rules,$(level))))
 
-# abstracts of a placed partition for the top: LEF, and Liberty one corner a session
-define abstract_rules
-$(1)-abstract: $(1)-report
-	@$(STAGE) build/$(1)/abstract.stamp build/$(1)/abstract/$(1).lef -- flow/abstract.tcl \
-	  $(call flow_inputs,$(1)) build/$(1)/8_repair.stamp -- \
-	  bash -c 'env CORNERS=ss $(call run_openroad,$(1)) flow/abstract.tcl && env CORNERS=ff $(call run_openroad,$(1)) flow/abstract.tcl'
-endef
-
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
-
+# the top places on the partitions' abstracts, which come from their routed databases
 place: egu_bank-place egu_engine-place egu-place
 
 # CI: the bank through global placement, then its constraints, macros and supplies

@@ -21,7 +21,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+repair_timing -hold -hold_margin 5 -max_utilization 80
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -64,6 +64,37 @@ switch $level {
   }
 }
 
+# every macro pin on an M4 track: rows put a macro's origin on a 270 nm grid, and pins off the
+# 48 nm track grid get no planar access in detailed routing (DRT-0255)
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_tracks [lsort -integer [[$block findTrackGrid $m4] getGridY]]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+foreach name $macros {
+  set inst [$block findInst $name]
+  set offset ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m4} continue
+        set centre [expr {([lindex [$inst getLocation] 1] * 2 + [$box yMin] + [$box yMax]) / 2}]
+        set offset [expr {($centre - $m4_first) % $m4_pitch}]
+        break
+      }
+      if {$offset ne ""} break
+    }
+    if {$offset ne ""} break
+  }
+  if {$offset eq ""} continue
+  # the box is in the master's frame; orientations used here keep y, so the shift holds
+  set shift [expr {$offset <= $m4_pitch / 2 ? -$offset : $m4_pitch - $offset}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  puts [format "%s moved %+d nm onto the M4 tracks" $name [expr {$shift * 1000 / $dbu}]]
+}
+
 # each macro fixed, with a hard keep-out of one halo around it
 set halo [expr {round($macro_halo * $dbu)}]
 foreach name $macros {

@@ -87,13 +87,18 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
-# the partitions stand here by their RTL ports until their hardened views (LEF, GDS and
-# Liberty per corner) are built
+# hardened partitions: views written from each routed partition, one corner a session
 [[macro]]
 name = "egu_bank"
+lef = "build/egu_bank/abstract/egu_bank.lef"
+gds = "build/egu_bank/final.gds"
+lib = { slow = "build/egu_bank/abstract/egu_bank_ss.lib", typical = "build/egu_bank/abstract/egu_bank_tt.lib", fast = "build/egu_bank/abstract/egu_bank_ff.lib" }
 
 [[macro]]
 name = "egu_engine"
+lef = "build/egu_engine/abstract/egu_engine.lef"
+gds = "build/egu_engine/final.gds"
+lib = { slow = "build/egu_engine/abstract/egu_engine_ss.lib", typical = "build/egu_engine/abstract/egu_engine_tt.lib", fast = "build/egu_engine/abstract/egu_engine_ff.lib" }
 
 [[allow]]
 what = "constant_output"

@@ -10,38 +10,38 @@ gds = "build/egu_bank/final.gds"
 # takes 750 ps of the period with its wire; the reset comes from a register next to the pins
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
+input_ns = [0.02, 0.3]
 output_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "out_take"
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "out_pull"
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "done_*"
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "spare_in*"
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
