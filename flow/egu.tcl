@@ -18,4 +18,4 @@ set routability_driven 0
 
 # test
 set scan_chains 5
-set scan_stitched 0
+set scan_stitched 1

@@ -1,5 +1,7 @@
 # floorplan
-set die_height 190.08
+# scan flops add about 11% of cell area, and the height grows with the width to keep the
+# top near 2:1
+set die_height 200.88
 set core_margin 1.08
 set utilization 0.46
 set utilization_band 0.05
@@ -17,7 +19,7 @@ set routability_driven 1
 
 # test
 set scan_chains 4
-set scan_stitched 0
+set scan_stitched 1
 
 # die width grid: whole sites and M3 and M5 track pitches
 set width_grid 0.432

@@ -6,6 +6,10 @@ read_verilog $build/1_synth.v
 link_design $level
 read_constraints
 
+# scan flops, before the die is sized
+source flow/scan.tcl
+scan_swap_flops
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

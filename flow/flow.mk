@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 PARTITIONS = egu_bank egu_engine
 
 rtl_files = $(shell tclsh flow/design_files.tcl $(DESIGN_DIR)/$(1).json)
-flow_inputs = flow/common.tcl flow/platform.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc build/platform/lib.stamp
+flow_inputs = flow/common.tcl flow/platform.tcl flow/scan.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc build/platform/lib.stamp
 run_openroad = env LEVEL=$(1) NUM_THREADS=$(NUM_THREADS) $(OPENROAD)
 
 .PHONY: platform place ci-place $(foreach level,$(PARTITIONS) egu,$(level)-synth $(level)-floorplan \

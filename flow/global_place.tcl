@@ -7,4 +7,8 @@ if {$routability_driven} {
 }
 global_placement {*}$options
 
+# scan chains by location
+source flow/scan.tcl
+scan_stitch_chains $build/reports/scan_chains.txt
+
 save_stage 6_global_place

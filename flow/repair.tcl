@@ -1,10 +1,14 @@
 source flow/common.tcl
 load_stage 7_detail_place
 
-# a buffer at every port, so that the block's pins see one known load and drive
+# a buffer at every port, so that the block's pins see one known load and drive; scan_en is
+# held by case analysis in both modes, which keeps buffer_ports and repair_design off its
+# fan-out to every scan flop, so the case is lifted for them
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 # bounded effort, so that a path the RTL must fix does not hold the run for hours
 repair_timing -setup -repair_tns 20 -max_iterations 3000 -max_utilization 80
 
