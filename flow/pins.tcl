@@ -74,14 +74,17 @@ proc place_edge {pins side layers from to} {
 switch $level {
   egu_bank {
     # ingress on the north edge, bit k of the five streams side by side, all on M3: banks 2 and 3
-    # are mirrored, and no mirror line keeps both the M3 and the M5 track grids on their tracks
+    # are mirrored, and no mirror line keeps both the M3 and the M5 track grids on their tracks.
+    # The row fields (bits 128 to 159) and the control pins sit mid-edge, because the row table
+    # that compares them made the north-east corner overflow in global routing at the edge's end.
     set streams {}
     for {set p 0} {$p < 5} {incr p} {
-      lappend streams [bus in_flit$p 176]
+      set flit [bus in_flit$p 176]
+      lappend streams [concat [lrange $flit 0 63] [lrange $flit 128 159] [lrange $flit 64 127] [lrange $flit 160 175]]
     }
     set bits [interleave {*}$streams]
     set control [concat [bus in_valid 5] [bus in_credit 5]]
-    set ingress [concat [lrange $bits 0 439] $control [lrange $bits 440 end]]
+    set ingress [concat [lrange $bits 0 399] $control [lrange $bits 400 end]]
     place_edge $ingress north {M3} $core_margin [expr {$die_width - $core_margin}]
 
     # egress on the east edge, toward the engine, below the router strip's overflow band
