@@ -59,10 +59,11 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
-# scan: chains 0 to 3 in the core domain, chain 4 in the ring domain
-set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# scan: chains 0 to 3 in the core domain, chain 4 in the ring domain; the chains link flops
+# that are timed in this mode too, so the core ports get the link ports' budget
+set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 555 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]

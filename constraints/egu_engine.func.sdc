@@ -61,8 +61,8 @@ set_input_delay {*}$core -min 20 [get_ports spare_in*]
 set_output_delay {*}$core -max 750 [get_ports spare_out*]
 set_output_delay {*}$core -min 0 [get_ports spare_out*]
 
-# scan
-set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in*}]
+# scan: the chains link flops of both levels, which are timed in this mode too
+set_input_delay {*}$core -max 750 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 20 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -max 750 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
