@@ -67,6 +67,11 @@ foreach gate $sram_gates {
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
+# shift links leaf by leaf: on a trial of the scan bank, hold endpoints below 5 ps fell from
+# 4,317 (3,151 of them SI pins) to 1,689 (539)
+source flow/scan.tcl
+scan_reorder_by_leaf
+
 # port budgets move to the mean clock arrival once the tree exists
 set ::clock_tree_built 1
 read_constraints
