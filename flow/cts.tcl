@@ -70,6 +70,7 @@ detailed_placement
 # shift links leaf by leaf: on a trial of the scan bank, hold endpoints below 5 ps fell from
 # 4,317 (3,151 of them SI pins) to 1,689 (539)
 source flow/scan.tcl
+source flow/scan_reorder.tcl
 scan_reorder_by_leaf
 
 # port budgets move to the mean clock arrival once the tree exists
