@@ -1,7 +1,9 @@
 # floorplan
 set router_strip 24.0
 set south_strip 12.0
-set channel 12.0
+# place_macro moves a block up to one pin grid (0.144 um) east to put its pins on the tracks, so the
+# channels are aimed that much short of 12 um
+set channel 11.856
 set edge_margin 6.48
 set core_margin 1.08
 set macro_halo 1.08

@@ -72,3 +72,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out[0]", "spare_out[1]", "spare_out[2]", "spare_out[3]"]
+reason = "spare ports for the two planned late changes, driven low until a change uses them"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in[0]", "spare_in[1]", "spare_in[2]", "spare_in[3]"]
+reason = "spare ports for the two planned late changes, read by nothing until a change uses them"

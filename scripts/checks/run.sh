@@ -1,0 +1,54 @@
+#!/bin/bash
+# runs sign-off on every level and the own checks (all), or the own checks alone (checks), each on
+# whatever the others left, and ends with a summary that fails if any step failed
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+results=build/checks
+mkdir -p "$results"
+threads=${NUM_THREADS:-4}
+summary=()
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  "$@" 2>&1 | tee "$results/$name.log"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(grep -v '^\s*$' "$results/$name.log" | tail -n 1)
+  if [ "$status" -ne 0 ]; then
+    failed=$((failed + 1))
+    summary+=("$(printf '%-20s FAIL  %s' "$name" "$verdict")")
+  else
+    summary+=("$(printf '%-20s ok    %s' "$name" "$verdict")")
+  fi
+}
+
+# signoff exits 0 on PASS and on OPEN, where every miss stands in signoff/pending
+if [ "${1:-checks}" = all ]; then
+  for level in egu_bank egu_engine egu; do
+    step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$threads"
+  done
+fi
+
+# the clock tree is judged in the SS session of the flat timing
+step flat_timing python3 scripts/checks/flat_timing.py
+step clock_tree python3 scripts/checks/clock_tree.py
+step placed_cells python3 scripts/checks/placed_cells.py
+step slvt_share python3 scripts/checks/slvt_share.py
+step outline_pins python3 scripts/checks/outline_pins.py
+step start_utilization python3 scripts/checks/start_utilization.py
+step channels python3 scripts/checks/channels.py
+step ir_drop_sum python3 scripts/checks/ir_drop_sum.py
+
+# every chain of every level flushed, and the flush seen to fail on swapped links
+for level in egu_bank egu_engine egu; do
+  step scan_shift_$level bash scripts/scan_shift.sh $level
+done
+step scan_shift_selftest bash scripts/scan_shift_selftest.sh
+
+echo "== summary"
+printf '%s\n' "${summary[@]}" | tee "$results/summary.txt"
+echo "signoff: $((${#summary[@]} - failed)) passed, $failed failed" | tee -a "$results/summary.txt"
+[ "$failed" -eq 0 ]
