@@ -23,9 +23,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 80
 repair_timing -hold -hold_margin 5 -max_utilization 80
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+# the bank's incremental route after the timing repair had not ended after 55 minutes, where a
+# full route of the block takes about a minute
+global_route -congestion_report_file $build/reports/congestion_repair_timing.rpt
 check_placement -verbose
 
 # the kit's technology LEF has no antenna rules, so there is nothing to repair
