@@ -24,9 +24,12 @@ repair_timing -setup -max_utilization 80
 repair_timing -hold -hold_margin 5 -max_utilization 80
 repair_design
 detailed_placement
-# the bank's incremental route after the timing repair had not ended after 55 minutes, where a
-# full route of the block takes about a minute
-global_route -congestion_report_file $build/reports/congestion_repair_timing.rpt
+# after the timing repair the bank's north edge held hundreds of new buffers, and the router's
+# overflow passes there had not ended after 55 minutes (incremental) or 8 (full), where the
+# first full route took about a minute: a bounded number of passes is taken, and the detailed
+# router clears what overflow remains
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $build/reports/congestion_repair_timing.rpt
 check_placement -verbose
 
 # the kit's technology LEF has no antenna rules, so there is nothing to repair
