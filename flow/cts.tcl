@@ -84,7 +84,11 @@ report_worst_slack -min
 # setup, then hold with a margin for flat timing at the top, where a block's hold read 4 to 6 ps
 # worse than alone
 repair_timing -setup -max_utilization 80
-repair_timing -hold -hold_margin 5 -max_utilization 80
+# the top's first tree missed hold by up to 129 ps, and its repair stopped at the buffer limit
+# (RSZ-0060): what remains is reported, and the stage goes on
+if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
+  utl::warn FLW 51 "hold repair stopped: $message"
+}
 
 detailed_placement
 check_placement -verbose

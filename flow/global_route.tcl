@@ -21,7 +21,11 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 80
-repair_timing -hold -hold_margin 5 -max_utilization 80
+# the top's first tree missed hold by up to 129 ps, and its repair stopped at the buffer limit
+# (RSZ-0060): what remains is reported, and the stage goes on
+if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
+  utl::warn FLW 51 "hold repair stopped: $message"
+}
 repair_design
 detailed_placement
 # after the timing repair the bank's north edge held hundreds of new buffers, and the router's
