@@ -3,7 +3,9 @@ set ::clock_tree_built 1
 load_stage 10_cts
 
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+# the top's first route was still in its overflow passes after 20 minutes: a bounded number of
+# passes is taken, and the overflow that remains is reported here and in the congestion report
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
