@@ -32,11 +32,11 @@ default), so that they repeat exactly.
    * - floorplan
      - ``floorplan.tcl``
      - ``2_floorplan.odb``
-     - die and core from the synthesized area, tracks
+     - every flop swapped to the SDFH of its drive and Vt, then die and core from the area, tracks
    * - macros
      - ``macros.tcl``
      - ``3_macros.odb``
-     - SRAMs or partitions placed by query, keep-outs, taps and end caps
+     - SRAMs or partitions placed by query, SRAM pins on the M4 tracks, keep-outs, taps and end caps
    * - pins
      - ``pins.tcl``
      - ``4_pins.odb``
@@ -48,7 +48,7 @@ default), so that they repeat exactly.
    * - global placement
      - ``global_place.tcl``
      - ``6_global_place.odb``
-     - routability-driven
+     - routability-driven, then the scan chains stitched by location
    * - detailed placement
      - ``detail_place.tcl``
      - ``7_detail_place.odb``
@@ -56,19 +56,37 @@ default), so that they repeat exactly.
    * - timing repair
      - ``repair.tcl``
      - ``8_repair.odb``
-     - port buffers, design rules, setup repair of bounded effort
+     - port buffers, design rules (``scan_en`` fan-out too), setup repair of bounded effort
    * - report
      - ``report.tcl``
      - ``reports/``
      - setup at SS, hold at FF, cells by threshold voltage, utilization
+   * - clock tree
+     - ``cts.tcl``, ``scan_reorder.tcl``
+     - ``10_cts.odb``
+     - SRAM clock gates moved onto the register tree, chains reordered leaf by leaf, port
+       budgets at the mean arrival, setup and hold repair (hold margin 5 ps)
+   * - global routing
+     - ``global_route.tcl``
+     - ``11_global_route.odb``
+     - M2 to M5 (top M7), design-rule, setup and hold repair on the routed estimate
+   * - detailed routing
+     - ``detail_route.tcl``
+     - ``12_detail_route.odb``
+     - ``ROUTE_THREADS`` threads
+   * - finish
+     - ``finish.tcl``
+     - ``final.odb``, ``final.gds``
+     - fill, extraction, final reports, GDS with the partitions' GDS merged at the top
    * - abstract (partitions)
      - ``abstract.tcl``
      - ``abstract/``
-     - LEF, and Liberty for SS and FF, each corner in a session of its own
+     - LEF, and Liberty for SS, TT and FF from the routed database and its SPEF, each corner
+       in a session of its own, without port drivers
 
 ``make egu_bank-place`` (and ``egu_engine-place``, ``egu-place``) runs a level through the
-report, and ``make place`` runs all three. The top's floorplan waits for both partitions'
-abstracts. Setup is timed at the SS corner and hold at the FF corner, with the kit's NLDM views of
+report, and ``make place`` runs all three. ``make LEVEL-final`` continues to GDS. The top's
+floorplan waits for both partitions' abstracts, which are written from their routed databases. Setup is timed at the SS corner and hold at the FF corner, with the kit's NLDM views of
 all three threshold voltages loaded for both.
 
 ``make ci-place`` takes the bank from RTL through global placement and then runs
@@ -91,11 +109,9 @@ height, rounded up to 0.432 um, which is a whole number of sites and of M3 and M
 The first synthesis gave the bank about twice and the engine about 1.7 times the planned cell
 area. At the planned height of 156 um the die would have been about 2.6:1. The partition height
 was therefore raised to keep the outline near 2:1 with the strips and channels as planned. With
-the partitions' core area A, the die is 71.76 + A / (h − 2.16) um wide and h + 36 um tall, so a
-2:1 outline needed h of about 189 um for the first netlists. The height is 190.08 um, a multiple
-of 2.16 um, which is a whole number of rows and of M4 tracks. The banks have grown since, and
-the die is now 2.12:1; with the present netlists a 2:1 outline needs 196.56 um, which is to
-be set once at RTL freeze, since every level is placed again when it changes.
+the partitions' core area A, the die is 71.76 + A / (h − 2.16) um wide and h + 36 um tall. Scan
+flops are swapped in before the die is sized, and add about 11% of cell area, so the height is
+200.88 um, a multiple of 2.16 um, which is a whole number of rows and of M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -108,16 +124,16 @@ be set once at RTL freeze, since every level is placed again when it changes.
      - Die (um)
    * - ``egu_bank``
      - 40,866
-     - 5,810
+     - 6,429 with scan flops
      - 4 x 280.9
-     - 45.9%
-     - 82.512 x 190.08
+     - 45.8%
+     - 85.104 x 200.88
    * - ``egu_engine``
      - 40,380
-     - 6,278
+     - 7,195 with scan flops
      - 2 x 702.2
-     - 47.8%
-     - 87.696 x 190.08
+     - 47.9%
+     - 92.448 x 200.88
    * - ``egu``
      - 16,556
      - 2,970
@@ -142,7 +158,9 @@ a keep-out of 1.08 um, where no row is made and no cell is placed.
 
 At the top the partitions are placed west to east as bank 0, bank 1, the engine, bank 2 and bank
 3, at the top of the 12 um south strip. ``place_macro`` puts each on the track grid, so the
-mirrored banks' pins land on their tracks too.
+mirrored banks' pins land on their tracks too. Inside a partition every SRAM is moved by a few
+nanometres so that its M4 pins lie on M4 tracks, since pins off the track grid got no planar
+access and stopped detailed routing (run 22).
 
 Pin plan
 --------
@@ -157,7 +175,8 @@ Pin plan
    * - bank north
      - 890: ``in_flit0`` to ``in_flit4``, ``in_valid``, ``in_credit``
      - M3
-     - bit k of the five streams side by side, valids and credits in the middle
+     - bit k of the five streams side by side; bits 0 to 63, the row fields (bits 128 to 159)
+       with the valids and credits in their middle, bits 64 to 127, bits 160 to 175
    * - bank east (toward the engine)
      - 176: ``out_*``, ``done_*``
      - M4
@@ -196,7 +215,12 @@ density. The bank's width is a multiple of both pitches, so a mirrored bank keep
 the M3 tracks (36 nm pitch, 9 nm offset) only if its left edge is 18 nm past a multiple of 36 nm,
 and its M5 pins on the M5 tracks (48 nm pitch, 12 nm offset) only if the edge is 24 nm past a
 multiple of 48 nm. No position meets both, and both layers are right-way-on-grid-only. On M3
-alone the 890 pins stand every 2.2 tracks on average.
+alone the 890 pins stand every 2.2 tracks on average. The row fields stand mid-edge, because
+the row table compares them and, at the end of the edge, made the north-east corner overflow in
+global routing (run 24).
+
+At the top the channels are aimed at 11.856 um, because ``place_macro`` moves a block up to one
+pin grid (0.144 um) east to put its pins on their tracks.
 
 Power grid
 ==========
@@ -272,12 +296,12 @@ Changes from the planned floorplan
      - Reason
    * - partition height
      - 156 um
-     - 190.08 um
-     - the synthesized areas, to keep the outline near 2:1
+     - 200.88 um
+     - the synthesized areas with scan flops, to keep the outline near 2:1
    * - bank, engine width
      - 60.5 um, 74.5 um
-     - 82.512 um, 87.696 um
-     - synthesized cell area at the starting utilizations
+     - 85.104 um, 92.448 um
+     - synthesized cell area with scan flops at the starting utilizations
    * - die
      - 377 x 192 um
      - 478.704 x 226.08 um

@@ -469,7 +469,10 @@ judged with margin.
 Scan plan
 =========
 
-Scan uses the kit's SDFH flops, swapped in by script after placement and stitched by location.
+Scan uses the kit's SDFH flops, swapped in by script before the die is sized and stitched by
+location after global placement. Once the clock tree stands, each chain keeps its flops, its
+first and its last, and visits the rest one clock leaf at a time, so that a shift link shares its
+whole clock path and needs no hold buffer.
 Every partition has four chains. Top chain k (0 to 3) enters at ``scan_in[k]``, passes chain k of
 ``u_bank0``, ``u_bank1``, ``u_engine``, ``u_bank2`` and ``u_bank3`` in that order, then the top's
 own chain-k flops stitched by location back toward the west edge, and leaves at ``scan_out[k]``.
@@ -499,6 +502,15 @@ sign-off configuration with the same limits.
 Each change adds at most 150 cells in all, a bank counted once, moves at most 1% of the cells and
 adds no clock buffer. New flops join existing clock leaves and scan chains by script. The flow
 leaves whitespace near the adders' outputs and near the admission logic for them.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``b868a80``. Its last change put the engine's port register on a load
+enable at its data pins in place of a clock gate, because the memory write port's ready input
+reached that gate's enable and failed setup by 58 ps after global routing (run 22). Any later
+change to ``rtl/`` or ``models/`` needs a reason from a report, a review finding or a failing
+test, given in its commit message.
 
 Timing budgets
 ==============
@@ -716,24 +728,34 @@ Own scripts
 -----------
 
 Sign-off does not trace scan chains, time the levels together or measure every target, so the
-project's own scripts cover these.
+project's own scripts cover these. ``make signoff`` builds every level to GDS, runs ``signoff run``
+on the bank, the engine and the top, then every script below, and fails if any of them failed.
+Each script fails when it cannot read its inputs, and ``scripts/checks/selftest.sh`` and
+``scripts/scan_shift_selftest.sh`` show each failing on a bad input.
 
 .. list-table::
    :header-rows: 1
 
    * - Script
      - Checks
-   * - scan shift simulation
-     - a pattern flushed through every chain of the final netlist
-   * - four-state simulation (Icarus)
+   * - ``scripts/scan_shift.sh``
+     - a pattern flushed through every chain of a level's final netlist (the top with both
+       partitions' netlists), each chain at its stitched length
+   * - ``scripts/xcheck.sh`` (Icarus)
      - no control output is unknown after reset
-   * - flat timing
-     - every level's final netlist and parasitics linked together, at the slow and fast
-       corners: boundary paths, hold at the boundaries, insertion and skew over all levels, the
-       20 ps boundary balance
-   * - targets
-     - SLVT share, outline, starting utilization, channel width, pin sides, macro orientation,
-       routing layers and the late changes' cell count, over all levels
+   * - ``scripts/checks/flat_timing.py``
+     - every level's final netlist and parasitics linked together, setup at SS and hold at FF,
+       with the paths across a partition boundary listed apart
+   * - ``scripts/checks/clock_tree.py``
+     - insertion at most 600 ps to every flop and SRAM clock pin at SS, and skew at most 100 ps,
+       over all levels
+   * - ``scripts/checks/placed_cells.py``, ``slvt_share.py``
+     - placed cells over all levels against about 115,000 (within 10%), SLVT at most 32%
+   * - ``scripts/checks/outline_pins.py``, ``start_utilization.py``, ``channels.py``
+     - outline 1.8 to 2.2, pin sides, starting utilization within one point, channels at most
+       12 um
+   * - ``scripts/checks/ir_drop_sum.py``
+     - a partition's worst static drop plus the top's, per rail, at most 3%
 
 Results
 =======
