@@ -5,95 +5,34 @@
 // cycles late still samples the old data.
 `timescale 1ns/1ps
 
-module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output reg QN;
-  input D, SE, SI, CLK;
-
-  always @(posedge CLK)
-    QN <= SE ? ~SI : ~D;
-endmodule
-
-module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output reg QN;
-  input D, SE, SI, CLK;
-
-  always @(posedge CLK)
-    QN <= SE ? ~SI : ~D;
-endmodule
-
-module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output reg QN;
-  input D, SE, SI, CLK;
-
-  always @(posedge CLK)
-    QN <= SE ? ~SI : ~D;
-endmodule
-
-module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output reg QN;
-  input D, SE, SI, CLK;
-
-  always @(posedge CLK)
-    QN <= SE ? ~SI : ~D;
+// every drive strength shares one model
+`define SCAN_FLOP(name) \
+module name (QN, D, SE, SI, CLK); \
+  output reg QN; \
+  input D, SE, SI, CLK; \
+  always @(posedge CLK) \
+    QN <= SE ? ~SI : ~D; \
 endmodule
 
 // latch transparent while the clock is low
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg open;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open <= ENA | SE;
-
-  assign GCLK = CLK & open;
+`define CLOCK_GATE(name) \
+module name (GCLK, ENA, SE, CLK); \
+  output GCLK; \
+  input ENA, SE, CLK; \
+  reg open; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      open <= ENA | SE; \
+  assign GCLK = CLK & open; \
 endmodule
 
-module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg open;
+`SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_R)
 
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open <= ENA | SE;
-
-  assign GCLK = CLK & open;
-endmodule
-
-module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg open;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open <= ENA | SE;
-
-  assign GCLK = CLK & open;
-endmodule
-
-module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg open;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open <= ENA | SE;
-
-  assign GCLK = CLK & open;
-endmodule
-
-module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg open;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open <= ENA | SE;
-
-  assign GCLK = CLK & open;
-endmodule
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
