@@ -172,6 +172,14 @@ their orientation and pin side, but the bank's global route has not run.
      - flat-timing script at the fast corner
      - open
 
+The open findings stand as follows after runs 25 and 26. Finding 9 needs the sign-off power and
+IR checks of the bank and the top; the engine's pass, but the top has no routed database. Finding
+10 is confirmed: the top's first global route ended with 3,923 overflow on M2, M4 and M6, 2,642
+of its 2,710 congested cells in the router strip and the partitions' northern band (run 26).
+Finding 14 stays open: the bank's first global route had no overflow (run 25, against 50,055 in
+run 23), but the route after its repairs ended at 178 and its detailed routing had not cleared
+its last markers. Finding 15 waits for the flat-timing script, which needs the routed top.
+
 Second review
 =============
 

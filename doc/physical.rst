@@ -322,6 +322,10 @@ Changes from the planned floorplan
 Results
 =======
 
+The routed figures of the partitions (run 25) and the top's first clock tree and global route
+(run 26) are in the specification's "Results" and in the run records. The table below is the
+placement of run 09, before scan.
+
 Placed timing, with ideal clocks, at the SS corner for setup and the FF corner for hold, after
 the repair stage. The SRAMs are timed on their typical view with a 10% derate and the top on
 the partitions' abstracts, so these are estimates. Hold is repaired after the clock tree.

@@ -761,9 +761,9 @@ Results
 =======
 
 The figures below come from the flow's runs recorded under ``runs/`` and from the testbench on the
-RTL of the same commit. Slack is at SS for setup and at FF for hold, with ideal clocks after
-placement and timing repair, and the SRAMs are timed on their typical view with a 10% derate, so
-every timing figure is an estimate until the levels are routed.
+RTL of the same commit. Slack is at SS for setup and at FF for hold. Placement figures have ideal
+clocks, and routed figures come from extracted parasitics. The SRAMs are timed on their typical
+view with a 10% derate.
 
 .. list-table::
    :header-rows: 1
@@ -786,8 +786,8 @@ every timing figure is an estimate until the levels are routed.
      - flow synthesis (first synthesis: 16,492)
    * - placed cells over all levels
      - about 115,000
-     - 231,428 (4 x 42,682, 42,092, 18,608)
-     - run 09
+     - 270,530 (4 x 48,038 bank after global routing, 51,640 engine, 26,738 top after its clock tree; ``scripts/checks/placed_cells.py``)
+     - runs 25, 26
    * - worst setup slack after placement at SS
      - no worse than -55 ps
      - bank -2.4 ps, engine -3.2 ps, top -5.8 ps
@@ -800,10 +800,23 @@ every timing figure is an estimate until the levels are routed.
      - within the previous row's steps
      - 99 cycles (write_before_read), rows retire every 64 cycles in ``workload``
      - ``write_before_read``, ``workload``
-   * - router strip overflow, IR drop, insertion and skew
-     - zero, 3%, 600 ps, 100 ps
-     - not measured yet; no level is routed
-     -
+   * - worst slack after routing, extracted
+     - no miss
+     - engine -32.8 ps setup, -7.5 ps hold; bank -46.9 ps on its global route's estimate, -44.6 ps on its global route's estimate; top not routed
+     - run 25 and its sign-off
+   * - router strip overflow at the top's global route
+     - zero
+     - 3,923
+     - run 26
+   * - insertion and skew at SS
+     - 600 ps, 100 ps
+     - engine 305 to 466 ps (162 ps); the top's first tree reaches the partition pins at 454 ps
+       and its own flops at up to 1,045 ps
+     - runs 25, 26
+   * - static IR drop per rail
+     - 1.0% in a partition, 3% summed
+     - engine within 1.0% (sign-off ir passes); sum not measured, the top is not routed
+     - run 25
 
 Cell count and lane count
 -------------------------

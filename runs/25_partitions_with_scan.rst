@@ -85,3 +85,30 @@ An ECO stage was tried on run 24's routed engine: repair on extracted parasitics
 slew, 14 for hold), then incremental global routing and detailed routing. The detailed router
 took every net again with the old wires in place (728,405 markers at 40% of its first
 iteration), so the trial was stopped and no ECO stage is in the flow yet.
+
+Bank
+====
+
+The clock tree took 2,845 hold buffers (run 24 without scan: 3,002) and ended at -0.4 ps setup
+and +4.7 ps hold, with the flops and SRAM clock pins between 342 ps and 465 ps at SS. The first
+global route had no overflow (run 23: 50,055; run 24: 519), which the row fields mid-edge gave.
+After the repairs (95 setup buffers, 237 hold buffers), the router's overflow passes did not end
+in 55 minutes (incremental) or 8 minutes (full), so the flow now bounds them at ten, and that
+route ended at 178 overflow, all single tracks::
+
+  M2              384782        223116           57.99%             1 /  0 / 10
+  M3              549957        386740           70.32%             0 /  2 / 43
+  M4              420704        171541           40.77%             2 /  0 / 93
+  M5              407355        160054           39.29%             1 /  2 / 32
+  Total          1762798        941451           53.41%             4 /  4 / 178
+
+On that route's parasitics the bank stood at -46.9 ps setup (TNS -2.33 ns) and -44.6 ps hold (TNS
+-3.60 ns), against -0.4 ps and +4.7 ps after the tree: the detours around the overflow lengthen
+nets that the repair had timed on a clean route. Detailed routing with 8 threads came down
+slowly over the congested north edge::
+
+  25051 6581 6132 1383 803 643 520 473 437 342 258 156 125 110 62 43 42 42 30 12 10 10 5 5 5 5 4 4 3 3 3 3
+
+The routing was still at 3 markers (M2 and M3 shorts and spacing at the north edge) in its
+32nd iteration when this record was written, so the bank has no routed database, GDS or sign-off
+run from this run.

@@ -2,11 +2,11 @@
 Runs
 ====
 
-Every run below used the flow in ``flow/`` with 4 threads. Slack is at the SS corner for setup
-and the FF corner for hold, with ideal clocks, since no run has a clock tree yet, and the SRAMs
-are timed on their typical view with a 10% derate, so every figure is an estimate. No run has
-been routed, so there is no overflow or DRC figure yet. Area is the cell area of the level's own
-cells, taps included, without macros or partitions.
+Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
+run 25). Slack is at the SS corner for setup and the FF corner for hold. Runs 01 to 09 stop after
+placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
+come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
+Area is the cell area of the level's own cells, taps included, without macros or partitions.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,37 @@ cells, taps included, without macros or partitions.
      - 50,055
      - not routed
      - 6,827
+   * - `24 <24_partitions_first_route.rst>`_
+     - ``egu_bank``, ``egu_engine``, no scan
+     - engine final, bank global routing (overflow)
+     - engine -10.5
+     - engine -0.047
+     - engine -2.5
+     - engine 0, bank 519
+     - engine 0
+     - engine 7,420
+   * - `25 <25_partitions_with_scan.rst>`_
+     - ``egu_bank``, ``egu_engine``, with scan
+     - engine final and sign-off, bank detailed routing
+     - engine -32.8, bank -46.9 (global route)
+     - engine -0.052, bank -2.33 (global route)
+     - engine -7.5, bank -44.6 (global route)
+     - engine 0, bank 0 (178 after repair)
+     - engine 0, bank 3 (routing not finished)
+     - engine 8,448, bank not recorded
+   * - `26 <26_top_first_tree_and_route.rst>`_
+     - ``egu``
+     - global routing (stopped in its repair)
+     - -1,061.3 (global route)
+     -
+     - -220.2 (global route)
+     - 3,923
+     - not routed
+     -
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
 stage became one module, so their databases are stale against the landing RTL.
+
+``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
+has the engine's sign-off run of run 25.

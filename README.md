@@ -12,50 +12,61 @@ ring clocked at 100 MHz.
 The design has three levels: the top `egu`, the bank partition `egu_bank` (placed four times)
 and the engine partition `egu_engine`, with 18 SRAMs in all.
 
-![Placed top level: router strip in the north, four banks and the engine, port strip in the south](runs/egu_placed.png)
+![Routed engine partition, egu_engine, with its two parking SRAMs in the middle](runs/egu_engine_routed.png)
 
-The placed top level (478.7 x 226.1 um): the router strip in the north, banks 0 and 1, the engine
-and the mirrored banks 2 and 3 as hard partitions, and the port strip in the south. The picture
-is written by `make picture` (`scripts/layout_picture.py`).
+The routed engine partition (92.448 x 200.88 um, run 25), written by `make egu_engine-image`.
+The placed top level of an earlier run is in `runs/egu_placed.png` (`make picture`).
 
 ## Targets and results
 
-Figures come from the commit that adds this table, with the runs named; timing figures are
-after placement and timing repair, with ideal clocks and typical-only SRAM views, so they are
-estimates until the levels are routed.
+Figures name the run that made them (records in `runs/`). Engine figures are from its routed and
+extracted database of run 25 and that database's sign-off run; the bank's are from its global
+route in run 25, since its detailed routing had not finished, and the top's from run 26, which
+stopped after its first global route.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | worst setup slack: bank -2.4 ps, engine -3.2 ps, top -5.8 ps (within 5% of the period) | run 09 in `runs/` (all levels from a clean copy) |
-| hold at FF, uncertainty 8 ps | bank -6.2 ps, engine -5.2 ps, top -5.2 ps before any clock tree or hold repair | run 09 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank -46.9 ps on its global route's estimate; top -78.5 ps after its clock tree | sign-off of run 25; run 26 |
+| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -44.6 ps on its global route's estimate; top -67.7 ps after its clock tree (repair stopped at the buffer limit) | sign-off of run 25; run 26 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells | 231,428 (4 x 42,682 bank, 42,092 engine, 18,608 top) | run 09 |
+| about 115,000 placed cells | 270,530 (4 x 48,038 bank after global routing, 51,640 engine, 26,738 top after its clock tree; `scripts/checks/placed_cells.py`) | run 25, run 26 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | bank 3.0%, engine 2.9%, top 0.1% | run 09 |
-| outline about 2:1, pins on their sides | 478.7 x 226.1 um, 2.12:1; links and broadcast north, memory and local south, ring and scan west | run 09, `scripts/check_floorplan.tcl` |
-| start utilization 46% in banks, 48% in the engine | 47.8% and 49.4% | run 09 |
-| channels between partitions at most 12 um | 12 um | top floorplan |
-| port budgets, uncertainties, derates, drivers and loads | `signoff --early` passes sdc, constrained and exceptions at every level | CI |
-| insertion at most 600 ps, skew 100 ps | not measured: no clock tree yet | |
-| partitions to M5, top to M7; static IR drop 3% per rail | layer ranges set; not routed, IR not measured | |
-| testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage of lines and branches 99.7% and 99.3% (top), 100% and 100% (bank), 99.8% and 99.2% (engine); mutants caught 28/30 and 17/20 (top), 29/30 and 20/20 (bank), 30/30 and 18/20 (engine) | `signoff --only lock,design,bench,coverage,mutants` in CI |
-
+| SLVT at most 32% of cells | 3.73% over all levels by copies (bank 4.24%, engine 3.38%, top 0.77%; `scripts/checks/slvt_share.py`) | run 25 |
+| outline about 2:1, pins on their sides | 493.248 x 236.88 um, 2.08:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 26 |
+| start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included) | run 25 |
+| channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the placed top) | run 26 |
+| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree (123 ps, the SRAM clock pins last); top tree 454 ps to the partition pins and up to 1,045 ps to its own flops | run 25, run 26 |
+| partitions to M5, top to M7; static IR drop 3% per rail | engine routed on M2 to M5 with no marker, and its sign-off ir passes (1.0% bar, fed at its M5 pins); bank and top not routed; summed drop not measured | run 25 |
+| testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
 
-The RTL, the reference model, the protocol models and the testbench are complete, and every
-level is placed on its floorplan with setup within 6 ps at SS. The design is **not signed off**:
-the partitions have been through a first clock tree and global route (runs 20 to 23), but no level
-has a routed database or GDS yet, so `signoff run` has only run its function checks (`lock`,
-`design`, `bench`, `coverage`, `mutants`) and its early checks on placed or synthesized
-databases. The engine's detailed route stops at SRAM pins that lie off the M4 tracks, and the
-bank's global route overflows along its north edge. Scan flops are not swapped in and the chains are not stitched. The placed cell count is
-about twice the planned 115,000, for the reasons in the specification's "Cell count and lane
-count" section. Open items with their figures are listed in `signoff/pending`.
+The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a later RTL change needs
+a reason from a report, a review finding or a failing test. The design is **not signed off**.
+
+Both partitions have scan and a clock tree (run 25). The engine is routed with no marker and has
+a GDS; its full `signoff run` ends FAIL on slack (-32.8 ps setup, -7.5 ps hold), clock-pin slew
+and signal slew, and every one of those misses is now listed in `signoff/pending`. The bank's
+detailed routing was still clearing its last 3 markers when this landing was made, so the bank
+has no GDS or sign-off run yet. The top (run 26) was built on the engine's routed views and the
+bank's views from its global route. Its first clock tree balances the top's flops against the
+partitions' insertion with long delay chains and misses hold by 68 ps, and its first global route
+overflows by 3,923 in the router strip, so the top run was stopped before detailed routing. The
+placed cell count is about twice the planned 115,000, for the reasons in the specification's
+"Cell count and lane count" section. Open items with their figures are listed in
+`signoff/pending`.
+
+`signoff` is a tool that the project needs and that it does not contain; it judges what the flow
+builds. `make signoff` rebuilds every level to GDS from a clean checkout, runs `signoff run` on
+the bank, the engine and the top, then the project's own scripts (flat timing, clock tree, cell
+count, SLVT share, outline and pins, starting utilization, channels, summed IR drop, and the scan
+shift simulation of every chain at every level), and fails if any of them failed. Only SIGNOFF
+PASS counts as signed off.
 
 Yosys writes a part-select with a computed base as a select with a negative signed base, which
 Verilator 5.046 reads wrongly; the sign-off mutant check simulates that form. The RTL therefore
 writes such selects with constant bases under an index compare (proved equal by Yosys).
+
 
 ## Layout of the repository
 
@@ -87,7 +98,10 @@ requires; only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the CI checks (`scripts/ci.sh`); ends with `ci: N passed, N failed` |
 | `make egu_bank-place`, `make egu_engine-place`, `make egu-place` | synthesis to timing repair after placement for one level |
-| `make egu_engine-final`, `make egu_bank-final` | clock tree, routing and finish of a partition (not yet completing) |
+| `make egu_bank-final`, `make egu_engine-final`, `make egu-final` | clock tree, routing, fill, extraction and GDS of a level; the top first writes the partitions' abstracts |
+| `make signoff` | every level to GDS, `signoff run` on each, the own scripts and the scan shift simulations |
+| `make signoff-checks` | the own scripts alone, on what is built |
+| `bash scripts/scan_shift.sh LEVEL` | flushes every scan chain of a level's final netlist |
 | `make model` | the protocol models (outside CI, about six minutes) |
 | `make fp-test` | the floating-point unit tests |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases |
