@@ -48,7 +48,7 @@ default), so that they repeat exactly.
    * - global placement
      - ``global_place.tcl``
      - ``6_global_place.odb``
-     - routability-driven, then the scan chains stitched by location
+     - routability-driven (not at the top), then the scan chains stitched by location
    * - detailed placement
      - ``detail_place.tcl``
      - ``7_detail_place.odb``
@@ -62,18 +62,27 @@ default), so that they repeat exactly.
      - ``reports/``
      - setup at SS, hold at FF, cells by threshold voltage, utilization
    * - clock tree
-     - ``cts.tcl``, ``scan_reorder.tcl``
+     - ``cts.tcl``, ``scan_reorder.tcl``, ``clock_trunk.tcl``
      - ``10_cts.odb``
-     - SRAM clock gates moved onto the register tree, chains reordered leaf by leaf, port
-       budgets at the mean arrival, setup and hold repair (hold margin 5 ps)
+     - SRAM clock gates moved onto the register tree; at the top, a trunk of its own to the
+       partition clock pins and delay chains that bring the top's flops to the partitions'
+       flops; chains reordered leaf by leaf, port budgets at the mean arrival, setup and hold
+       repair (hold margin 5 ps)
    * - global routing
      - ``global_route.tcl``
      - ``11_global_route.odb``
-     - M2 to M5 (top M7), design-rule, setup and hold repair on the routed estimate
+     - M2 to M5 (top M7), design-rule, setup and hold repair on the routed estimate, each route
+       with at most ten overflow passes (the partitions' route after the design-rule repair is
+       incremental, the top's in full)
    * - detailed routing
      - ``detail_route.tcl``
      - ``12_detail_route.odb``
-     - ``ROUTE_THREADS`` threads
+     - ``ROUTE_THREADS`` threads, at most 30 iterations
+   * - route fix
+     - ``route_fix.tcl``
+     - ``13_route_fix.odb``
+     - removes the power via stacks, and their pads, that the router's last markers name; fails
+       if a marker names no supply net
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``

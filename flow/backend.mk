@@ -5,12 +5,12 @@
 ROUTE_THREADS ?= 4
 run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
 
-.PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route \
+.PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route $(level)-route_fix \
   $(level)-route $(level)-final $(level)-image) $(foreach level,$(PARTITIONS),$(level)-abstract)
 
 define backend_rules
 $(1)-cts: $(1)-repair
-	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/scan_reorder.tcl \
+	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl \
 	  $(call flow_inputs,$(1)) build/$(1)/8_repair.stamp -- $(call run_openroad,$(1)) flow/cts.tcl
 
 $(1)-global_route: $(1)-cts
@@ -21,11 +21,16 @@ $(1)-detail_route: $(1)-global_route
 	@$(STAGE) build/$(1)/12_detail_route.stamp build/$(1)/12_detail_route.odb -- flow/detail_route.tcl \
 	  $(call flow_inputs,$(1)) build/$(1)/11_global_route.stamp -- $(call run_router,$(1)) flow/detail_route.tcl
 
-$(1)-route: $(1)-detail_route
+# markers left against the power grid: their via stacks go (flow/route_fix.tcl)
+$(1)-route_fix: $(1)-detail_route
+	@$(STAGE) build/$(1)/13_route_fix.stamp build/$(1)/13_route_fix.odb -- flow/route_fix.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/12_detail_route.stamp -- $(call run_openroad,$(1)) flow/route_fix.tcl
 
-$(1)-final: $(1)-detail_route
+$(1)-route: $(1)-route_fix
+
+$(1)-final: $(1)-route_fix
 	@$(STAGE) build/$(1)/final.stamp build/$(1)/final.gds -- flow/finish.tcl \
-	  $(call flow_inputs,$(1)) build/$(1)/12_detail_route.stamp -- $(call run_openroad,$(1)) flow/finish.tcl
+	  $(call flow_inputs,$(1)) build/$(1)/13_route_fix.stamp -- $(call run_openroad,$(1)) flow/finish.tcl
 	@cat build/$(1)/reports/final_summary.txt
 
 # layout picture for the run records

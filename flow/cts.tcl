@@ -16,6 +16,12 @@ foreach pin [get_pins -hierarchical */u_macro/*clk] {
   lappend sram_gates $gate
 }
 
+# the top's partition clock pins get a trunk of their own (flow/clock_trunk.tcl)
+if {$level eq "egu"} {
+  source flow/clock_trunk.tcl
+  trunk_detach_partitions
+}
+
 # clock tree
 # no non-default rule on the trunk, because repair_timing on such a tree has stopped with ODB-0445
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -60,6 +66,14 @@ foreach gate $sram_gates {
       break
     }
   }
+}
+
+if {$level eq "egu"} {
+  set ::clock_tree_built 1
+  read_constraints
+  trunk_build
+  trunk_equalize
+  trunk_balance
 }
 
 # tree and repair cells are legalized without the placement's one-site padding, which left no

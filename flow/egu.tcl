@@ -1,5 +1,8 @@
 # floorplan
-set router_strip 24.0
+# the strip carries the five streams along the die on M2, M4 and M6 (M7 runs north-south); at 24 um
+# the first global route overflowed by 3,923 there (run 26), and 32 um gives a third more tracks
+# and a 2.01:1 outline
+set router_strip 32.0
 set south_strip 12.0
 # place_macro moves a block up to one pin grid (0.144 um) east to put its pins on the tracks, so the
 # channels are aimed that much short of 12 um

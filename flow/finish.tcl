@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 12_detail_route
+load_stage 13_route_fix
 
 # fill every row, then tie the new supply pins; the filler placer matches each gap's
 # threshold-voltage implant (DPL-0050 with LVT fillers alone), so every flavour is offered
@@ -57,6 +57,12 @@ if {[file exists $out/route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
+# the route fix stage fails if any marker is left, so what it removed is the figure here
+set handle [open $out/route_fix.txt]
+if {![regexp -line {^(\d+) supply shapes removed, (\d+) markers left$} [read $handle] -> removed_vias markers_left]} {
+  utl::error FLW 72 "$out/route_fix.txt: no summary line"
+}
+close $handle
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 set summary [open $out/final_summary.txt w]
@@ -66,7 +72,8 @@ puts $summary [format "hold wns ff     %8.1f ps" [expr {1e12 * [sta::worst_slack
 puts $summary [format "hold tns ff     %8.1f ps" [expr {1e12 * [sta::total_negative_slack_scene_cmd $ff min]}]]
 puts $summary [format "cells           %8d" $cells]
 puts $summary [format "cell area       %8.1f um2" $cell_area]
-puts $summary [format "route markers   %8d" $markers]
+puts $summary [format "route markers   %8d after detailed routing" $markers]
+puts $summary [format "supply shapes   %8d removed by the route fix, %d markers left" $removed_vias $markers_left]
 close $summary
 
 # GDS: the kit's cells, and at the top the partitions' own GDS, merged into the DEF by the

@@ -14,12 +14,28 @@ report_worst_slack -min
 # scan_en is held by case analysis in both modes, so neither buffer_ports nor repair_design
 # would buffer its fan-out to the clock gates: the case is lifted for this repair
 unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+if {$level eq "egu"} {
+  # the partitions' views give their input pins no slew limit, so the streams that the router
+  # sends along the die to all four banks stayed unbuffered: send_flit[29] reached bank 3 with
+  # 3.6 ns of slew and 1.2 ns of wire delay on the routed estimate (run 27). The kit's limit of
+  # 320 ps holds on every pin of the top here.
+  set_max_transition 320 [current_design]
+  # the top's incremental route after this repair had not ended after 40 minutes (run 27), where
+  # its first full route took about ten: the top is routed again in full, with bounded passes
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  global_route -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $build/reports/congestion_repair_design.rpt
+} else {
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 80

@@ -1,4 +1,5 @@
-include = "signoff/egu.limits.toml"
+# the top's supply is fed at its bump sites, which scripts/bump_sites.tcl writes from the grid
+include = ["signoff/egu.limits.toml", "signoff/egu.power.toml"]
 design = "designs/egu.json"
 
 [files]

@@ -77,3 +77,8 @@ reason = "spare ports for the two planned late changes, driven low until a chang
 what = "unread_input"
 names = ["spare_in[0]", "spare_in[1]", "spare_in[2]", "spare_in[3]"]
 reason = "spare ports for the two planned late changes, read by nothing until a change uses them"
+
+[[allow]]
+what = "unread_input"
+names = ["in_flit0[175]", "in_flit1[175]", "in_flit2[175]", "in_flit3[175]", "in_flit4[175]"]
+reason = "a flit's bit 175 is reserved and zero, as the interface states; the bank's port registers take bits 174 to 0"

@@ -27,6 +27,10 @@ step() {
 
 # signoff exits 0 on PASS and on OPEN, where every miss stands in signoff/pending
 if [ "${1:-checks}" = all ]; then
+  # the committed bump sites must be those of the built grid
+  step bump_sites bash -c "env DATABASE=build/egu/5_pdn.odb OUTPUT=$results/egu.power.toml \
+    openroad -no_init -exit scripts/bump_sites.tcl > $results/bump_sites.openroad.log 2>&1 && \
+    diff signoff/egu.power.toml $results/egu.power.toml && echo 'bump sites as committed'"
   for level in egu_bank egu_engine egu; do
     step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$threads"
   done
