@@ -160,8 +160,9 @@ their orientation and pin side, but the bank's global route has not run.
      - minor
      - The table is corrected, and the SRAMs are placed MY inside ``egu_bank`` so that their pin
        sides face the logic. Specification, "Memories", "Floorplan".
-     - floorplan check in CI (macro orientation, pin side), the bank's global route
-     - open
+     - floorplan check in CI (macro orientation, pin side), the bank's global and detailed
+       route (runs 25, 29)
+     - closed
    * - 15
      - A strip register reaches a bank's ingress flop in about 52 ps at the fast corner, so with
        100 ps of skew hold fails by about 81 ps on every boundary bit.
@@ -172,13 +173,15 @@ their orientation and pin side, but the bank's global route has not run.
      - flat-timing script at the fast corner
      - open
 
-The open findings stand as follows after runs 25 and 26. Finding 9 needs the sign-off power and
-IR checks of the bank and the top; the engine's pass, but the top has no routed database. Finding
-10 is confirmed: the top's first global route ended with 3,923 overflow on M2, M4 and M6, 2,642
-of its 2,710 congested cells in the router strip and the partitions' northern band (run 26).
-Finding 14 stays open: the bank's first global route had no overflow (run 25, against 50,055 in
-run 23), but the route after its repairs ended at 178 and its detailed routing had not cleared
-its last markers. Finding 15 waits for the flat-timing script, which needs the routed top.
+The open findings stand as follows after runs 25 to 30. Finding 9 needs the top's sign-off power
+and IR checks; the engine's and the bank's pass (bank: 18.98 mW, 0.15% drop, run 29), but the top
+has no routed database. Finding 10 stays open: the top's first global route ended with 3,923
+overflow on M2, M4 and M6, 2,642 of its 2,710 congested cells in the router strip and the
+partitions' northern band (run 26); with a 32 um strip and the clock trunk it ended at 87
+(run 27), and at 299 in run 30, not zero. Finding 14 is closed: the bank's first global route had
+no overflow (run 25, against 50,055 in run 23), and its detailed routing ended with three markers
+in the port queues' corner, none at the SRAM pins, which the route fix stage cleared (run 29).
+Finding 15 waits for the flat-timing script, which needs the routed top.
 
 Second review
 =============

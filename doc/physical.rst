@@ -118,9 +118,10 @@ height, rounded up to 0.432 um, which is a whole number of sites and of M3 and M
 The first synthesis gave the bank about twice and the engine about 1.7 times the planned cell
 area. At the planned height of 156 um the die would have been about 2.6:1. The partition height
 was therefore raised to keep the outline near 2:1 with the strips and channels as planned. With
-the partitions' core area A, the die is 71.76 + A / (h − 2.16) um wide and h + 36 um tall. Scan
-flops are swapped in before the die is sized, and add about 11% of cell area, so the height is
-200.88 um, a multiple of 2.16 um, which is a whole number of rows and of M4 tracks.
+the partitions' core area A, the die is 71.76 + A / (h − 2.16) um wide and h + 44 um tall (with
+the 32 um router strip of run 27; h + 36 um with the planned 24 um). Scan flops are swapped in
+before the die is sized, and add about 11% of cell area, so the height is 200.88 um, a multiple
+of 2.16 um, which is a whole number of rows and of M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +149,10 @@ flops are swapped in before the die is sized, and add about 11% of cell area, so
      - 2,970
      - the partitions
      -
-     - 478.704 x 226.08
+     - 493.248 x 244.88 (run 27)
 
 The top is the margins (6.48 um at the west and east edges), four banks, the engine and four
-12 um channels wide, and the 12 um south strip, a partition and the 24 um router strip tall.
+12 um channels wide, and the 12 um south strip, a partition and the 32 um router strip tall.
 Every partition has a 1.08 um margin between its die and its core, which holds the pins.
 
 Macros
@@ -247,6 +248,24 @@ runs over the partitions' northern 20 um, where the router strip's overflow nets
 M7 cuts are 0.34 um by 0.08 um apart and the M8 to M9 cuts 0.114 um apart, to hold the deck's
 cut spacing.
 
+Clock trees
+===========
+
+In a partition the tree builder clocks the flops and the clock gates; each SRAM's clock gate
+leaves the clock net for the build and then hangs one level above the leaf of the nearest flop on
+the register tree, so the SRAM clock pins arrive with the flops (``flow/cts.tcl``).
+
+At the top the five partition clock pins leave the clock net before the build and get a trunk of
+their own along the south strip (``flow/clock_trunk.tcl``): one BUFx16f at the ``clk`` pin, one
+BUFx12f for each side (west, centre, east) and one BUFx12f under each partition's pin. The
+script then measures the rising arrivals with the placement's parasitics, delays the earlier
+partitions with BUFx4f buffers ahead of their leaf buffers, and puts a chain of BUFx4f at the pin
+ahead of the earlier of the two sides, the top's flops or the partitions' flops (the pin's
+arrival plus the mean of the clock_tree_path arcs of the partition's SS view). In run 27 the
+partition pins arrived at 333.9 to 339.3 ps and the partitions' and the top's flops at 656.1 and
+649.7 ps on average at SS. The top's own leaves in the local receiver still span up to 142 um,
+which the routed estimate turns into 472 ps of skew (run 30).
+
 Layer plan
 ==========
 
@@ -313,8 +332,13 @@ Changes from the planned floorplan
      - synthesized cell area with scan flops at the starting utilizations
    * - die
      - 377 x 192 um
-     - 478.704 x 226.08 um
-     - the partitions above
+     - 493.248 x 244.88 um
+     - the partitions above and the router strip below
+   * - router strip
+     - 24 um
+     - 32 um
+     - the first global route overflowed by 3,923 in the strip and the band beneath it (run 26),
+       and by 87 at 32 um (run 27)
    * - bank ingress pins
      - M3 and M5 alternately
      - M3
@@ -331,8 +355,8 @@ Changes from the planned floorplan
 Results
 =======
 
-The routed figures of the partitions (run 25) and the top's first clock tree and global route
-(run 26) are in the specification's "Results" and in the run records. The table below is the
+The routed figures of the partitions (runs 25 and 29) and the top's clock trees and global routes
+(runs 26, 27 and 30) are in the specification's "Results" and in the run records. The table below is the
 placement of run 09, before scan.
 
 Placed timing, with ideal clocks, at the SS corner for setup and the FF corner for hold, after

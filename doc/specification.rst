@@ -316,6 +316,11 @@ straps. The remaining nets run on M6 over the northern 20 um of the partitions (
 the partitions leave free because they route only to M5, with M7 jogs into the strip and repeaters
 in the strip and the channels. A 16 um strip would give only about 550 tracks after the straps.
 
+The strip is now 32 um (667 M4 and 500 M6 tracks), and the die 493.248 x 244.88 um (2.01:1). At
+24 um the top's first global route overflowed by 3,923, almost all of it in the strip and the band
+beneath it (run 26); at 32 um, with the clock trunk below, the first route overflowed by 87
+(run 27).
+
 Edge pins
 ---------
 
@@ -411,7 +416,15 @@ Clock plan
 
 The top's tree runs from ``clk`` at the middle of the south edge to a central point and from
 there to the five partition clock pins and to the strips' flops, which are balanced against each
-partition's own insertion delay. Each SRAM's clock pin, behind its wrapper's clock gate, hangs on
+partition's own insertion delay. As built (run 27), the partition clock pins have a trunk of their
+own: from the pin, one buffer, one buffer for each side (west, centre, east) and one under each
+partition's pin, along the south strip, with delay buffers ahead of the engine's leaf so that all
+five pins see the same arrival. The tree builder clocks the top's own flops and clock gates alone,
+and a chain of buffers at the pin delays whichever side is earlier, so that the top's flops meet
+the partitions' flops: the partition pin's arrival plus the mean of the clock_tree_path arcs of
+its SS view (``flow/clock_trunk.tcl``). With the tree builder's macro tree (run 26) the partition
+pins were reached at 454 ps, the top's flops at up to 1,045 ps, and hold repair stopped at its
+buffer limit. Each SRAM's clock pin, behind its wrapper's clock gate, hangs on
 the register tree rather than on a separate macro tree, to keep the macros within the registers'
 skew. Registers on both sides of a partition boundary are balanced with each other, and the port
 registers with the mean clock arrival. The flow uses LVT and RVT cells and SLVT only where timing
@@ -802,12 +815,12 @@ view with a 10% derate.
      - ``write_before_read``, ``workload``
    * - worst slack after routing, extracted
      - no miss
-     - engine -32.8 ps setup, -7.5 ps hold; bank -46.9 ps on its global route's estimate, -44.6 ps on its global route's estimate; top not routed
-     - run 25 and its sign-off
-   * - router strip overflow at the top's global route
+     - engine -32.8 ps setup, -7.5 ps hold; bank -125.0 ps setup, -49.1 ps hold
+     - runs 25 and 29, and their sign-off runs
+   * - router strip overflow at the top's first global route
      - zero
-     - 3,923
-     - run 26
+     - 3,923 with a 24 um strip (run 26), 87 with a 32 um strip and the clock trunk (run 27)
+     - runs 26, 27
    * - insertion and skew at SS
      - 600 ps, 100 ps
      - engine 305 to 466 ps (162 ps); the top's first tree reaches the partition pins at 454 ps

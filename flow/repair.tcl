@@ -5,6 +5,12 @@ load_stage 7_detail_place
 # held by case analysis in both modes, which keeps buffer_ports and repair_design off its
 # fan-out to every scan flop, so the case is lifted for them
 unset_case_analysis [get_ports scan_en]
+# the partitions' views give their input pins no slew limit, so at the top the streams that the
+# router sends along the die to all four banks stayed unbuffered (send_flit[29]: 1.6 ns of slew at
+# bank 3 on the placement estimate, run 27): the kit's 320 ps limit holds on every pin of the top
+if {$level eq "egu"} {
+  set_max_transition 320 [current_design]
+}
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design

@@ -3,7 +3,7 @@ Runs
 ====
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
-run 25). Slack is at the SS corner for setup and the FF corner for hold. Runs 01 to 09 stop after
+runs 25 and 29). Slack is at the SS corner for setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
 Area is the cell area of the level's own cells, taps included, without macros or partitions.
@@ -183,9 +183,47 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - not routed
      -
 
+   * - `27 <27_top_clock_trunk_and_strip.rst>`_
+     - ``egu``, clock trunk, 32 um strip
+     - global routing (stopped in its repair)
+     - -562.0 (global route)
+     -
+     - -149.7 (global route)
+     - 87
+     - not routed
+     -
+   * - `28 <27_top_clock_trunk_and_strip.rst>`_
+     - ``egu``, channels kept free while placing
+     - global routing (stopped, dropped)
+     - -718.5 (global route)
+     -
+     - -95.6 (global route)
+     - 491
+     - not routed
+     -
+   * - `29 <29_bank_routed_and_signed_off.rst>`_
+     - ``egu_bank``
+     - final and sign-off
+     - -125.0
+     - -16.25
+     - -49.1
+     - 0 (178 after repair, run 25)
+     - 0 (3 markers, cleared by the route fix)
+     - 7,360.5
+
+   * - `30 <30_top_placement_slew_limit.rst>`_
+     - ``egu``, slew limit from placement
+     - global routing (in its hold repair)
+     - -321.7 (global route)
+     -
+     - -337.7 (global route)
+     - 299
+     - not routed
+     -
+
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the engine's sign-off run of run 25.
+has the engine's sign-off run of run 25 and the bank's of run 29.

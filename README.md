@@ -20,23 +20,23 @@ The placed top level of an earlier run is in `runs/egu_placed.png` (`make pictur
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Engine figures are from its routed and
-extracted database of run 25 and that database's sign-off run; the bank's are from its global
-route in run 25, since its detailed routing had not finished, and the top's from run 26, which
-stopped after its first global route.
+extracted database of run 25 and that database's sign-off run, the bank's from run 29 and its
+sign-off run, and the top's from runs 27 and 30, which had not reached detailed routing when
+these figures were written.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank -46.9 ps on its global route's estimate; top -78.5 ps after its clock tree | sign-off of run 25; run 26 |
-| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -44.6 ps on its global route's estimate; top -67.7 ps after its clock tree (repair stopped at the buffer limit) | sign-off of run 25; run 26 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank -125.0 ps at 467 endpoints; top +0.3 ps after its clock tree, -321.7 ps on its first global route's estimate | sign-off of runs 25 and 29; runs 27, 30 |
+| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -49.1 ps at 181 endpoints; top +4.9 ps after its clock tree, -337.7 ps on its first global route's estimate | sign-off of runs 25 and 29; runs 27, 30 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells | 270,530 (4 x 48,038 bank after global routing, 51,640 engine, 26,738 top after its clock tree; `scripts/checks/placed_cells.py`) | run 25, run 26 |
+| about 115,000 placed cells | 272,715 (4 x 48,038 bank and 51,640 engine, final; 28,923 top after its clock tree; `scripts/checks/placed_cells.py`) | runs 25, 29, 30 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | 3.73% over all levels by copies (bank 4.24%, engine 3.38%, top 0.77%; `scripts/checks/slvt_share.py`) | run 25 |
-| outline about 2:1, pins on their sides | 493.248 x 236.88 um, 2.08:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 26 |
+| SLVT at most 32% of cells | 3.70% over all levels by copies (bank 4.24%, engine 3.38%, top 0.69%; `scripts/checks/slvt_share.py`) | runs 25, 29, 30 |
+| outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 30 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included) | run 25 |
-| channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the placed top) | run 26 |
-| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree (123 ps, the SRAM clock pins last); top tree 454 ps to the partition pins and up to 1,045 ps to its own flops | run 25, run 26 |
-| partitions to M5, top to M7; static IR drop 3% per rail | engine routed on M2 to M5 with no marker, and its sign-off ir passes (1.0% bar, fed at its M5 pins); bank and top not routed; summed drop not measured | run 25 |
+| channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's clock-tree database) | run 30 |
+| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree (123 ps, the SRAM clock pins last); top: partition pins at 334 to 339 ps, partitions' flops at 656 ps and the top's own flops at 501 to 716 ps (mean 650 ps), at SS after the tree | runs 25, 27 |
+| partitions to M5, top to M7; static IR drop 3% per rail | engine and bank routed on M2 to M5 with no marker, and their sign-off ir passes (1.0% bar, fed at their M5 pins; bank 0.15%); top not routed; summed drop not measured | runs 25, 29 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
@@ -44,16 +44,18 @@ stopped after its first global route.
 The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a later RTL change needs
 a reason from a report, a review finding or a failing test. The design is **not signed off**.
 
-Both partitions have scan and a clock tree (run 25). The engine is routed with no marker and has
-a GDS; its full `signoff run` ends FAIL on slack (-32.8 ps setup, -7.5 ps hold), clock-pin slew
-and signal slew, and every one of those misses is now listed in `signoff/pending`. The bank's
-detailed routing was still clearing its last 3 markers when this landing was made, so the bank
-has no GDS or sign-off run yet. The top (run 26) was built on the engine's routed views and the
-bank's views from its global route. Its first clock tree balances the top's flops against the
-partitions' insertion with long delay chains and misses hold by 68 ps, and its first global route
-overflows by 3,923 in the router strip, so the top run was stopped before detailed routing. The
-placed cell count is about twice the planned 115,000, for the reasons in the specification's
-"Cell count and lane count" section. Open items with their figures are listed in
+Both partitions are routed with no marker and have a GDS and views (runs 25 and 29). The engine's
+full `signoff run` ends FAIL on slack (-32.8 ps setup, -7.5 ps hold), clock-pin slew and signal
+slew; the bank's ends FAIL on rtl (registers that synthesis renamed have no partner in the RTL,
+while equiv and gatesim pass), slack (-125.0 ps setup, -49.1 ps hold), clocks (port skew, clock
+slew) and electrical (signal slew). Every one of those misses is listed in `signoff/pending`. The
+bank's last three routing markers, spacings to power via stacks, are cleared by the route fix
+stage, which removes those stacks. The top now has a clock trunk of its own to the partition
+pins, which brings the partitions' and the top's flops together, and a 32 um router strip, which
+took its first global route's overflow from 3,923 to 87 (run 27); run 30 was in the repairs after
+its global route when these figures were written, so the top has no routed database, GDS or
+sign-off run yet. The placed cell count is about twice the planned 115,000, for the reasons in the
+specification's "Cell count and lane count" section. Open items with their figures are listed in
 `signoff/pending`.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
