@@ -41,14 +41,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 80
 # the top's first tree missed hold by up to 129 ps, and its repair stopped at the buffer limit
 # (RSZ-0060): what remains is reported, and the stage goes on. At the top the misses on the routed
-# estimate come from clock leaves that span up to 142 um (-412.5 ps at 3,023 endpoints, run 30),
-# and its hold repair there had not ended its first pass after 25 minutes: it stops at 2% of the
-# cells in buffers, and the leaves are the clock tree's to fix
-set hold_options {-hold_margin 5 -max_utilization 80}
+# estimate come from clock leaves that span up to 142 um (-412.5 ps at 3,023 endpoints, run 30);
+# its hold repair there had not ended its first pass after 70 minutes (run 30), nor after 10 with
+# a cap of 2% of the cells in buffers (run 31). The top's hold is repaired after its clock tree
+# only, what remains is reported, and the leaves are the clock tree's to fix.
 if {$level eq "egu"} {
-  lappend hold_options -max_buffer_percent 2
-}
-if {[catch {repair_timing -hold {*}$hold_options} message]} {
+  utl::warn FLW 52 "the top's hold is not repaired on the routed estimate"
+} elseif {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
   utl::warn FLW 51 "hold repair stopped: $message"
 }
 repair_design
