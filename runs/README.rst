@@ -213,11 +213,38 @@ Area is the cell area of the level's own cells, taps included, without macros or
 
    * - `30 <30_top_placement_slew_limit.rst>`_
      - ``egu``, slew limit from placement
-     - global routing (in its hold repair)
-     - -321.7 (global route)
+     - global routing (stopped in its hold repair)
+     - -321.7 (first global route)
      -
-     - -337.7 (global route)
+     - -337.7 (first global route)
      - 299
+     - not routed
+     -
+   * - `31 <30_top_placement_slew_limit.rst>`_
+     - ``egu``, hold repair capped
+     - global routing (stopped in its hold repair)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - `32 <30_top_placement_slew_limit.rst>`_
+     - ``egu``, no hold repair on the routed estimate
+     - global routing done, detailed routing started
+     - -61.1 (global route)
+     - -0.24 (global route)
+     - -327.4 (global route)
+     - 180
+     - not routed
+     -
+   * - `33 <30_top_placement_slew_limit.rst>`_
+     - ``egu``, local receiver in the south strip (trial)
+     - clock tree (dropped)
+     - +0.2
+     -
+     - -59.1 (repair stopped at the buffer limit)
+     - not routed
      - not routed
      -
 

@@ -21,13 +21,13 @@ The placed top level of an earlier run is in `runs/egu_placed.png` (`make pictur
 
 Figures name the run that made them (records in `runs/`). Engine figures are from its routed and
 extracted database of run 25 and that database's sign-off run, the bank's from run 29 and its
-sign-off run, and the top's from runs 27 and 30, which had not reached detailed routing when
-these figures were written.
+sign-off run, and the top's from runs 27, 30 and 32, which had not finished detailed routing
+when these figures were written.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank -125.0 ps at 467 endpoints; top +0.3 ps after its clock tree, -321.7 ps on its first global route's estimate | sign-off of runs 25 and 29; runs 27, 30 |
-| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -49.1 ps at 181 endpoints; top +4.9 ps after its clock tree, -337.7 ps on its first global route's estimate | sign-off of runs 25 and 29; runs 27, 30 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank -125.0 ps at 467 endpoints; top +0.3 ps after its clock tree, -61.1 ps on its last global route's estimate | sign-off of runs 25 and 29; runs 27, 32 |
+| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -49.1 ps at 181 endpoints; top +4.9 ps after its clock tree, -327.4 ps on its last global route's estimate (not repaired there) | sign-off of runs 25 and 29; runs 27, 32 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells | 272,715 (4 x 48,038 bank and 51,640 engine, final; 28,923 top after its clock tree; `scripts/checks/placed_cells.py`) | runs 25, 29, 30 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -52,8 +52,11 @@ slew) and electrical (signal slew). Every one of those misses is listed in `sign
 bank's last three routing markers, spacings to power via stacks, are cleared by the route fix
 stage, which removes those stacks. The top now has a clock trunk of its own to the partition
 pins, which brings the partitions' and the top's flops together, and a 32 um router strip, which
-took its first global route's overflow from 3,923 to 87 (run 27); run 30 was in the repairs after
-its global route when these figures were written, so the top has no routed database, GDS or
+took its first global route's overflow from 3,923 to 87 (run 27). The top's latest global route
+(run 32) ends with 180 overflow, -61.1 ps setup and -327.4 ps hold on its estimate: the hold
+misses come from the local receiver's clock leaves, which span up to 142 um, and are not repaired
+on the routed estimate, because that repair did not end its first pass in 70 minutes. Its
+detailed routing had just started at this landing, so the top has no routed database, GDS or
 sign-off run yet. The placed cell count is about twice the planned 115,000, for the reasons in the
 specification's "Cell count and lane count" section. Open items with their figures are listed in
 `signoff/pending`.
