@@ -62,12 +62,12 @@ default), so that they repeat exactly.
      - ``reports/``
      - setup at SS, hold at FF, cells by threshold voltage, utilization
    * - clock tree
-     - ``cts.tcl``, ``scan_reorder.tcl``, ``clock_trunk.tcl``
+     - ``cts.tcl``, ``clock_leaves.tcl``, ``scan_reorder.tcl``, ``clock_trunk.tcl``
      - ``10_cts.odb``
-     - SRAM clock gates moved onto the register tree; at the top, a trunk of its own to the
-       partition clock pins and delay chains that bring the top's flops to the partitions'
-       flops; chains reordered leaf by leaf, port budgets at the mean arrival, setup and hold
-       repair (hold margin 5 ps)
+     - SRAM clock gates moved onto the register tree; each tree's sinks dealt again among its
+       own leaf buffers; at the top, a trunk of its own to the partition clock pins and delay
+       chains that bring the top's flops to the partitions' flops; chains reordered leaf by
+       leaf, port budgets at the mean arrival, setup and hold repair (hold margin 5 ps)
    * - global routing
      - ``global_route.tcl``
      - ``11_global_route.odb``
@@ -83,6 +83,12 @@ default), so that they repeat exactly.
      - ``13_route_fix.odb``
      - removes the power via stacks, and their pads, that the router's last markers name; fails
        if a marker names no supply net
+   * - ECO
+     - ``eco.tcl``
+     - ``14_eco.odb``
+     - on extracted parasitics, cells of failing setup paths swapped to the SLVT cell of the
+       same footprint where every path through the cell keeps 20 ps of hold slack; no wire
+       changes
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``

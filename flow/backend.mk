@@ -5,12 +5,12 @@
 ROUTE_THREADS ?= 4
 run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
 
-.PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route $(level)-route_fix \
+.PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route $(level)-route_fix $(level)-eco \
   $(level)-route $(level)-final $(level)-image) $(foreach level,$(PARTITIONS),$(level)-abstract)
 
 define backend_rules
 $(1)-cts: $(1)-repair
-	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl \
+	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
 	  $(call flow_inputs,$(1)) build/$(1)/8_repair.stamp -- $(call run_openroad,$(1)) flow/cts.tcl
 
 $(1)-global_route: $(1)-cts
@@ -28,9 +28,15 @@ $(1)-route_fix: $(1)-detail_route
 
 $(1)-route: $(1)-route_fix
 
-$(1)-final: $(1)-route_fix
+# threshold-voltage swaps for setup on the extracted routed database (flow/eco.tcl)
+$(1)-eco: $(1)-route_fix
+	@$(STAGE) build/$(1)/14_eco.stamp build/$(1)/14_eco.odb -- flow/eco.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/13_route_fix.stamp -- $(call run_openroad,$(1)) flow/eco.tcl
+	@cat build/$(1)/reports/eco.txt
+
+$(1)-final: $(1)-eco
 	@$(STAGE) build/$(1)/final.stamp build/$(1)/final.gds -- flow/finish.tcl \
-	  $(call flow_inputs,$(1)) build/$(1)/13_route_fix.stamp -- $(call run_openroad,$(1)) flow/finish.tcl
+	  $(call flow_inputs,$(1)) build/$(1)/14_eco.stamp -- $(call run_openroad,$(1)) flow/finish.tcl
 	@cat build/$(1)/reports/final_summary.txt
 
 # layout picture for the run records

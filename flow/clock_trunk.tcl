@@ -31,9 +31,12 @@ proc trunk_detach_partitions {} {
   }
 }
 
+# each new net's name ends in _net: a net and an instance of one name are not legal Verilog,
+# and run 32's netlist, with clk_delay_0 both, did not load in the sign-off's simulation and
+# IR runs
 proc trunk_new_net {name} {
   global trunk_block
-  set net [odb::dbNet_create $trunk_block $name]
+  set net [odb::dbNet_create $trunk_block ${name}_net]
   $net setSigType CLOCK
   return $net
 }

@@ -68,6 +68,10 @@ foreach gate $sram_gates {
   }
 }
 
+# each tree's sinks dealt again among its own leaves (flow/clock_leaves.tcl)
+source flow/clock_leaves.tcl
+leaves_regroup
+
 if {$level eq "egu"} {
   set ::clock_tree_built 1
   read_constraints

@@ -56,6 +56,16 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# in mode func the scan ports keep the functional budget that the SDC gives them (the links' 555 ps;
+# chain 4, on ring_clk, has 4 ns)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
