@@ -86,9 +86,9 @@ default), so that they repeat exactly.
    * - ECO
      - ``eco.tcl``
      - ``14_eco.odb``
-     - on extracted parasitics, cells of failing setup paths swapped to the SLVT cell of the
-       same footprint where every path through the cell keeps 20 ps of hold slack; no wire
-       changes
+     - on parasitics extracted in a session of its own, cells of failing setup paths swapped
+       to the SLVT cell of the same footprint where every path through the cell keeps 20 ps
+       of hold slack, up to 20 passes; no wire changes (``reports/eco.txt``)
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``
@@ -261,6 +261,19 @@ In a partition the tree builder clocks the flops and the clock gates; each SRAM'
 leaves the clock net for the build and then hangs one level above the leaf of the nearest flop on
 the register tree, so the SRAM clock pins arrive with the flops (``flow/cts.tcl``).
 
+The tree builder clusters the sinks of a large net before it lays its H-tree, but a gated net
+(the output of a clock gate, under 200 sinks here) gets no clusters: its H-tree's last buffers
+stand on a grid over the sinks' bounding box, and where the sinks lie along a strip, a leaf
+drives sinks far from it. On run 32's routed estimate such leaves reached the router's and the
+local receiver's flops with 680 to 840 ps of slew, and its sign-off run measured 628 ps of
+clock-pin slew at TT. After the build, ``flow/clock_leaves.tcl`` deals the sinks of each tree
+again among that tree's own leaf buffers, by a k-means in which no leaf takes more than twice an
+even share, and moves each leaf buffer to the centre of its sinks; a tree keeps its old leaves
+where the new widest leaf is no narrower, and a delay buffer of the tree's balancing starts a
+tree of its own. Only trees whose widest leaf spans over 30 um (width plus height) are dealt
+again. At the top (run 34) seven trees were, their widest leaves going from 34.9 to 66.2 um to
+18.6 to 30.8 um.
+
 At the top the five partition clock pins leave the clock net before the build and get a trunk of
 their own along the south strip (``flow/clock_trunk.tcl``): one BUFx16f at the ``clk`` pin, one
 BUFx12f for each side (west, centre, east) and one BUFx12f under each partition's pin. The
@@ -269,8 +282,9 @@ partitions with BUFx4f buffers ahead of their leaf buffers, and puts a chain of 
 ahead of the earlier of the two sides, the top's flops or the partitions' flops (the pin's
 arrival plus the mean of the clock_tree_path arcs of the partition's SS view). In run 27 the
 partition pins arrived at 333.9 to 339.3 ps and the partitions' and the top's flops at 656.1 and
-649.7 ps on average at SS. The top's own leaves in the local receiver still span up to 142 um,
-which the routed estimate turns into 472 ps of skew (run 30).
+649.7 ps on average at SS. The name of each net that the trunk adds ends in ``_net``, since a
+net and an instance of one name are not legal Verilog (run 32's netlist had
+14 such pairs and did not load in sign-off's netlist checks).
 
 Layer plan
 ==========

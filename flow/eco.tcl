@@ -9,14 +9,26 @@ set ::clock_tree_built 1
 # through the global router's callbacks and stopped the run (signal 11 in
 # grt::GlobalRouter::addDirtyNet), and each swap would have put an estimate in place of the
 # extracted parasitics of the nets it touched.
+#
+# The extraction runs in a session of its own (ECO_STEP=extract), which writes the SPEF and
+# nothing else: extraction drops the router's patches from the database, and a database saved
+# after it (run 35's first ECO on the bank) lost 7 M2 patches, which sign-off's LVS then missed
+# in the GDS.
+if {![info exists ::env(ECO_STEP)]} {
+  exec env ECO_STEP=extract openroad -no_init -exit -threads $::env(NUM_THREADS) flow/eco.tcl \
+    >@ stdout 2>@ stderr
+}
 read_libraries
 read_db $build/13_route_fix.odb
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/eco.spef
+  exit
+}
 read_constraints
 set_dont_use $dont_use_cells
 
-# extracted parasitics, each corner annotated on its own, as in the finish stage
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
+# the extracted parasitics, each corner annotated on its own, as in the finish stage
 foreach corner $corners {
   read_spef -corner $corner $build/eco.spef
 }
