@@ -6,9 +6,12 @@ from pathlib import Path
 from checklib import ROOT, CannotRun, need, run_check, tool
 
 parser = argparse.ArgumentParser(description="flat timing of all levels: setup at SS, hold at FF")
+# the flow's final netlist and SPEF by default: sign-off's exported netlist renames nets, and its
+# SPEF, written with the database's names, then left 207,536 loaded drivers without parasitics
+# in the flat session (run 34)
 for level, flag in (("egu_bank", "--bank"), ("egu_engine", "--engine"), ("egu", "--top")):
-    parser.add_argument(flag, default=f"build/signoff/{level}",
-                        help="signoff output folder (layout/final.v, parasitics/CORNER.spef) or flow build folder")
+    parser.add_argument(flag, default=f"build/{level}",
+                        help="flow build folder (final.v, final.spef) or signoff output folder (layout/final.v, parasitics/CORNER.spef)")
 parser.add_argument("--no-parasitics", action="store_true", help="time without SPEF; the check then fails")
 parser.add_argument("--timeout", type=int, default=5400, help="seconds a corner")
 parser.add_argument("--results", default="build/checks")
@@ -22,7 +25,7 @@ KEYS = ("complete", "unannotated_drivers", "setup_wns_ps", "setup_tns_ps", "hold
 
 
 def inputs(level, corner):
-    # signoff's own views where its run has them, else the flow's, whose one SPEF serves both corners
+    # a signoff output folder gives its own views, a flow build folder its one SPEF for both corners
     folder = Path(FOLDERS[level])
     if (folder / "layout" / "final.v").is_file():
         netlist = need(folder / "layout" / "final.v")
