@@ -101,7 +101,12 @@ default), so that they repeat exactly.
 
 ``make egu_bank-place`` (and ``egu_engine-place``, ``egu-place``) runs a level through the
 report, and ``make place`` runs all three. ``make LEVEL-final`` continues to GDS. The top's
-floorplan waits for both partitions' abstracts, which are written from their routed databases. Setup is timed at the SS corner and hold at the FF corner, with the kit's NLDM views of
+floorplan waits for both partitions' abstracts, which are written from their routed databases, and
+reads their LEF into its database; a new abstract makes the top's floorplan and every stage after
+it run again. Run 34 kept run 30's placement (``make -o``) after the bank's views had been written
+anew, and its database held an older bank LEF whose obstructions left a 1.08 um band along the
+bank's edge open on M1 to M5: the router ran 96 nets through it, and sign-off's LVS found 8 shorts
+with the bank's own shapes. Setup is timed at the SS corner and hold at the FF corner, with the kit's NLDM views of
 all three threshold voltages loaded for both.
 
 ``make ci-place`` takes the bank from RTL through global placement and then runs

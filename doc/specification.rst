@@ -799,8 +799,9 @@ view with a 10% derate.
      - flow synthesis (first synthesis: 16,492)
    * - placed cells over all levels
      - about 115,000
-     - 270,530 (4 x 48,038 bank after global routing, 51,640 engine, 26,738 top after its clock tree; ``scripts/checks/placed_cells.py``)
-     - runs 25, 26
+     - 272,599 (4 x 48,038 bank, 51,640 engine, 28,807 top, from their final databases;
+       ``scripts/checks/placed_cells.py``)
+     - runs 25, 34, 35
    * - worst setup slack after placement at SS
      - no worse than -55 ps
      - bank -2.4 ps, engine -3.2 ps, top -5.8 ps
@@ -815,21 +816,25 @@ view with a 10% derate.
      - ``write_before_read``, ``workload``
    * - worst slack after routing, extracted
      - no miss
-     - engine -32.8 ps setup, -7.5 ps hold; bank -125.0 ps setup, -49.1 ps hold
-     - runs 25 and 29, and their sign-off runs
+     - engine -32.8 ps setup, -7.5 ps hold; bank +0.9 ps setup after the ECO (-125.0 ps
+       before it), -49.1 ps hold; top +2.0 ps setup after the ECO, -193.9 ps hold
+     - runs 25, 35 and 34, and their sign-off runs
    * - router strip overflow at the top's first global route
      - zero
-     - 3,923 with a 24 um strip (run 26), 87 with a 32 um strip and the clock trunk (run 27)
-     - runs 26, 27
+     - 3,923 with a 24 um strip (run 26), 87 with a 32 um strip and the clock trunk (run 27),
+       209 in run 34 (141 at the end of its global routing; detailed routing ended with no
+       marker)
+     - runs 26, 27, 34
    * - insertion and skew at SS
      - 600 ps, 100 ps
-     - engine 305 to 466 ps (162 ps); the top's first tree reaches the partition pins at 454 ps
-       and its own flops at up to 1,045 ps
-     - runs 25, 26
+     - engine 305 to 466 ps (162 ps); the top's flops at 476.1 to 872.8 ps (396.7 ps) after
+       routing, the partitions' flops at about 654 ps on the placement's estimate
+     - runs 25, 34
    * - static IR drop per rail
      - 1.0% in a partition, 3% summed
-     - engine within 1.0% (sign-off ir passes); sum not measured, the top is not routed
-     - run 25
+     - engine and bank within 1.0% (sign-off ir passes; bank 0.15%); the top 6.23% on VDD at
+       the engine's centre against its 2%; the summed drop of the own check was not run on it
+     - runs 25, 34, 35
 
 Cell count and lane count
 -------------------------

@@ -229,15 +229,15 @@ Area is the cell area of the level's own cells, taps included, without macros or
      -
      - not routed
      -
-   * - `32 <30_top_placement_slew_limit.rst>`_
+   * - `32 <34_top_routed_and_signed_off.rst>`_
      - ``egu``, no hold repair on the routed estimate
-     - global routing done, detailed routing started
-     - -61.1 (global route)
-     - -0.24 (global route)
-     - -327.4 (global route)
+     - GDS, sign-off run (netlist checks stopped at a name clash)
+     - -44.6
+     - -0.39
+     - -225.6
      - 180
-     - not routed
-     -
+     - 0 markers
+     - 5,880.2
    * - `33 <30_top_placement_slew_limit.rst>`_
      - ``egu``, local receiver in the south strip (trial)
      - clock tree (dropped)
@@ -247,10 +247,28 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - not routed
      - not routed
      -
+   * - `34 <34_top_routed_and_signed_off.rst>`_
+     - ``egu``, clock leaves dealt again, trunk nets renamed, ECO
+     - GDS, full sign-off run
+     - +2.0
+     - 0.00
+     - -193.9
+     - 141
+     - 0 markers (8 LVS shorts)
+     - 5,846.0
+   * - `35 <34_top_routed_and_signed_off.rst>`_
+     - ``egu_bank``, ECO on run 29's routed database
+     - GDS, full sign-off run
+     - +0.9
+     - 0.00
+     - -49.1
+     - 0 (run 25)
+     - 0 markers
+     - 7,360.5
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the engine's sign-off run of run 25 and the bank's of run 29.
+has the engine's sign-off run of run 25, the bank's of run 35 and the top's of run 34.

@@ -10,10 +10,10 @@ egu_bank,core_area_um2,16482.6
 egu_bank,die_area_um2,17095.7
 egu_bank,excepted_endpoints,0
 egu_bank,exceptions,2
-egu_bank,hold_slack_ns,-0.049054
+egu_bank,hold_slack_ns,-0.049084
 egu_bank,period_ns,1.111
-egu_bank,power_mw,18.9756
-egu_bank,setup_slack_ns,-0.125005
+egu_bank,power_mw,19.0037
+egu_bank,setup_slack_ns,0.00088
 egu_bank,synth_cells,40862
 egu_bank,timed_endpoints,35078
 egu_bank,wire_length_um,552871

@@ -12,31 +12,33 @@ ring clocked at 100 MHz.
 The design has three levels: the top `egu`, the bank partition `egu_bank` (placed four times)
 and the engine partition `egu_engine`, with 18 SRAMs in all.
 
-![Routed engine partition, egu_engine, with its two parking SRAMs in the middle](runs/egu_engine_routed.png)
+![Routed top level, egu, with the four banks and the engine as hardened partitions](runs/egu_routed.png)
 
-The routed engine partition (92.448 x 200.88 um, run 25), written by `make egu_engine-image`.
-The placed top level of an earlier run is in `runs/egu_placed.png` (`make picture`).
+The routed top level (493.248 x 244.88 um, run 34), written by `make egu-image`; the routed
+engine (run 25) and bank (run 35) are in `runs/egu_engine_routed.png` and
+`runs/egu_bank_routed.png`, the placed top level of an earlier run in `runs/egu_placed.png`
+(`make picture`).
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Engine figures are from its routed and
-extracted database of run 25 and that database's sign-off run, the bank's from run 29 and its
-sign-off run, and the top's from runs 27, 30 and 32, which had not finished detailed routing
-when these figures were written.
+extracted database of run 25 and that database's sign-off run, the bank's from run 35 (its
+ECO on run 29's routed database) and its sign-off run, and the top's from run 34 and its
+sign-off run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank -125.0 ps at 467 endpoints; top +0.3 ps after its clock tree, -61.1 ps on its last global route's estimate | sign-off of runs 25 and 29; runs 27, 32 |
-| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -49.1 ps at 181 endpoints; top +4.9 ps after its clock tree, -327.4 ps on its last global route's estimate (not repaired there) | sign-off of runs 25 and 29; runs 27, 32 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank +0.88 ps; top +2.0 ps (both after the ECO; -125.0 ps and -47.2 ps before it) | sign-off of runs 25, 35 and 34 |
+| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -49.1 ps at 181 endpoints; top -193.9 ps at 2,217 endpoints | sign-off of runs 25, 35 and 34 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells | 272,715 (4 x 48,038 bank and 51,640 engine, final; 28,923 top after its clock tree; `scripts/checks/placed_cells.py`) | runs 25, 29, 30 |
+| about 115,000 placed cells | 272,599 (4 x 48,038 bank, 51,640 engine, 28,807 top, final databases; `scripts/checks/placed_cells.py`) | runs 25, 34, 35 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | 3.70% over all levels by copies (bank 4.24%, engine 3.38%, top 0.69%; `scripts/checks/slvt_share.py`) | runs 25, 29, 30 |
-| outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 30 |
+| SLVT at most 32% of cells | 6.03% over all levels by copies (bank 7.48%, engine 3.38%, top 1.15%; `scripts/checks/slvt_share.py`) | runs 25, 34, 35 |
+| outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | runs 30, 34 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included) | run 25 |
-| channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's clock-tree database) | run 30 |
-| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree (123 ps, the SRAM clock pins last); top: partition pins at 334 to 339 ps, partitions' flops at 656 ps and the top's own flops at 501 to 716 ps (mean 650 ps), at SS after the tree | runs 25, 27 |
-| partitions to M5, top to M7; static IR drop 3% per rail | engine and bank routed on M2 to M5 with no marker, and their sign-off ir passes (1.0% bar, fed at their M5 pins; bank 0.15%); top not routed; summed drop not measured | runs 25, 29 |
+| channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 34 |
+| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree; top's flops 476.1 to 872.8 ps (396.7 ps) after routing, partitions' flops about 654 ps on the placement's estimate; over all levels flat, clk 872.8 ps at the latest of 52,187 sinks and 327.6 ps of skew (`scripts/checks/clock_tree.py`) | runs 25, 34, 35 |
+| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar, bank 0.15%), top 6.23% on VDD at the engine's centre against its 2%; summed drop (own check) not yet run on a routed top | runs 25, 34, 35 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
@@ -44,22 +46,23 @@ when these figures were written.
 The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a later RTL change needs
 a reason from a report, a review finding or a failing test. The design is **not signed off**.
 
-Both partitions are routed with no marker and have a GDS and views (runs 25 and 29). The engine's
-full `signoff run` ends FAIL on slack (-32.8 ps setup, -7.5 ps hold), clock-pin slew and signal
-slew; the bank's ends FAIL on rtl (registers that synthesis renamed have no partner in the RTL,
-while equiv and gatesim pass), slack (-125.0 ps setup, -49.1 ps hold), clocks (port skew, clock
-slew) and electrical (signal slew). Every one of those misses is listed in `signoff/pending`. The
-bank's last three routing markers, spacings to power via stacks, are cleared by the route fix
-stage, which removes those stacks. The top now has a clock trunk of its own to the partition
-pins, which brings the partitions' and the top's flops together, and a 32 um router strip, which
-took its first global route's overflow from 3,923 to 87 (run 27). The top's latest global route
-(run 32) ends with 180 overflow, -61.1 ps setup and -327.4 ps hold on its estimate: the hold
-misses come from the local receiver's clock leaves, which span up to 142 um, and are not repaired
-on the routed estimate, because that repair did not end its first pass in 70 minutes. Its
-detailed routing had just started at this landing, so the top has no routed database, GDS or
-sign-off run yet. The placed cell count is about twice the planned 115,000, for the reasons in the
-specification's "Cell count and lane count" section. Open items with their figures are listed in
-`signoff/pending`.
+Every level is routed with no router marker and has a GDS and a full `signoff run` in both modes:
+the engine in run 25, the bank in run 35 and the top in run 34, whose run was cut off by a machine
+shutdown in its drc check (173 of 201 windows) and wrote no verdict. No level signs off. The engine
+fails on slack (-32.8 ps setup, -7.5 ps hold), clock-pin slew and signal slew. The bank, after the
+new ECO stage swapped 1,556 cells to SLVT on its routed database (setup -125.0 ps to +0.9 ps), is
+left with hold (-49.1 ps), port-register skew, clock slew, signal slew and the rtl check's
+unpartnered registers, each on a row of `signoff/pending`. The top, after its ECO (+2.0 ps setup),
+fails on hold (-193.9 ps at FF at 2,217 endpoints), port-register skew, clock and signal slew, IR
+drop (6.23% at the engine's centre against 2%), the partitions' scan inputs that synthesis ties off
+(equiv and rtl), its stale bank LEF (macros) and 8 LVS shorts where that LEF left a 1.08 um band
+along each bank's edge open and the top routed over the banks' own shapes. Two items come first:
+the top is to be placed and routed again on the current bank view, and its clock tree, where the
+local receiver's flops are clocked from 476 to 873 ps at SS after routing, against 600 ps and 100
+ps of skew, although dealing the gated trees' sinks again among their leaves (run 34) took the
+clock-pin slew from 628 ps to 300 ps and the hold miss from -225.6 ps to -193.9 ps. The placed cell
+count is about twice the planned 115,000, for the reasons in the specification's "Cell count and
+lane count" section. Open items with their figures are listed in `signoff/pending`.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
 builds. `make signoff` rebuilds every level to GDS from a clean checkout, runs `signoff run` on
@@ -103,7 +106,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the CI checks (`scripts/ci.sh`); ends with `ci: N passed, N failed` |
 | `make egu_bank-place`, `make egu_engine-place`, `make egu-place` | synthesis to timing repair after placement for one level |
-| `make egu_bank-final`, `make egu_engine-final`, `make egu-final` | clock tree, routing, fill, extraction and GDS of a level; the top first writes the partitions' abstracts |
+| `make egu_bank-final`, `make egu_engine-final`, `make egu-final` | clock tree, routing, the SLVT-swap ECO, fill, extraction and GDS of a level; the top first writes the partitions' abstracts |
 | `make signoff` | every level to GDS, `signoff run` on each, the own scripts and the scan shift simulations |
 | `make signoff-checks` | the own scripts alone, on what is built |
 | `bash scripts/scan_shift.sh LEVEL` | flushes every scan chain of a level's final netlist |
