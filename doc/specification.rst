@@ -525,6 +525,15 @@ reached that gate's enable and failed setup by 58 ps after global routing (run 2
 change to ``rtl/`` or ``models/`` needs a reason from a report, a review finding or a failing
 test, given in its commit message.
 
+Changes after the freeze:
+
+- The top's RTL joins the partitions' chain links itself (``scan_in[k]`` to ``u_bank0``, on
+  through ``u_bank1``, ``u_engine`` and ``u_bank2`` to ``u_bank3``, whose output drives
+  ``scan_out[k]`` until the top's own flops are stitched in after placement). Reason: the top's
+  sign-off run of run 34 failed equiv and rtl on the 20 partition scan inputs, which the RTL and
+  synthesis tied low while the layout joined them to the chains. The order is the one of the
+  "Scan plan"; in mode ``func`` the links carry no function.
+
 Timing budgets
 ==============
 

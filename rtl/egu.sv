@@ -44,8 +44,16 @@ module egu (
   output logic [4:0]   scan_out
 );
 
-  // chains are stitched after placement
-  assign scan_out = '0;
+  // chain k (0 to 3) passes the partitions' chain k in the order u_bank0, u_bank1, u_engine,
+  // u_bank2 and u_bank3 (the specification's "Scan plan"); the top's own flops are stitched after
+  // placement between the last partition and scan_out[k], and chain 4 is the ring domain's
+  logic [3:0] scan_link0;
+  logic [3:0] scan_link1;
+  logic [3:0] scan_link2;
+  logic [3:0] scan_link3;
+  logic [3:0] scan_link4;
+
+  assign scan_out = {1'b0, scan_link4};
 
   // resets
   logic core_rst_n;
@@ -189,8 +197,8 @@ module egu (
     .spare_in   (4'b0000),
     .spare_out  (),
     .scan_en    (scan_en),
-    .scan_in    (4'b0000),
-    .scan_out   ()
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_link0)
   );
 
   egu_bank u_bank1 (
@@ -214,8 +222,8 @@ module egu (
     .spare_in   (4'b0000),
     .spare_out  (),
     .scan_en    (scan_en),
-    .scan_in    (4'b0000),
-    .scan_out   ()
+    .scan_in    (scan_link0),
+    .scan_out   (scan_link1)
   );
 
   egu_bank u_bank2 (
@@ -239,8 +247,8 @@ module egu (
     .spare_in   (4'b0000),
     .spare_out  (),
     .scan_en    (scan_en),
-    .scan_in    (4'b0000),
-    .scan_out   ()
+    .scan_in    (scan_link2),
+    .scan_out   (scan_link3)
   );
 
   egu_bank u_bank3 (
@@ -264,8 +272,8 @@ module egu (
     .spare_in   (4'b0000),
     .spare_out  (),
     .scan_en    (scan_en),
-    .scan_in    (4'b0000),
-    .scan_out   ()
+    .scan_in    (scan_link3),
+    .scan_out   (scan_link4)
   );
 
   // engine
@@ -352,8 +360,8 @@ module egu (
     .spare_in         (4'b0000),
     .spare_out        (),
     .scan_en          (scan_en),
-    .scan_in          (4'b0000),
-    .scan_out         ()
+    .scan_in          (scan_link1),
+    .scan_out         (scan_link2)
   );
 
   // memory read requests
