@@ -81,8 +81,11 @@ default), so that they repeat exactly.
    * - route fix
      - ``route_fix.tcl``
      - ``13_route_fix.odb``
-     - removes the power via stacks, and their pads, that the router's last markers name; fails
-       if a marker names no supply net
+     - removes the power via stacks, and their pads, that the router's last markers name; a
+       marker left on a signal net gets an obstruction on its layer (inside a macro, also on the
+       layer above along the macro's edge), that net loses its wires and the router runs again
+       on the block, up to four rounds (every signal wire taken, guides kept, if the router
+       stops); fails if the last routing leaves a marker
    * - ECO
      - ``eco.tcl``
      - ``14_eco.odb``

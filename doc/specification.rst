@@ -825,9 +825,10 @@ view with a 10% derate.
      - ``write_before_read``, ``workload``
    * - worst slack after routing, extracted
      - no miss
-     - engine -32.8 ps setup, -7.5 ps hold; bank +0.9 ps setup after the ECO (-125.0 ps
-       before it), -49.1 ps hold; top +2.0 ps setup after the ECO, -193.9 ps hold
-     - runs 25, 35 and 34, and their sign-off runs
+     - engine -32.8 ps setup, -7.5 ps hold; bank +0.3 ps setup after the ECO (-118.5 ps
+       before it), -5.4 ps hold at 14 endpoints; top +2.0 ps setup after the ECO, -193.9 ps
+       hold
+     - runs 25, 36 and 34, and their sign-off runs
    * - router strip overflow at the top's first global route
      - zero
      - 3,923 with a 24 um strip (run 26), 87 with a 32 um strip and the clock trunk (run 27),
@@ -841,9 +842,10 @@ view with a 10% derate.
      - runs 25, 34
    * - static IR drop per rail
      - 1.0% in a partition, 3% summed
-     - engine and bank within 1.0% (sign-off ir passes; bank 0.15%); the top 6.23% on VDD at
-       the engine's centre against its 2%; the summed drop of the own check was not run on it
-     - runs 25, 34, 35
+     - engine and bank within 1.0% (sign-off ir passes; bank 0.15%, run 36); the top 6.23% on
+       VDD at the engine's centre against its 2%; the summed drop of the own check was not run
+       on it
+     - runs 25, 34, 36
 
 Cell count and lane count
 -------------------------

@@ -5,18 +5,18 @@ egu_bank,bench_drain_stream_cycles,23
 egu_bank,bench_row_cycles,64
 egu_bank,bench_state_to_write,99
 egu_bank,bench_stream_idle_cycles,23
-egu_bank,cell_area_um2,7292.62
+egu_bank,cell_area_um2,7292.17
 egu_bank,core_area_um2,16482.6
 egu_bank,die_area_um2,17095.7
 egu_bank,excepted_endpoints,0
 egu_bank,exceptions,2
-egu_bank,hold_slack_ns,-0.049084
+egu_bank,hold_slack_ns,-0.00544
 egu_bank,period_ns,1.111
-egu_bank,power_mw,19.0037
-egu_bank,setup_slack_ns,0.00088
+egu_bank,power_mw,18.992
+egu_bank,setup_slack_ns,0.000302
 egu_bank,synth_cells,40862
 egu_bank,timed_endpoints,35078
-egu_bank,wire_length_um,552871
+egu_bank,wire_length_um,549275
 egu_engine,bench_aligned2_cycles,34
 egu_engine,bench_aligned_cycles,76
 egu_engine,bench_drain_stream_cycles,23

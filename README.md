@@ -28,8 +28,8 @@ sign-off run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank +0.88 ps; top +2.0 ps (both after the ECO; -125.0 ps and -47.2 ps before it) | sign-off of runs 25, 35 and 34 |
-| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -49.1 ps at 181 endpoints; top -193.9 ps at 2,217 endpoints | sign-off of runs 25, 35 and 34 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank +0.3 ps; top +2.0 ps (both after the ECO; -118.5 ps and -47.2 ps before it) | sign-off of runs 25, 36 and 34 |
+| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -5.4 ps at 14 endpoints; top -193.9 ps at 2,217 endpoints | sign-off of runs 25, 36 and 34 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells | 272,599 (4 x 48,038 bank, 51,640 engine, 28,807 top, final databases; `scripts/checks/placed_cells.py`) | runs 25, 34, 35 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -38,7 +38,7 @@ sign-off run.
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included) | run 25 |
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 34 |
 | insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree; top's flops 476.1 to 872.8 ps (396.7 ps) after routing, partitions' flops about 654 ps on the placement's estimate; over all levels flat, clk 872.8 ps at the latest of 52,187 sinks and 327.6 ps of skew (`scripts/checks/clock_tree.py`) | runs 25, 34, 35 |
-| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar, bank 0.15%), top 6.23% on VDD at the engine's centre against its 2%; summed drop (own check) not yet run on a routed top | runs 25, 34, 35 |
+| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar, bank 0.15% in run 36), top 6.23% on VDD at the engine's centre against its 2%; summed drop (own check) not yet run on a routed top | runs 25, 34, 35 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
