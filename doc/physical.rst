@@ -77,7 +77,8 @@ default), so that they repeat exactly.
    * - detailed routing
      - ``detail_route.tcl``
      - ``12_detail_route.odb``
-     - ``ROUTE_THREADS`` threads, at most 30 iterations
+     - ``ROUTE_THREADS`` threads, at most 30 iterations; M5 closed 0.4 um deep along each
+       macro edge with signal pins while it runs, so that no via drops to M4 inside a macro
    * - route fix
      - ``route_fix.tcl``
      - ``13_route_fix.odb``

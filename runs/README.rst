@@ -265,10 +265,30 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - 0 (run 25)
      - 0 markers
      - 7,360.5
+   * - `36 <36_partitions_rebuilt.rst>`_
+     - ``egu_bank``, rebuilt from the RTL on a new machine
+     - GDS, full sign-off run
+     - +0.3
+     - 0.00
+     - -5.4
+     - 0 (253 after repair)
+     - 0 markers (7 before the route fix)
+     - 7,360.1
+   * - `36 <36_partitions_rebuilt.rst>`_
+     - ``egu_engine``, rebuilt from the RTL on a new machine, M5 closed along the SRAMs' pin
+       edges while routing
+     - GDS and views (sign-off: routing, lvs and drc only)
+     - -16.0
+     - -0.21
+     - -7.3
+     - 0
+     - 0 markers (2 without the M5 strips)
+     - 8,416.9
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the engine's sign-off run of run 25, the bank's of run 35 and the top's of run 34.
+has the engine's sign-off run of run 25 and the bank's of run 36; the top's run 34 wrote no
+figures (its run was cut off).

@@ -15,15 +15,15 @@ and the engine partition `egu_engine`, with 18 SRAMs in all.
 ![Routed top level, egu, with the four banks and the engine as hardened partitions](runs/egu_routed.png)
 
 The routed top level (493.248 x 244.88 um, run 34), written by `make egu-image`; the routed
-engine (run 25) and bank (run 35) are in `runs/egu_engine_routed.png` and
+engine (run 25) and bank (run 36) are in `runs/egu_engine_routed.png` and
 `runs/egu_bank_routed.png`, the placed top level of an earlier run in `runs/egu_placed.png`
 (`make picture`).
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Engine figures are from its routed and
-extracted database of run 25 and that database's sign-off run, the bank's from run 35 (its
-ECO on run 29's routed database) and its sign-off run, and the top's from run 34 and its
+extracted database of run 25 and that database's sign-off run, the bank's from run 36 (rebuilt
+from the RTL) and its sign-off run, and the top's from run 34 and its
 sign-off run.
 
 | Target (specification) | Measured | Source |
@@ -44,23 +44,29 @@ sign-off run.
 ## Status
 
 The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a later RTL change needs
-a reason from a report, a review finding or a failing test. The design is **not signed off**.
+a reason from a report, a review finding or a failing test, and the specification lists each
+one (the top's scan chain links, commit `7c4b13e`). The design is **not signed off**.
 
-Every level is routed with no router marker and has a GDS and a full `signoff run` in both modes:
-the engine in run 25, the bank in run 35 and the top in run 34, whose run was cut off by a machine
-shutdown in its drc check (173 of 201 windows) and wrote no verdict. No level signs off. The engine
-fails on slack (-32.8 ps setup, -7.5 ps hold), clock-pin slew and signal slew. The bank, after the
-new ECO stage swapped 1,556 cells to SLVT on its routed database (setup -125.0 ps to +0.9 ps), is
-left with hold (-49.1 ps), port-register skew, clock slew, signal slew and the rtl check's
-unpartnered registers, each on a row of `signoff/pending`. The top, after its ECO (+2.0 ps setup),
-fails on hold (-193.9 ps at FF at 2,217 endpoints), port-register skew, clock and signal slew, IR
-drop (6.23% at the engine's centre against 2%), the partitions' scan inputs that synthesis ties off
-(equiv and rtl), its stale bank LEF (macros) and 8 LVS shorts where that LEF left a 1.08 um band
-along each bank's edge open and the top routed over the banks' own shapes. Two items come first:
-the top is to be placed and routed again on the current bank view, and its clock tree, where the
-local receiver's flops are clocked from 476 to 873 ps at SS after routing, against 600 ps and 100
-ps of skew, although dealing the gated trees' sinks again among their leaves (run 34) took the
-clock-pin slew from 628 ps to 300 ps and the hold miss from -225.6 ps to -193.9 ps. The placed cell
+Every level has been routed with no router marker, streamed to GDS and judged by a full
+`signoff run` in both modes: the engine in run 25, the bank in runs 35 and 36 and the top in run
+34, whose run was cut off by a machine shutdown in its drc check (173 of 201 windows) and wrote
+no verdict. No level signs off. Run 36 rebuilt the levels from the RTL after that machine's build
+folder was lost. The bank's sign-off run of run 36 failed only on two pending rows that no longer
+match anything (port-register skew and clock slew now pass; the rows are removed), and is left
+open on hold (-5.4 ps at FF at 14 endpoints), signal slew at SS and the rtl check's unpartnered
+registers. The engine was rebuilt too: its first detailed route left a short 0.17 um inside a
+parking SRAM's edge, which the flow now prevents by closing M5 along macro pin edges while it
+routes; the route then ended with no marker, the ECO took setup from -31.7 ps to -16.0 ps at SS
+(hold -7.3 ps at FF) and its views were written, but its full sign-off run was not made in this
+run. The engine's sign-off figures stand from run 25 (slack -32.8 ps setup, -7.5 ps
+hold, clock-pin slew, signal slew) and the top's from run 34: hold -193.9 ps at FF at 2,217
+endpoints, port-register skew, clock and signal slew, IR drop (6.23% at the engine's centre
+against 2%), the partitions' scan inputs that synthesis tied off (equiv and rtl; the top's RTL
+now joins the chain links itself), its stale bank LEF (macros) and 8 LVS shorts where that LEF
+left a 1.08 um band along each bank's edge open. The top is to be placed and routed again on the
+current partition views, and its clock tree, where the local receiver's flops are clocked from
+476 to 873 ps at SS after routing, against 600 ps and 100 ps of skew, is the largest open item.
+The placed cell
 count is about twice the planned 115,000, for the reasons in the specification's "Cell count and
 lane count" section. Open items with their figures are listed in `signoff/pending`.
 
