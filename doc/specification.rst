@@ -825,9 +825,9 @@ view with a 10% derate.
      - ``write_before_read``, ``workload``
    * - worst slack after routing, extracted
      - no miss
-     - engine -32.8 ps setup, -7.5 ps hold; bank +0.3 ps setup after the ECO (-118.5 ps
-       before it), -5.4 ps hold at 14 endpoints; top +2.0 ps setup after the ECO, -193.9 ps
-       hold
+     - engine -32.8 ps setup, -7.5 ps hold (run 36's flow after its ECO: -16.0 ps and
+       -7.3 ps, no sign-off run yet); bank +0.3 ps setup after the ECO (-118.5 ps before it),
+       -5.4 ps hold at 14 endpoints; top +2.0 ps setup after the ECO, -193.9 ps hold
      - runs 25, 36 and 34, and their sign-off runs
    * - router strip overflow at the top's first global route
      - zero

@@ -57,8 +57,10 @@ open on hold (-5.4 ps at FF at 14 endpoints), signal slew at SS and the rtl chec
 registers. The engine was rebuilt too: its first detailed route left a short 0.17 um inside a
 parking SRAM's edge, which the flow now prevents by closing M5 along macro pin edges while it
 routes; the route then ended with no marker, the ECO took setup from -31.7 ps to -16.0 ps at SS
-(hold -7.3 ps at FF) and its views were written, but its full sign-off run was not made in this
-run. The engine's sign-off figures stand from run 25 (slack -32.8 ps setup, -7.5 ps
+(hold -7.3 ps at FF) and its views were written; its sign-off run of run 36 passed 21 checks
+(lvs, drc, routing, rtl, power and ir among them) and failed slack (setup -29.3 ps at SS against
+the port budget of ``mem_wr_ready``, hold -7.3 ps at FF), with its timing audit still running
+when this was written. The engine's earlier sign-off figures stand from run 25 (slack -32.8 ps setup, -7.5 ps
 hold, clock-pin slew, signal slew) and the top's from run 34: hold -193.9 ps at FF at 2,217
 endpoints, port-register skew, clock and signal slew, IR drop (6.23% at the engine's centre
 against 2%), the partitions' scan inputs that synthesis tied off (equiv and rtl; the top's RTL
