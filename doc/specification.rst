@@ -825,8 +825,8 @@ view with a 10% derate.
      - ``write_before_read``, ``workload``
    * - worst slack after routing, extracted
      - no miss
-     - engine -32.8 ps setup, -7.5 ps hold (run 36's flow after its ECO: -16.0 ps and
-       -7.3 ps, no sign-off run yet); bank +0.3 ps setup after the ECO (-118.5 ps before it),
+     - engine -29.3 ps setup (against the port budget of ``mem_wr_ready``; -16.0 ps in the
+       flow's report after its ECO), -7.3 ps hold; bank +0.3 ps setup after the ECO (-118.5 ps before it),
        -5.4 ps hold at 14 endpoints; top +2.0 ps setup after the ECO, -193.9 ps hold
      - runs 25, 36 and 34, and their sign-off runs
    * - router strip overflow at the top's first global route

@@ -109,17 +109,15 @@ nothing to do, and ``make egu_engine-abstract`` went on:
      - 51,640, 8,448 um²
      - 51,241, 8,416.9 um²
 
-``signoff run signoff/egu_engine.toml --record -j 12`` on it: the run's timing audit at SS (clocks, sdc,
-exceptions, constrained) had not ended when these records were written, about 20 minutes after
-its other checks, so the run has no verdict here and ``runs/signoff.csv`` has no figures from it.
-The checks that ended: lock, size, placement, structure, design, grid, bench, equiv, coverage,
-crossings, macros, parasitics, corners, lvs, power, routing, gatesim, rtl, drc, ir and mutants
-pass, 21 checks; slack fails: setup -29.3 ps at SS
-at 128 endpoints (the input ``mem_wr_ready`` into the write port's data flops, against the
-port budget; the flow's own report, without it, read -16.0 ps), hold -7.3 ps at FF at 72
-endpoints and -1.8 ps at TT at one (scan links in the parking queue), the TT row not yet listed
-then and now a row of ``signoff/pending``; electrical is open on 70 slew pins at SS (worst 393.3
-ps in the write port).
+``signoff run signoff/egu_engine.toml --record -j 12`` on it: **SIGNOFF FAIL**, 24 checks passed
+(lvs, drc, routing, rtl, gatesim, power 24.66 mW, ir, mutants and coverage among them); figures
+in ``runs/signoff.csv``. slack failed: setup -29.3 ps at SS at 128 endpoints (the input
+``mem_wr_ready`` into the write port's data flops, against the port budget; the flow's own
+report, without it, read -16.0 ps), hold -7.3 ps at FF at 72 endpoints and -1.8 ps at TT at one
+(scan links in the parking queue); the TT hold had no pending row, which made the run fail, and
+is now a row of ``signoff/pending``. Open on their rows: clocks (clock-pin slew 153.8 ps at TT at
+157 pins, run 25: 211 ps at 153) and electrical (70 slew pins at SS, worst 393.3 ps in the write
+port).
 
 The bank was built before this rule: its detailed route of run 36 ran without the M5 strips, and
 its route fix with the first form of the signal-marker rule (one round, no obstruction along a

@@ -277,9 +277,9 @@ Area is the cell area of the level's own cells, taps included, without macros or
    * - `36 <36_partitions_rebuilt.rst>`_
      - ``egu_engine``, rebuilt from the RTL on a new machine, M5 closed along the SRAMs' pin
        edges while routing
-     - GDS and views (sign-off: routing, lvs and drc only)
-     - -16.0
-     - -0.21
+     - GDS, views, full sign-off run
+     - -29.3 (-16.0 in the flow)
+     - -1.36
      - -7.3
      - 0
      - 0 markers (2 without the M5 strips)
@@ -290,5 +290,5 @@ after the tree. Runs 20 to 23 started from the placements of run 07, before the 
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the engine's sign-off run of run 25 and the bank's of run 36; the top's run 34 wrote no
-figures (its run was cut off).
+has the engine's and the bank's sign-off runs of run 36; the top's run 34 wrote no figures
+(its run was cut off).

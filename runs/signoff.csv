@@ -23,15 +23,15 @@ egu_engine,bench_drain_stream_cycles,23
 egu_engine,bench_row_cycles,64
 egu_engine,bench_state_to_write,99
 egu_engine,bench_stream_idle_cycles,23
-egu_engine,cell_area_um2,8365.16
+egu_engine,cell_area_um2,8334.44
 egu_engine,core_area_um2,17942
 egu_engine,die_area_um2,18571
 egu_engine,excepted_endpoints,0
 egu_engine,exceptions,2
-egu_engine,hold_slack_ns,-0.007498
+egu_engine,hold_slack_ns,-0.007349
 egu_engine,period_ns,1.111
-egu_engine,power_mw,24.7161
-egu_engine,setup_slack_ns,-0.032795
+egu_engine,power_mw,24.6624
+egu_engine,setup_slack_ns,-0.029318
 egu_engine,synth_cells,41268
 egu_engine,timed_endpoints,45802
-egu_engine,wire_length_um,435790
+egu_engine,wire_length_um,432069

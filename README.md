@@ -21,15 +21,14 @@ engine (run 25) and bank (run 36) are in `runs/egu_engine_routed.png` and
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Engine figures are from its routed and
-extracted database of run 25 and that database's sign-off run, the bank's from run 36 (rebuilt
-from the RTL) and its sign-off run, and the top's from run 34 and its
+Figures name the run that made them (records in `runs/`). Engine and bank figures are from their
+databases of run 36 (rebuilt from the RTL) and their sign-off runs where the row says so, and the top's from run 34 and its
 sign-off run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -32.8 ps at 3 endpoints; bank +0.3 ps; top +2.0 ps (both after the ECO; -118.5 ps and -47.2 ps before it) | sign-off of runs 25, 36 and 34 |
-| hold at FF, uncertainty 8 ps | engine -7.5 ps at 35 endpoints; bank -5.4 ps at 14 endpoints; top -193.9 ps at 2,217 endpoints | sign-off of runs 25, 36 and 34 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -29.3 ps at 128 endpoints; bank +0.3 ps; top +2.0 ps (both after the ECO; -118.5 ps and -47.2 ps before it) | sign-off of runs 36 and 34 |
+| hold at FF, uncertainty 8 ps | engine -7.3 ps at 72 endpoints; bank -5.4 ps at 14 endpoints; top -193.9 ps at 2,217 endpoints | sign-off of runs 36 and 34 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells | 272,599 (4 x 48,038 bank, 51,640 engine, 28,807 top, final databases; `scripts/checks/placed_cells.py`) | runs 25, 34, 35 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -48,7 +47,7 @@ a reason from a report, a review finding or a failing test, and the specificatio
 one (the top's scan chain links, commit `7c4b13e`). The design is **not signed off**.
 
 Every level has been routed with no router marker, streamed to GDS and judged by a full
-`signoff run` in both modes: the engine in run 25, the bank in runs 35 and 36 and the top in run
+`signoff run` in both modes: the engine in runs 25 and 36, the bank in runs 35 and 36 and the top in run
 34, whose run was cut off by a machine shutdown in its drc check (173 of 201 windows) and wrote
 no verdict. No level signs off. Run 36 rebuilt the levels from the RTL after that machine's build
 folder was lost. The bank's sign-off run of run 36 failed only on two pending rows that no longer
@@ -57,11 +56,10 @@ open on hold (-5.4 ps at FF at 14 endpoints), signal slew at SS and the rtl chec
 registers. The engine was rebuilt too: its first detailed route left a short 0.17 um inside a
 parking SRAM's edge, which the flow now prevents by closing M5 along macro pin edges while it
 routes; the route then ended with no marker, the ECO took setup from -31.7 ps to -16.0 ps at SS
-(hold -7.3 ps at FF) and its views were written; its sign-off run of run 36 passed 21 checks
-(lvs, drc, routing, rtl, power and ir among them) and failed slack (setup -29.3 ps at SS against
-the port budget of ``mem_wr_ready``, hold -7.3 ps at FF), with its timing audit still running
-when this was written. The engine's earlier sign-off figures stand from run 25 (slack -32.8 ps setup, -7.5 ps
-hold, clock-pin slew, signal slew) and the top's from run 34: hold -193.9 ps at FF at 2,217
+(hold -7.3 ps at FF) and its views were written; its sign-off run of run 36 passed 24 checks
+(lvs, drc, routing, rtl, power and ir among them), failed slack (setup -29.3 ps at SS against
+the port budget of `mem_wr_ready`, hold -7.3 ps at FF and -1.8 ps at TT, the last without a
+pending row then) and is open on clock-pin slew and signal slew. The top's figures stand from run 34: hold -193.9 ps at FF at 2,217
 endpoints, port-register skew, clock and signal slew, IR drop (6.23% at the engine's centre
 against 2%), the partitions' scan inputs that synthesis tied off (equiv and rtl; the top's RTL
 now joins the chain links itself), its stale bank LEF (macros) and 8 LVS shorts where that LEF
