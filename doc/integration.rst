@@ -130,8 +130,8 @@ Power
 =====
 
 The block has one supply pair. Its grid runs on M6 and above at the top level and ends in bump
-sites 50 um apart on each rail, about 29 sites a rail. The chip must provide a bump at every
-site. The block's static IR drop is at most 3% per rail from its bump sites, 1.0% inside a
+sites 50 um apart on each rail, 50 sites a rail (``signoff/egu.power.toml`` lists the points
+of each site's 16 um pad on the M9 straps). The chip must provide a bump at every site. The block's static IR drop is at most 3% per rail from its bump sites, 1.0% inside a
 partition and 2.0% in the top's grid, and the chip's own drop to the bumps comes on top of that.
 Each 128x64 SRAM is counted at 2 mW and each 256x64 SRAM at 3 mW over what the macro's Liberty
 gives for the workload.

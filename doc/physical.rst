@@ -182,7 +182,9 @@ pins to the east, so each faces the half of the block that its bank ports enter.
 a keep-out of 1.08 um, where no row is made and no cell is placed.
 
 At the top the partitions are placed west to east as bank 0, bank 1, the engine, bank 2 and bank
-3, at the top of the 12 um south strip. ``place_macro`` puts each on the track grid, so the
+3, at the top of the 12 um south strip. The local receiver is fenced into the south strip, west of
+x = 200 um, for global placement only. Placed freely, it spread through the channels between the
+south edge's pins and the router strip, and its gated trees spanned 200 um by 80 um (run 37). ``place_macro`` puts each on the track grid, so the
 mirrored banks' pins land on their tracks too. Inside a partition every SRAM is moved by a few
 nanometres so that its M4 pins lie on M4 tracks, since pins off the track grid got no planar
 access and stopped detailed routing (run 22).
@@ -256,9 +258,14 @@ The straps end at the core edge, clear of the pins, and are the block's supply p
 partition uses no layer above M5.
 
 The top has rails and the same M5 straps in the strips and channels, M6 straps (0.288 um, a pair
-every 10.8 um), M7 straps (0.544 um, a pair every 10.8 um), and M8 and M9 straps (1.6 um, a pair
-every 25 um), twice as dense as the bump sites, which stand 50 um apart on each rail. The M9
-straps are the top's supply pins. The top's M6 straps land on the partitions' M5 straps. No M6 strap
+every 10.8 um), M7 straps (0.544 um, a pair every 10.8 um), and M8 and M9 straps (1.8 um, a pair
+every 6.25 um). The M9 straps are the top's supply pins. The bump sites stand 50 um apart on each
+rail, VDD and VSS sites 25 um apart along x, each centred on an M9 strap of its rail. A bump is a
+16 um pad, so sign-off feeds each rail at points 2 um apart along its M9 straps under the pad
+(``scripts/bump_sites.tcl`` writes them). M8 and M9 straps stay under 1.805 um, the width above
+which a via needs two cuts. With 1.6 um straps every 25 um and one feed point a bump, a bump's
+current ran along one strap of 0.4 ohm a square, and the drop reached 6.2% in run 34's sign-off
+run and 8.3% at the partitions' centres in a probe of the grid (run 37). The top's M6 straps land on the partitions' M5 straps. No M6 strap
 runs over the partitions' northern 20 um, where the router strip's overflow nets run. The M6 to
 M7 cuts are 0.34 um by 0.08 um apart and the M8 to M9 cuts 0.114 um apart, to hold the deck's
 cut spacing.

@@ -456,7 +456,7 @@ Power plan
 The partitions carry their grid up to M5, with rails on M1 and M2 and straps on M5 that also
 cross the SRAMs' M4 supply pins, and present their supply pins on M5. The top carries its grid on
 M6 and above and joins the partitions' M5 straps from M6. It is fed from bump sites 50 um apart on
-each rail, about 29 sites a rail over the die, and its straps keep off the M6 tracks that the
+each rail, 50 sites a rail over the die, each a 16 um pad on the rail's M9 straps, and its straps keep off the M6 tracks that the
 router strip's long nets use.
 
 Static IR drop is at most 3% per rail over the whole block. Because the drops of the levels add,

@@ -4,6 +4,8 @@
 # and a 2.01:1 outline
 set router_strip 32.0
 set south_strip 12.0
+# the local receiver's fence in the south strip ends short of the memory port registers
+set local_fence_east 200.0
 # place_macro moves a block up to one pin grid (0.144 um) east to put its pins on the tracks, so the
 # channels are aimed that much short of 12 um
 set channel 11.856
