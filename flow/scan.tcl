@@ -468,6 +468,11 @@ proc scan_stitch_chains {report_path {partition_reports {}}} {
       set old [$out_port getNet]
       dict set old_nets [$old getName] $old
       $out_port connect $net
+      # a net left with the port's name is written out as the port: at the top the RTL's link
+      # from the last bank kept the name scan_out[k], and the netlist drove each port twice
+      if {[$old getName] eq [$out_port getName]} {
+        $old rename "scan_link_out_$k"
+      }
       set length [expr {$length + [scan_distance $here [scan_port_location "scan_out\[$k\]"]]}]
       dict set wire $k [expr {double($length) / $dbu}]
     }

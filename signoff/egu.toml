@@ -1,6 +1,8 @@
 # the top's supply is fed at its bump sites, which scripts/bump_sites.tcl writes from the grid
 include = ["signoff/egu.limits.toml", "signoff/egu.power.toml"]
 design = "designs/egu.json"
+# the top's drc and flat checks run long
+patience = 2
 
 [files]
 synth = "build/egu/1_synth.v"
