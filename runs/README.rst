@@ -3,7 +3,7 @@ Runs
 ====
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
-runs 25 and 29). Slack is at the SS corner for setup and the FF corner for hold. Runs 01 to 09 stop after
+runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37). Slack is at the SS corner for setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
 Area is the cell area of the level's own cells, taps included, without macros or partitions.
@@ -284,11 +284,21 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - 0
      - 0 markers (2 without the M5 strips)
      - 8,416.9
+   * - `37 <37_top_rebuilt.rst>`_
+     - ``egu`` on the run-36 partitions, local receiver fenced into the south strip, denser
+       M8 and M9
+     - GDS, full sign-off run
+     - -63.6 (-79.7 before the ECO)
+     - -0.09
+     - -89.9
+     - 133 (105 after repair)
+     - 0 markers
+     - 6,165.1
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the engine's and the bank's sign-off runs of run 36; the top's run 34 wrote no figures
-(its run was cut off).
+has the engine's and the bank's sign-off runs of run 36 and the top's of run 37; the top's run
+34 wrote no figures (its run was cut off).
