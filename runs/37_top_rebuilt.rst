@@ -205,3 +205,11 @@ placement's estimate the worst slew at a leaf buffer's input fell from 313 ps to
 clock pins over 60 ps from 93 to 65, but hold repair after the tree ended at -59.7 ps (TNS
 -10.07 ns) against -17.2 ps (TNS -2.40 ns), with RSZ-0064 and no buffer limit reached. It was not
 taken; the long parent nets are still open.
+
+Trial: hold repair on the routed estimate
+=========================================
+
+A trial (not in the flow) loaded run 37's global-route database, routed it again (setup -51.9
+ps, hold -137.8 ps at FF, TNS -53.9 ns, 2,282 endpoints) and ran ``repair_timing -hold
+-hold_margin 5`` on that estimate with 3 threads, beside the sign-off run's drc. Its first pass
+had not ended after about 30 minutes, as in runs 30 and 31, and the trial was stopped.
