@@ -34,10 +34,10 @@ top's from run 37 (built on the run-36 partitions) and its sign-off run.
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
 | SLVT at most 32% of cells | 5.73% over all levels by copies (bank 7.09%, engine 3.59%, top 1.25%; `scripts/checks/slvt_share.py`) | runs 36, 37 |
 | outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 37 |
-| start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included) | run 25 |
+| start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included; `scripts/checks/start_utilization.py`) | run 36 |
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 37 |
 | insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree; over all levels flat at SS, clk 801.6 ps at the latest of 52,187 sinks and 274.6 ps of skew, ring_clk 333.3 ps and 90.7 ps (`scripts/checks/clock_tree.py`; run 34: 872.8 ps and 327.6 ps) | runs 25, 35, 37 |
-| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar, bank 0.15% in run 36), top VDD 1.75% and VSS 2.53% at the engine's centre against its 2% (run 34: 6.23%); summed with a partition's own drop (own check), VSS 3.37% for the engine and the top against 3%, the rest within it | runs 36, 37 |
+| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar, bank 0.15% in run 36), top VDD 1.75% at bank 3's centre and VSS 2.53% at the engine's centre against its 2% (run 34: 6.23%); summed with a partition's own drop (own check), VSS 3.37% for the engine and the top against 3%, the rest within it | runs 36, 37 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
