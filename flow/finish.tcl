@@ -59,10 +59,16 @@ if {[file exists $out/route_drc.rpt]} {
 }
 # the route fix stage fails if any marker is left, so what it removed is the figure here
 set handle [open $out/route_fix.txt]
-if {![regexp -line {^(\d+) supply shapes removed, (\d+) markers left$} [read $handle] -> removed_vias markers_left]} {
+set text [read $handle]
+close $handle
+if {![regexp -line {^(\d+) supply shapes removed, (\d+) markers left$} $text -> removed_vias markers_left]} {
   utl::error FLW 72 "$out/route_fix.txt: no summary line"
 }
-close $handle
+# after rounds of routing again, the last round's count is what is left
+set rounds [regexp -all -inline -line {^round \d+: (\d+) markers after routing again$} $text]
+if {[llength $rounds]} {
+  set markers_left [lindex $rounds end]
+}
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 set summary [open $out/final_summary.txt w]
