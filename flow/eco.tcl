@@ -1,9 +1,10 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 
-# ECO on the routed database: threshold-voltage swaps for setup. A swap keeps the cell's footprint
-# and pins, so every routed wire stands and the router is not run again; a trial that inserted
-# buffers and routed again (run 25) made the router take every net anew and was stopped.
+# ECO on the routed database: threshold-voltage swaps for slew, setup, then hold. A swap keeps the
+# cell's footprint and pins, so every routed wire stands and the router is not run again; a trial
+# that inserted buffers and routed again (run 25) made the router take every net anew and was
+# stopped.
 #
 # The swaps are made here rather than by repair_timing: on this database the resizer's swaps went
 # through the global router's callbacks and stopped the run (signal 11 in
@@ -46,12 +47,71 @@ proc eco_format {slacks} {
   return [format "setup %.1f ps (TNS %.2f ns) at SS, hold %.1f ps (TNS %.2f ns) at FF" {*}$slacks]
 }
 
-# a cell on a failing setup path goes to the SLVT cell of the same footprint when every path
-# through its output keeps this much hold slack; the scan flops, kept out of synthesis and
-# repair, may take their own SLVT flavour. Clock gates are left alone.
-set hold_margin 20.0
+# slew first: the driver of a net with a pin over the slew limit (the kit's 320 ps, met on the
+# routed estimate and missed with extracted parasitics: 139 pins at SS on the bank's run 36, 70
+# on the engine's, 48 on the top's run 37) goes to the SLVT cell of the same footprint, when its
+# output keeps the hold margin below; a probe on the bank's run-36 database took it from 139 pins
+# to 15 with 29 swaps. Clock nets are left alone: their tree is balanced as it stands.
 set before [eco_slacks]
 utl::info FLW 90 "before the ECO: [eco_format $before]"
+set hold_margin 20.0
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+      utl::error FLW 94 "slew report: unparsed line: $line"
+    }
+  }
+  return $pins
+}
+set violators [slew_violators]
+set slew_before [llength $violators]
+set slew_swaps 0
+set slew_held 0
+set drivers [dict create]
+foreach name $violators {
+  # a pin, or a port of the level
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    utl::error FLW 97 "slew report names $name, neither a pin nor a port"
+  }
+  set net [get_nets -of_objects $object]
+  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+  if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $driver
+  }
+}
+set chosen {}
+foreach driver [dict values $drivers] {
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if {[string match ICG* $master] || ![regsub {_(L|R)$} $master {_SL} faster]} continue
+  set cell [lindex [get_lib_cells -quiet */$faster] 0]
+  if {$cell eq ""} continue
+  if {[get_property $driver slack_min] < $hold_margin} {
+    incr slew_held
+    continue
+  }
+  lappend chosen [list $inst $cell]
+}
+foreach entry $chosen {
+  replace_cell {*}$entry
+}
+set slew_swaps [llength $chosen]
+utl::info FLW 95 "ECO slew: $slew_before pins over the limit, $slew_swaps drivers to SLVT, $slew_held refusals for hold"
+
+# a cell on a failing setup path goes to the SLVT cell of the same footprint when every path
+# through its output keeps the hold margin; the scan flops, kept out of synthesis and
+# repair, may take their own SLVT flavour. Clock gates are left alone.
 set swaps 0
 set held 0
 for {set pass 1} {$pass <= 20} {incr pass} {
@@ -95,6 +155,58 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     break
   }
 }
+# then hold: a cell on a failing hold path goes to the next slower threshold voltage of the same
+# footprint (SLVT to LVT, LVT to RVT) when every path through its output keeps this much setup
+# slack at SS. The bank's run 36 ended at -5.4 ps at 14 endpoints and the top's run 37 at -89.9
+# ps at 2,002 endpoints (TNS -33.76 ns), most of them a few picoseconds short on paths through the
+# hold buffers of the clock-tree stage. Clock gates and the partitions are left alone; a path's
+# points start at its launching register, so no clock-tree cell is among them. (Asking each pin's
+# is_clock property between the slack queries stopped the top's trial, signal 11 in
+# sta::Properties::getProperty.) The swaps for slew and setup each kept 20 ps of hold slack at
+# the pin they changed, so this pass meets them only where later swaps took that margin away.
+set setup_margin 25.0
+set hold_swaps 0
+set hold_held 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+               -slack_max 0 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set outputs [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set outputs [get_full_name $pin] $pin
+      }
+    }
+  }
+  set chosen {}
+  foreach pin [dict values $outputs] {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master]} continue
+    if {[regsub {_L$} $master {_R} slower] == 0 && [regsub {_SL$} $master {_L} slower] == 0} continue
+    set cell [lindex [get_lib_cells -quiet */$slower] 0]
+    if {$cell eq ""} continue
+    if {[get_property $pin slack_max] < $setup_margin} {
+      incr hold_held
+      continue
+    }
+    lappend chosen [list $inst $cell]
+  }
+  foreach entry $chosen {
+    replace_cell {*}$entry
+  }
+  set count [llength $chosen]
+  incr hold_swaps $count
+  utl::info FLW 93 "ECO hold pass $pass: [llength $paths] failing endpoints, $count cells to a slower threshold voltage"
+  if {$count == 0} {
+    break
+  }
+}
+
 # the figures after the swaps from the parasitics annotated again: on the bank, the session's
 # incremental timing reported -1,276 ps after the last pass, where a fresh session on the saved
 # database and a new extraction gave +0.9 ps
@@ -103,11 +215,15 @@ foreach corner $corners {
 }
 set after [eco_slacks]
 utl::info FLW 92 "after the ECO: [eco_format $after]"
+set slew_after [llength [slew_violators]]
+utl::info FLW 96 "after the ECO: $slew_after pins over the slew limit"
 
 set report [open $build/reports/eco.txt w]
 puts $report "$swaps cells swapped to SLVT; $held refusals for hold over all passes"
-puts $report "before: [eco_format $before]"
-puts $report "after:  [eco_format $after]"
+puts $report "$hold_swaps cells swapped to a slower threshold voltage for hold; $hold_held refusals for setup over all passes"
+puts $report "$slew_swaps drivers swapped to SLVT for slew; $slew_held refusals for hold"
+puts $report "before: [eco_format $before], $slew_before pins over the slew limit"
+puts $report "after:  [eco_format $after], $slew_after pins over the slew limit"
 close $report
 
 file delete $build/eco.spef

@@ -64,9 +64,10 @@ close $handle
 if {![regexp -line {^(\d+) supply shapes removed, (\d+) markers left$} $text -> removed_vias markers_left]} {
   utl::error FLW 72 "$out/route_fix.txt: no summary line"
 }
-# after rounds of routing again, the last round's count is what is left
-set rounds [regexp -all -inline -line {^round \d+: (\d+) markers after routing again$} $text]
+# after rounds of routing again, the last round's counts are what was removed and what is left
+set rounds [regexp -all -inline -line {^round \d+: (\d+) supply shapes removed in all, (\d+) markers left$} $text]
 if {[llength $rounds]} {
+  set removed_vias [lindex $rounds end-1]
   set markers_left [lindex $rounds end]
 }
 set ss [sta::find_scene ss]

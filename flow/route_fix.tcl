@@ -51,78 +51,83 @@ proc touches {box x0 y0 x1 y1} {
   return [expr {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0}]
 }
 
-set removed 0
-set left 0
-set signal_markers {}
-foreach marker $markers {
-  lassign $marker type sources x0 y0 x1 y1 layer
-  set supply ""
-  foreach name $sources {
-    if {$name in {VDD VSS}} {
-      set supply $name
-    }
-  }
-  if {$supply eq ""} {
-    puts $report "left: $type on $layer at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}], nets $sources"
-    incr left
-    lappend signal_markers $marker
-    continue
-  }
-  # the supply's vias that touch the marker, then every via of the same stack (same centre)
-  set centres {}
-  set vias {}
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      lappend vias $box
-      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      # a via with a pad on the marker's layer; the M1 to M2 arrays along the rails have none
-      if {$layer in $layers && [touches $box $x0 $y0 $x1 $y1]} {
-        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# removes the supply via stacks that the markers name; returns the markers on signal nets alone
+proc remove_supply_stacks {markers} {
+  global block dbu report removed
+  set signal_markers {}
+  foreach marker $markers {
+    lassign $marker type sources x0 y0 x1 y1 layer
+    set supply ""
+    foreach name $sources {
+      if {$name in {VDD VSS}} {
+        set supply $name
       }
     }
-  }
-  if {[llength $centres] == 0} {
-    puts $report "left: $type on $layer at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}], no $supply via touches it"
-    incr left
-    lappend signal_markers $marker
-    continue
-  }
-  # the stack's vias, and the pads that the grid drew on the layers between them (a layer that is
-  # the top of one removed via and the bottom of another), which would be left floating
-  set bottoms {}
-  set tops {}
-  foreach box $vias {
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[list $cx $cy] ni $centres} continue
-    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-    lappend bottoms [[$via getBottomLayer] getName]
-    lappend tops [[$via getTopLayer] getName]
-    puts $report [format "removed: %s via %s at %.3f %.3f (%s on %s, nets %s)" $supply [$via getName] \
-      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $type $layer $sources]
-    odb::dbSBox_destroy $box
-    incr removed
-  }
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set pad_layer [[$box getTechLayer] getName]
-      if {$pad_layer ni $bottoms || $pad_layer ni $tops} continue
-      foreach centre $centres {
-        lassign $centre cx cy
-        if {[$box xMin] <= $cx && [$box xMax] >= $cx && [$box yMin] <= $cy && [$box yMax] >= $cy} {
-          puts $report [format "removed: %s pad on %s at %.3f %.3f" $supply $pad_layer \
-            [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
-          odb::dbSBox_destroy $box
-          incr removed
-          break
+    if {$supply eq ""} {
+      puts $report "left: $type on $layer at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}], nets $sources"
+      lappend signal_markers $marker
+      continue
+    }
+    # the supply's vias that touch the marker, then every via of the same stack (same centre)
+    set centres {}
+    set vias {}
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        lappend vias $box
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        # a via with a pad on the marker's layer; the M1 to M2 arrays along the rails have none
+        if {$layer in $layers && [touches $box $x0 $y0 $x1 $y1]} {
+          lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    if {[llength $centres] == 0} {
+      puts $report "left: $type on $layer at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}], no $supply via touches it"
+      lappend signal_markers $marker
+      continue
+    }
+    # the stack's vias, and the pads that the grid drew on the layers between them (a layer that is
+    # the top of one removed via and the bottom of another), which would be left floating
+    set bottoms {}
+    set tops {}
+    foreach box $vias {
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[list $cx $cy] ni $centres} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      lappend bottoms [[$via getBottomLayer] getName]
+      lappend tops [[$via getTopLayer] getName]
+      puts $report [format "removed: %s via %s at %.3f %.3f (%s on %s, nets %s)" $supply [$via getName] \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $type $layer $sources]
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set pad_layer [[$box getTechLayer] getName]
+        if {$pad_layer ni $bottoms || $pad_layer ni $tops} continue
+        foreach centre $centres {
+          lassign $centre cx cy
+          if {[$box xMin] <= $cx && [$box xMax] >= $cx && [$box yMin] <= $cy && [$box yMax] >= $cy} {
+            puts $report [format "removed: %s pad on %s at %.3f %.3f" $supply $pad_layer \
+              [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
         }
       }
     }
   }
+  return $signal_markers
 }
+
+set removed 0
+set signal_markers [remove_supply_stacks $markers]
+set left [llength $signal_markers]
 puts $report "$removed supply shapes removed, $left markers left"
 puts "route fix: $removed supply shapes removed, $left markers left"
 
@@ -136,15 +141,19 @@ puts "route fix: $removed supply shapes removed, $left markers left"
 # more. The obstructions then go, and any marker of the last routing fails the stage.
 # obstructions over markers on signal nets; returns those nets
 proc obstruct_markers {markers} {
-  global block dbu report obstructions
+  global block dbu report obstructions obstructed
   set marker_nets {}
   foreach marker $markers {
     lassign $marker type sources x0 y0 x1 y1 layer
+    # the router reports one marker several times; an obstruction laid twice on one box is
+    # itself reported against the wire that meets it, once for each copy (the bank's run 37)
     set names [lsearch -all -inline -not -regexp $sources {^(VDD|VSS)$}]
     if {![llength $names]} {
       utl::error FLW 72 "a routing marker names no signal net: $type on $layer at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]"
     }
     lappend marker_nets {*}$names
+    if {[dict exists $obstructed [list $layer $x0 $y0 $x1 $y1]]} continue
+    dict set obstructed [list $layer $x0 $y0 $x1 $y1] 1
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     lappend obstructions [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
     puts $report "obstruction on $layer at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]"
@@ -180,6 +189,7 @@ proc obstruct_markers {markers} {
 # up to four rounds: obstructions over the markers, their nets' wires removed, the router again;
 # in the engine's run 36 the marker moved along the SRAM's edge from round to round
 set obstructions {}
+set obstructed [dict create]
 set round 0
 while {[llength $signal_markers]} {
   incr round
@@ -208,10 +218,15 @@ while {[llength $signal_markers]} {
     puts "route fix: wires removed from $ripped nets, detailed routing once more"
     detailed_route -droute_end_iter 30 -output_drc $build/reports/route_fix_drc.rpt -verbose 1
   }
-  set signal_markers [read_markers $build/reports/route_fix_drc.rpt]
+  # a marker of the new routing against a supply via stack takes that stack away, as above (the
+  # bank's run 37: the first round's wire met the next VDD stack up the same strap)
+  set markers [read_markers $build/reports/route_fix_drc.rpt]
+  puts $report "round $round: [llength $markers] markers after routing again"
+  puts "route fix: round $round, [llength $markers] markers after routing again"
+  set signal_markers [remove_supply_stacks $markers]
   set left [llength $signal_markers]
-  puts $report "round $round: $left markers after routing again"
-  puts "route fix: round $round, $left markers after routing again"
+  puts $report "round $round: $removed supply shapes removed in all, $left markers left"
+  puts "route fix: round $round, $left markers left"
 }
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
