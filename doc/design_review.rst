@@ -173,23 +173,26 @@ their orientation and pin side, but the bank's global route has not run.
      - flat-timing script at the fast corner
      - open
 
-The open findings stand as follows after runs 25 to 37. Finding 9 stays open: the bank's
-sign-off power and IR pass (18.99 mW, 11.82 mW of it the SRAMs, and 0.15% drop, run 36). The
-top's sign-off IR check failed at 6.23% against its 2% in run 34, at the engine's centre rather
-than over the banks' SRAM columns; with denser M8 and M9 straps and each bump fed as a 16 um pad
-it passes on VDD (1.75%) and fails on VSS at 2.53%, again at the engine's centre (run 37).
-Finding 10 stays open: the top's first global route ended with 3,923 overflow on M2, M4 and M6,
-2,642 of its 2,710 congested cells in the router strip and the partitions' northern band (run
-26); with a 32 um strip and the clock trunk it ended at 87 (run 27), at 209 in run 34 and at 133
-in run 37 (105 at the end of its global routing), not zero, although detailed routing ended
-with no marker in both. Finding 14 is closed: the bank's first global route had no overflow (run
-25, against 50,055 in run 23), and its detailed routing ended with three markers in the port
-queues' corner, none at the SRAM pins, which the route fix stage cleared (run 29). Finding 15
-stays open: the flat-timing script at FF (the flow's final netlists and SPEF in one session)
-found 630 endpoints across a partition port that miss hold, by up to 63.6 ps, the worst of them
-the engine's flit port into the top's broadcast skid (run 37; runs 25, 34 and 35: 81 endpoints,
-11.2 ps). On the routed estimate the top's gated flops are clocked about 100 ps later than on
-the placement's estimate against which the trunk balanced the partitions.
+The open findings stand as follows after runs 25 to 38. Finding 9 stays open: the bank's
+sign-off power and IR pass (18.99 mW, 11.82 mW of it the SRAMs, and 0.15% drop, runs 36 and 38).
+The top's sign-off IR check failed at 6.23% against its 2% in run 34, at the engine's centre
+rather than over the banks' SRAM columns; with denser M8 and M9 straps and each bump fed as a 16
+um pad it passes on VDD (1.75%) and fails on VSS at 2.53%, again at the engine's centre (runs 37
+and 38). Finding 10 stays open: the top's first global route ended with 3,923 overflow on M2, M4
+and M6, 2,642 of its 2,710 congested cells in the router strip and the partitions' northern
+band (run 26); with a 32 um strip and the clock trunk it ended at 87 (run 27), at 209 in run 34,
+133 in run 37 and 161 in run 38 (111 at the end of its global routing), not zero, although
+detailed routing ended with no marker in each. Finding 14 is closed: the bank's first global
+route had no overflow (run 25, against 50,055 in run 23), and its detailed routing ended with
+three markers in the port queues' corner, none at the SRAM pins, which the route fix stage
+cleared (run 29; run 38: 10 markers there, cleared by the route fix). Finding 15 stays open: the
+flat-timing script at FF (the flow's final netlists and SPEF in one session) found 485 endpoints
+across a partition port that miss hold, by up to 72.8 ps, the worst from bank 1's admission
+flops into the router and from the engine's flit port into the top's broadcast skid (run 38;
+run 37: 630 endpoints, 63.6 ps; runs 25, 34 and 35: 81 endpoints, 11.2 ps). On the routed
+estimate the top's gated flops are clocked about 100 ps later than on the placement's estimate
+against which the trunk balanced the partitions, and the register tree's parent nets reach
+their moved leaf buffers with up to 664 ps of slew (run 38).
 
 Second review
 =============

@@ -83,16 +83,20 @@ default), so that they repeat exactly.
      - ``route_fix.tcl``
      - ``13_route_fix.odb``
      - removes the power via stacks, and their pads, that the router's last markers name; a
-       marker left on a signal net gets an obstruction on its layer (inside a macro, also on the
-       layer above along the macro's edge), that net loses its wires and the router runs again
-       on the block, up to four rounds (every signal wire taken, guides kept, if the router
-       stops); fails if the last routing leaves a marker
+       marker left on a signal net gets an obstruction on its layer (one for each marker box;
+       inside a macro, also on the layer above along the macro's edge), that net loses its
+       wires and the router runs again on the block, up to four rounds (every signal wire
+       taken, guides kept, if the router stops); a marker of a round against a power via stack
+       takes that stack away as well; fails if a marker on a signal net is left
    * - ECO
      - ``eco.tcl``
      - ``14_eco.odb``
-     - on parasitics extracted in a session of its own, cells of failing setup paths swapped
-       to the SLVT cell of the same footprint where every path through the cell keeps 20 ps
-       of hold slack, up to 20 passes; no wire changes (``reports/eco.txt``)
+     - on parasitics extracted in a session of its own, threshold-voltage swaps within the
+       same footprint, so no wire changes (``reports/eco.txt``): the drivers of nets over the
+       slew limit (clock nets aside) to SLVT; cells of failing setup paths to SLVT, up to 20
+       passes; cells of failing hold paths to the next slower threshold voltage (SLVT to LVT,
+       LVT to RVT), up to 10 passes. A swap for slew or setup keeps 20 ps of hold slack at the
+       cell's output, a swap for hold 25 ps of setup slack
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``

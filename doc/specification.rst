@@ -808,9 +808,9 @@ view with a 10% derate.
      - flow synthesis (first synthesis: 16,492)
    * - placed cells over all levels
      - about 115,000
-     - 277,131 (4 x 48,039 bank, 51,241 engine, 33,734 top, from their final databases;
+     - 277,128 (4 x 48,039 bank, 51,241 engine, 33,731 top, from their final databases;
        ``scripts/checks/placed_cells.py``)
-     - runs 36, 37
+     - run 38
    * - worst setup slack after placement at SS
      - no worse than -55 ps
      - bank -2.4 ps, engine -3.2 ps, top -5.8 ps
@@ -826,21 +826,22 @@ view with a 10% derate.
    * - worst slack after routing, extracted
      - no miss
      - engine -29.3 ps setup (against the port budget of ``mem_wr_ready``; -16.0 ps in the
-       flow's report after its ECO), -7.3 ps hold; bank +0.3 ps setup after the ECO (-118.5 ps before it),
-       -5.4 ps hold at 14 endpoints; top -63.6 ps setup at 4 endpoints after the ECO (-79.7 ps
-       before it), -89.9 ps hold at 2,002 endpoints (run 34: -193.9 ps)
-     - runs 36 and 37, and their sign-off runs
+       flow's report after its ECO), hold met; bank setup met after the ECO (-116.7 ps before
+       it), -1.4 ps hold at 4 endpoints; top -40.5 ps setup at 7 endpoints after the ECO
+       (-61.1 ps before it), -111.3 ps hold at 1,113 endpoints (run 37: -89.9 ps at 2,002)
+     - run 38 and its sign-off runs
    * - router strip overflow at the top's first global route
      - zero
      - 3,923 with a 24 um strip (run 26), 87 with a 32 um strip and the clock trunk (run 27),
        209 in run 34 (141 at the end of its global routing), 133 in run 37 (105 at the end of
-       its global routing); detailed routing ended with no marker in both
-     - runs 26, 27, 34, 37
+       its global routing), 161 in run 38 (111 at the end); detailed routing ended with no
+       marker in each
+     - runs 26, 27, 34, 37, 38
    * - insertion and skew at SS
      - 600 ps, 100 ps
-     - engine 305 to 466 ps (162 ps); over all levels flat after routing, clk 801.6 ps at the
-       latest sink and 274.6 ps of skew (run 34: 872.8 ps and 327.6 ps)
-     - runs 25, 37
+     - engine 305 to 466 ps (162 ps); over all levels flat after routing, clk 789.3 ps at the
+       latest sink and 264.1 ps of skew (run 37: 801.6 ps and 274.6 ps)
+     - runs 25, 38
    * - static IR drop per rail
      - 1.0% in a partition, 3% summed
      - engine and bank within 1.0% (sign-off ir passes; bank 0.15%, run 36); the top 1.75% on

@@ -29,13 +29,13 @@ egu_bank,core_area_um2,16482.6
 egu_bank,die_area_um2,17095.7
 egu_bank,excepted_endpoints,0
 egu_bank,exceptions,2
-egu_bank,hold_slack_ns,-0.00544
+egu_bank,hold_slack_ns,-0.001402
 egu_bank,period_ns,1.111
-egu_bank,power_mw,18.992
-egu_bank,setup_slack_ns,0.000302
+egu_bank,power_mw,18.991
+egu_bank,setup_slack_ns,0.000418
 egu_bank,synth_cells,40862
 egu_bank,timed_endpoints,35078
-egu_bank,wire_length_um,549275
+egu_bank,wire_length_um,549239
 egu_engine,bench_aligned2_cycles,34
 egu_engine,bench_aligned_cycles,76
 egu_engine,bench_drain_stream_cycles,23
@@ -47,9 +47,9 @@ egu_engine,core_area_um2,17942
 egu_engine,die_area_um2,18571
 egu_engine,excepted_endpoints,0
 egu_engine,exceptions,2
-egu_engine,hold_slack_ns,-0.007349
+egu_engine,hold_slack_ns,6.3e-05
 egu_engine,period_ns,1.111
-egu_engine,power_mw,24.6624
+egu_engine,power_mw,24.6615
 egu_engine,setup_slack_ns,-0.029318
 egu_engine,synth_cells,41268
 egu_engine,timed_endpoints,45802
