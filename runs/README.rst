@@ -3,7 +3,9 @@ Runs
 ====
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
-runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37). Slack is at the SS corner for setup and the FF corner for hold. Runs 01 to 09 stop after
+runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37, 8 for it in run
+38, and 4 for the partitions' ECO, finish and views in run 38). Slack is at the SS corner for
+setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
 Area is the cell area of the level's own cells, taps included, without macros or partitions.
@@ -294,11 +296,21 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - 133 (105 after repair)
      - 0 markers
      - 6,165.1
+   * - `38 <38_committed_route_and_vt_eco.rst>`_
+     - ``egu_bank`` routed by the committed stages from its run-36 global route; ECO with
+       slew and hold swaps at every level; ``egu`` rebuilt with the scan fix
+     - GDS, views, full sign-off runs
+     - bank +0.4, engine -29.3 (-16.0 in the flow), top -40.5
+     - top -0.17
+     - bank -1.4, engine met, top -111.3
+     - top 161 (111 after repair)
+     - 0 markers (bank 10 before the route fix)
+     - bank 7,360.1, top 6,165.4
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the engine's and the bank's sign-off runs of run 36 and the top's of run 37; the top's run
-34 wrote no figures (its run was cut off).
+has the sign-off runs of run 38 at every level; the top's run 34 wrote no figures (its run was
+cut off).

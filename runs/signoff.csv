@@ -5,19 +5,19 @@ egu,bench_drain_stream_cycles,23
 egu,bench_row_cycles,64
 egu,bench_state_to_write,99
 egu,bench_stream_idle_cycles,23
-egu,cell_area_um2,5851.89
+egu,cell_area_um2,5852.12
 egu,core_area_um2,119066
 egu,die_area_um2,120787
 egu,excepted_endpoints,348
 egu,exceptions,14
-egu,hold_slack_ns,-0.089913
+egu,hold_slack_ns,-0.111265
 egu,max_delays_ns,1.111
 egu,period_ns,1.111
-egu,power_mw,106.077
-egu,setup_slack_ns,-0.063634
+egu,power_mw,106.056
+egu,setup_slack_ns,-0.04054
 egu,synth_cells,16493
 egu,timed_endpoints,38880
-egu,wire_length_um,831562
+egu,wire_length_um,832847
 egu_bank,bench_aligned2_cycles,34
 egu_bank,bench_aligned_cycles,76
 egu_bank,bench_drain_stream_cycles,23

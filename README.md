@@ -14,30 +14,31 @@ and the engine partition `egu_engine`, with 18 SRAMs in all.
 
 ![Routed top level, egu, with the four banks and the engine as hardened partitions](runs/egu_routed.png)
 
-The routed top level (493.248 x 244.88 um, run 37, M8 and M9 left out), written by
+The routed top level (493.248 x 244.88 um, run 38, M8 and M9 left out), written by
 `make egu-image`; the routed engine and bank (run 36) are in `runs/egu_engine_routed.png` and
 `runs/egu_bank_routed.png`, the placed top level of an earlier run in `runs/egu_placed.png`
 (`make picture`).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Engine and bank figures are from their
-databases of run 36 (rebuilt from the RTL) and their sign-off runs where the row says so, and the
-top's from run 37 (built on the run-36 partitions) and its sign-off run.
+Figures name the run that made them (records in `runs/`). Engine, bank and top figures are from
+run 38 (the bank routed by the committed stages from its run-36 global route, the engine on its
+run-36 route, both finished again with the current ECO; the top rebuilt on them) and its sign-off
+runs where the row says so.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -29.3 ps at 128 endpoints; bank +0.3 ps; top -63.6 ps at 4 endpoints (after the ECO; -118.5 ps and -79.7 ps before it at the bank and the top) | sign-off of runs 36 and 37 |
-| hold at FF, uncertainty 8 ps | engine -7.3 ps at 72 endpoints; bank -5.4 ps at 14 endpoints; top -89.9 ps at 2,002 endpoints (run 34: -193.9 ps at 2,217) | sign-off of runs 36 and 37 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -29.3 ps at 129 endpoints (the input budget of `mem_wr_ready`); bank met (+0.4 ps); top -40.5 ps at 7 endpoints (after the ECO; -116.7 ps and -61.1 ps before it at the bank and the top) | sign-off of run 38 |
+| hold at FF, uncertainty 8 ps | engine met; bank -1.4 ps at 4 endpoints (an input against its earliest budget); top -111.3 ps at 1,113 endpoints (run 37: -89.9 ps at 2,002) | sign-off of run 38 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells | 277,131 (4 x 48,039 bank, 51,241 engine, 33,734 top, final databases; `scripts/checks/placed_cells.py`) | runs 36, 37 |
+| about 115,000 placed cells | 277,128 (4 x 48,039 bank, 51,241 engine, 33,731 top, final databases; `scripts/checks/placed_cells.py`) | run 38 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | 5.73% over all levels by copies (bank 7.09%, engine 3.59%, top 1.25%; `scripts/checks/slvt_share.py`) | runs 36, 37 |
-| outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 37 |
+| SLVT at most 32% of cells | 5.62% over all levels by copies (bank 6.97%, engine 3.61%, top 0.94%; `scripts/checks/slvt_share.py`) | run 38 |
+| outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 38 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included; `scripts/checks/start_utilization.py`) | run 36 |
-| channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 37 |
-| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree; over all levels flat at SS, clk 801.6 ps at the latest of 52,187 sinks and 274.6 ps of skew, ring_clk 333.3 ps and 90.7 ps (`scripts/checks/clock_tree.py`; run 34: 872.8 ps and 327.6 ps) | runs 25, 35, 37 |
-| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar, bank 0.15% in run 36), top VDD 1.75% at bank 3's centre and VSS 2.53% at the engine's centre against its 2% (run 34: 6.23%); summed with a partition's own drop (own check), VSS 3.37% for the engine and the top against 3%, the rest within it | runs 36, 37 |
+| channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 38 |
+| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree; over all levels flat at SS, clk 789.3 ps at the latest of 52,187 sinks and 264.1 ps of skew, ring_clk 357.1 ps and 99.0 ps (`scripts/checks/clock_tree.py`; run 37: 801.6 ps and 274.6 ps) | runs 25, 35, 38 |
+| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar; bank 0.15%, engine 0.84%), top VDD 1.75% at bank 3's centre and VSS 2.53% at the engine's centre against its 2% (run 34: 6.23%); summed with a partition's own drop (own check), VSS 3.37% for the engine and the top against 3%, the rest within it | run 38 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
@@ -47,23 +48,23 @@ a reason from a report, a review finding or a failing test, and the specificatio
 one (the top's scan chain links, commit `7c4b13e`). The design is **not signed off**.
 
 Every level has been routed with no router marker, streamed to GDS and judged by a full
-`signoff run` in both modes: the engine in runs 25 and 36, the bank in runs 35 and 36 and the top
-in runs 34 and 37. No level signs off. The bank's sign-off run of run 36 is open on hold (-5.4 ps
-at FF at 14 endpoints), signal slew at SS and the rtl check's unpartnered registers. The engine's run
-passed 24 checks (lvs, drc, routing, rtl, power and ir among them), failed slack (setup -29.3 ps
-at SS against the port budget of `mem_wr_ready`, hold -7.3 ps at FF and -1.8 ps at TT) and is
-open on clock-pin slew and signal slew. The top was built again in run 37 on the run-36
-partitions, with its local receiver fenced into the south strip for global placement and a
-denser M8 and M9 grid fed at 16 um bump pads. Its sign-off run ended SIGNOFF FAIL with 18 checks
-passed, lvs and drc among them (drc on 250 of the die's 1,250 windows); equiv, rtl and macros
-now pass. Its IR drop is 1.75% on VDD and 2.53% on VSS against 2% (run 34: 6.23%). It fails
-structure on the scan ports, which the scan stitch left driven twice in the
-netlist (fixed in `flow/scan.tcl`, not yet rebuilt), slack (hold -89.9 ps at FF at 2,002
-endpoints, setup -63.6 ps at 4, a pulse-width miss behind one long clock net) and is open on
-port-register skew, clock-pin and signal slew; levels fails because the partitions' runs do. The
-bank's database is run 36's: the committed
-detailed-routing and route-fix stages, run again on its global route, left 4 markers after the
-route fix's four rounds (run 37), so the flow as committed does not yet route the bank clean.
+`signoff run` in both modes, last in run 38. No level signs off. The bank, routed by the
+committed detailed-routing and route-fix stages from its global route (10 markers after
+detailed routing, 0 after the route fix), ends **SIGNOFF OPEN**: every miss is a row of
+`signoff/pending` (hold -1.4 ps at FF at 4 endpoints, 15 slew pins at SS, the rtl check's
+unpartnered registers). The engine passed 24 checks; its hold now passes at every corner, and
+its run failed slack only on the four hold rows of run 36, which nothing fails under any more
+and which are removed; it stays open on setup (-29.3 ps at SS against the budget of
+`mem_wr_ready`), clock-pin slew and 8 slew pins. The ECO stage now also swaps the drivers of
+nets over the slew limit to SLVT and slows cells on failing hold paths, within their
+footprints. The top was built again with the scan fix: its netlist drives each scan port once
+and the scan shift simulation passes on all five chains. Its sign-off run ended SIGNOFF FAIL
+with 23 checks passed, failing only structure on its pending row for the scan ports, which
+nothing failed under any more (removed); lvs passes and drc passes on 250 of the die's 1,250
+windows (1 h 48 min with 14 jobs). It is open on slack (hold -111.3 ps at FF at 1,113
+endpoints, setup -40.5 ps at 7, output hold -9.2 ps, a pulse-width miss behind one long clock
+net), port-register skew, clock-pin and signal slew (most of them the register tree's long
+parent nets) and IR on VSS (2.53%); levels fails because the partitions' runs are not PASS.
 The placed cell
 count is about twice the planned 115,000, for the reasons in the specification's "Cell count and
 lane count" section. Open items with their figures are listed in `signoff/pending`.
