@@ -47,6 +47,38 @@ proc eco_format {slacks} {
   return [format "setup %.1f ps (TNS %.2f ns) at SS, hold %.1f ps (TNS %.2f ns) at FF" {*}$slacks]
 }
 
+# the cell that a swap for speed takes: SLVT of the same footprint; clock gates stay
+proc faster_cell {master} {
+  if {[string match ICG* $master] || ![regsub {_(L|R)$} $master {_SL} faster]} {
+    return ""
+  }
+  return $faster
+}
+
+# swaps the cells of the given output pins to the cells that retarget names, except where the
+# pin has less than margin of slack_property (the other check's slack); returns the swaps and
+# the refusals
+proc swap_pins {pins retarget slack_property margin} {
+  set chosen {}
+  set held 0
+  foreach pin $pins {
+    set inst [get_cells -of_objects $pin]
+    set target [$retarget [get_property $inst ref_name]]
+    if {$target eq ""} continue
+    set cell [lindex [get_lib_cells -quiet */$target] 0]
+    if {$cell eq ""} continue
+    if {[get_property $pin $slack_property] < $margin} {
+      incr held
+      continue
+    }
+    lappend chosen [list $inst $cell]
+  }
+  foreach entry $chosen {
+    replace_cell {*}$entry
+  }
+  return [list [llength $chosen] $held]
+}
+
 # slew first: the driver of a net with a pin over the slew limit (the kit's 320 ps, met on the
 # routed estimate and missed with extracted parasitics: 139 pins at SS on the bank's run 36, 70
 # on the engine's, 48 on the top's run 37) goes to the SLVT cell of the same footprint, when its
@@ -71,8 +103,6 @@ proc slew_violators {} {
 }
 set violators [slew_violators]
 set slew_before [llength $violators]
-set slew_swaps 0
-set slew_held 0
 set drivers [dict create]
 foreach name $violators {
   # a pin, or a port of the level
@@ -90,71 +120,49 @@ foreach name $violators {
     dict set drivers [get_full_name $driver] $driver
   }
 }
-set chosen {}
-foreach driver [dict values $drivers] {
-  set inst [get_cells -of_objects $driver]
-  set master [get_property $inst ref_name]
-  if {[string match ICG* $master] || ![regsub {_(L|R)$} $master {_SL} faster]} continue
-  set cell [lindex [get_lib_cells -quiet */$faster] 0]
-  if {$cell eq ""} continue
-  if {[get_property $driver slack_min] < $hold_margin} {
-    incr slew_held
-    continue
-  }
-  lappend chosen [list $inst $cell]
-}
-foreach entry $chosen {
-  replace_cell {*}$entry
-}
-set slew_swaps [llength $chosen]
+lassign [swap_pins [dict values $drivers] faster_cell slack_min $hold_margin] slew_swaps slew_held
 utl::info FLW 95 "ECO slew: $slew_before pins over the limit, $slew_swaps drivers to SLVT, $slew_held refusals for hold"
+
+# passes of swaps on the failing paths of one kind (max for setup, min for hold): the output
+# pins of the failing paths first, since a swap invalidates the paths found; then the swaps of
+# the pass, chosen on the other check's slacks before any of them (a query after each swap timed
+# the design again, and a pass on the bank had not ended after ten minutes). retarget gives the
+# cell to swap to, or nothing; a cell whose output has less than margin of slack on the other
+# check (slack_property) is held. Returns the swaps and the refusals.
+proc vt_passes {delay group_count max_passes retarget slack_property margin message} {
+  set swaps 0
+  set held 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count $group_count \
+                 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set outputs [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          dict set outputs [get_full_name $pin] $pin
+        }
+      }
+    }
+    lassign [swap_pins [dict values $outputs] $retarget $slack_property $margin] count refused
+    incr swaps $count
+    incr held $refused
+    utl::info FLW 91 "ECO $message pass $pass: [llength $paths] failing endpoints, $count cells swapped"
+    if {$count == 0} {
+      break
+    }
+  }
+  return [list $swaps $held]
+}
 
 # a cell on a failing setup path goes to the SLVT cell of the same footprint when every path
 # through its output keeps the hold margin; the scan flops, kept out of synthesis and
 # repair, may take their own SLVT flavour. Clock gates are left alone.
-set swaps 0
-set held 0
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-               -slack_max 0 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    break
-  }
-  # the output pins of the failing paths first: a swap invalidates the paths found
-  set outputs [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        dict set outputs [get_full_name $pin] $pin
-      }
-    }
-  }
-  # then the swaps of the pass, chosen on the hold slacks before any of them: a query after each
-  # swap timed the design again, and a pass on the bank had not ended after ten minutes
-  set chosen {}
-  foreach pin [dict values $outputs] {
-    set inst [get_cells -of_objects $pin]
-    set master [get_property $inst ref_name]
-    if {[string match ICG* $master] || ![regsub {_(L|R)$} $master {_SL} faster]} continue
-    set cell [lindex [get_lib_cells -quiet */$faster] 0]
-    if {$cell eq ""} continue
-    if {[get_property $pin slack_min] < $hold_margin} {
-      incr held
-      continue
-    }
-    lappend chosen [list $inst $cell]
-  }
-  foreach entry $chosen {
-    replace_cell {*}$entry
-  }
-  set count [llength $chosen]
-  incr swaps $count
-  utl::info FLW 91 "ECO pass $pass: [llength $paths] failing endpoints, $count cells to SLVT"
-  if {$count == 0} {
-    break
-  }
-}
+lassign [vt_passes max 1000 20 faster_cell slack_min $hold_margin "setup"] swaps held
+
 # then hold: a cell on a failing hold path goes to the next slower threshold voltage of the same
 # footprint (SLVT to LVT, LVT to RVT) when every path through its output keeps this much setup
 # slack at SS. The bank's run 36 ended at -5.4 ps at 14 endpoints and the top's run 37 at -89.9
@@ -164,48 +172,17 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 # is_clock property between the slack queries stopped the top's trial, signal 11 in
 # sta::Properties::getProperty.) The swaps for slew and setup each kept 20 ps of hold slack at
 # the pin they changed, so this pass meets them only where later swaps took that margin away.
-set setup_margin 25.0
-set hold_swaps 0
-set hold_held 0
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-               -slack_max 0 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    break
+proc slower_cell {master} {
+  if {[string match ICG* $master]} {
+    return ""
   }
-  set outputs [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        dict set outputs [get_full_name $pin] $pin
-      }
-    }
+  if {[regsub {_L$} $master {_R} slower] || [regsub {_SL$} $master {_L} slower]} {
+    return $slower
   }
-  set chosen {}
-  foreach pin [dict values $outputs] {
-    set inst [get_cells -of_objects $pin]
-    set master [get_property $inst ref_name]
-    if {[string match ICG* $master]} continue
-    if {[regsub {_L$} $master {_R} slower] == 0 && [regsub {_SL$} $master {_L} slower] == 0} continue
-    set cell [lindex [get_lib_cells -quiet */$slower] 0]
-    if {$cell eq ""} continue
-    if {[get_property $pin slack_max] < $setup_margin} {
-      incr hold_held
-      continue
-    }
-    lappend chosen [list $inst $cell]
-  }
-  foreach entry $chosen {
-    replace_cell {*}$entry
-  }
-  set count [llength $chosen]
-  incr hold_swaps $count
-  utl::info FLW 93 "ECO hold pass $pass: [llength $paths] failing endpoints, $count cells to a slower threshold voltage"
-  if {$count == 0} {
-    break
-  }
+  return ""
 }
+set setup_margin 25.0
+lassign [vt_passes min 5000 10 slower_cell slack_max $setup_margin "hold"] hold_swaps hold_held
 
 # the figures after the swaps from the parasitics annotated again: on the bank, the session's
 # incremental timing reported -1,276 ps after the last pass, where a fresh session on the saved
