@@ -16,7 +16,9 @@ then every level finished again with them and judged by a full sign-off run:
 Stages ran with the committed scripts of ``b4caa5f`` (the top's global and detailed routing) and
 ``f3b7c78`` (route fix, ECO, finish and the partitions' views); the thread counts are given by
 stage. The top's stages up to its clock tree are run 37's scripts with the scan fix; its
-synthesis, floorplan and grid are run 37's, unchanged in content.
+synthesis, floorplan and grid are run 37's, unchanged in content. A later commit (``a8666bb``)
+puts the ECO's three swap loops into shared procedures; the bank's ECO run again with it on the
+same route gave the same swaps (32, 1,297 and 11) and the same figures.
 
 The bank: detailed routing and the route fix
 ============================================
