@@ -229,5 +229,6 @@ their buffers to leaf buffers that the regrouping moved away (up to 664 ps of sl
 input, 183 ps in one leaf stage at FF on the worst hold path); port-register skew; VSS drop at
 the engine's centre; router-strip overflow; the engine's setup against the budget of
 ``mem_wr_ready`` (the ECO found every cell of its last failing paths already SLVT) and its
-clock-pin slew; the bank's unpartnered registers; the cell count. The engine's sign-off run was
-not repeated after its four hold rows were removed.
+clock-pin slew; the bank's unpartnered registers; the cell count. The engine's full sign-off
+run was not repeated after its four hold rows were removed; a run limited to slack
+(``--only slack``) with them removed reads open, setup -29.3 ps and hold +0.06 ps.

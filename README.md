@@ -54,7 +54,7 @@ detailed routing, 0 after the route fix), ends **SIGNOFF OPEN**: every miss is a
 `signoff/pending` (hold -1.4 ps at FF at 4 endpoints, 15 slew pins at SS, the rtl check's
 unpartnered registers). The engine passed 24 checks; its hold now passes at every corner, and
 its run failed slack only on the four hold rows of run 36, which nothing fails under any more
-and which are removed; it stays open on setup (-29.3 ps at SS against the budget of
+and which are removed (a run limited to slack now reads open); it stays open on setup (-29.3 ps at SS against the budget of
 `mem_wr_ready`), clock-pin slew and 8 slew pins. The ECO stage now also swaps the drivers of
 nets over the slew limit to SLVT and slows cells on failing hold paths, within their
 footprints. The top was built again with the scan fix: its netlist drives each scan port once
