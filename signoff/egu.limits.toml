@@ -83,3 +83,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 123000

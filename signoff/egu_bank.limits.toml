@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.033]
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 17400
