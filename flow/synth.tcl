@@ -24,6 +24,10 @@ hierarchy -check -top $level
 synth -top $level -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
+# flops keep their RTL names, bit by bit, so that sign-off partners them with the RTL's registers
+splitnets
+yosys rename -wire t:*DFF*
+
 # flops map to DFFHQN, whose scan twin is SDFH
 set dont_use_args {}
 foreach pattern $dont_use_cells {
