@@ -54,24 +54,11 @@ proc leaves_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# one tree: sinks dealt to the nearest centre with room left, centres moved to their sinks' mean,
-# ten rounds
-proc leaves_regroup_tree {leaves} {
-  set centres {}
-  set sinks {}
-  foreach leaf $leaves {
-    lassign $leaf inst leaf_sinks
-    lassign [$inst getLocation] x y
-    lappend centres [list $x $y]
-    lappend sinks {*}$leaf_sinks
-  }
+# points dealt to the nearest centre with room left, centres moved to their points' mean, ten
+# rounds; returns each point's centre and the centres
+proc clock_kmeans {points centres room} {
   set k [llength $centres]
-  set n [llength $sinks]
-  set room [expr {int(ceil(2.0 * $n / $k))}]
-  set points {}
-  foreach sink $sinks {
-    lappend points [leaves_centre $sink]
-  }
+  set n [llength $points]
   for {set round 0} {$round < 10} {incr round} {
     set pairs {}
     set s 0
@@ -107,6 +94,26 @@ proc leaves_regroup_tree {leaves} {
       }
     }
   }
+  return [list $owner $centres]
+}
+
+# one tree: sinks dealt to the nearest centre with room left, centres moved to their sinks' mean,
+# ten rounds
+proc leaves_regroup_tree {leaves} {
+  set centres {}
+  set sinks {}
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_sinks
+    lassign [$inst getLocation] x y
+    lappend centres [list $x $y]
+    lappend sinks {*}$leaf_sinks
+  }
+  set room [expr {int(ceil(2.0 * [llength $sinks] / [llength $centres]))}]
+  set points {}
+  foreach sink $sinks {
+    lappend points [leaves_centre $sink]
+  }
+  lassign [clock_kmeans $points $centres $room] owner centres
   # rewire and move
   set nets {}
   foreach leaf $leaves {
@@ -206,4 +213,83 @@ proc leaves_collect_tree {leaves} {
     lappend fresh [list $inst $sinks]
   }
   return [dict create leaves $fresh]
+}
+
+# Clock gates cloned by location, before the tree is built. A gate's registers lie where their
+# data go: the engine's parking-queue entries (160 flops a gate) spread over 40 to 50 um, the
+# gated trees' leaf nets ran up to 43 ps of wire delay, and 157 clock pins reached 153.8 ps of
+# slew at TT against the 60 ps limit (run 38). Each gate whose sinks exceed a cluster's count or
+# span gets one copy for each cluster of about 12 sinks, placed at the cluster's centre and fed
+# from the same clock, enable and test enable, so that each copy drives a short net and the
+# tree builder reaches the copies as sinks of the register tree.
+proc gates_clone {skip {per_gate 12} {span_limit 25.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+  set gates 0
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $skip} continue
+    set out [[$gate findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    set sinks {}
+    set points {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend sinks $iterm
+      lappend points [leaves_centre $iterm]
+    }
+    set n [llength $sinks]
+    if {$n == 0} continue
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    $gate swapMaster $master
+    if {$n <= $per_gate && $span <= $span_limit} continue
+
+    # first centres: every k-th sink in x order
+    set k [expr {max(int(ceil(double($n) / $per_gate)), 2)}]
+    set order [lsort -real -indices [lmap point $points {lindex $point 0}]]
+    set centres {}
+    for {set c 0} {$c < $k} {incr c} {
+      lappend centres [lindex $points [lindex $order [expr {int(($c + 0.5) * $n / $k)}]]]
+    }
+    lassign [clock_kmeans $points $centres [expr {int(ceil(1.5 * $n / $k))}]] owner centres
+
+    # copy c drives cluster c; the gate itself keeps cluster 0
+    set drivers [list $gate]
+    set nets [list $out]
+    for {set c 1} {$c < $k} {incr c} {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_copy$c"]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$out getName]_copy$c"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      lappend drivers $copy
+      lappend nets $net
+    }
+    foreach sink $sinks c $owner {
+      set net [lindex $nets $c]
+      if {[$sink getNet] ne $net} {
+        $sink disconnect
+        $sink connect $net
+      }
+    }
+    foreach driver $drivers centre $centres {
+      lassign $centre cx cy
+      set box [$driver getBBox]
+      $driver setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
+      $driver setPlacementStatus PLACED
+    }
+    utl::info FLW 83 [format "clock gate %s: %d sinks over %.1f um, %d copies" [$gate getName] $n $span [expr {$k - 1}]]
+    incr gates
+    incr copies [expr {$k - 1}]
+  }
+  utl::info FLW 84 "clock gates cloned: $gates gates, $copies copies"
 }

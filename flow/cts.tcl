@@ -16,6 +16,12 @@ foreach pin [get_pins -hierarchical */u_macro/*clk] {
   lappend sram_gates $gate
 }
 
+# partition clock gates cloned by location (flow/clock_leaves.tcl)
+source flow/clock_leaves.tcl
+if {$level ne "egu"} {
+  gates_clone $sram_gates
+}
+
 # the top's partition clock pins get a trunk of their own (flow/clock_trunk.tcl)
 if {$level eq "egu"} {
   source flow/clock_trunk.tcl
@@ -68,8 +74,7 @@ foreach gate $sram_gates {
   }
 }
 
-# each tree's sinks dealt again among its own leaves (flow/clock_leaves.tcl)
-source flow/clock_leaves.tcl
+# each tree's sinks dealt again among its own leaves
 leaves_regroup
 
 if {$level eq "egu"} {

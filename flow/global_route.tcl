@@ -22,14 +22,14 @@ if {$level eq "egu"} {
   set_max_transition 320 [current_design]
   # the top's incremental route after this repair had not ended after 40 minutes (run 27), where
   # its first full route took about ten: the top is routed again in full, with bounded passes
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   set_placement_padding -global -left 0 -right 0
   detailed_placement
   global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $build/reports/congestion_repair_design.rpt
 } else {
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   set_placement_padding -global -left 0 -right 0
@@ -50,7 +50,7 @@ if {$level eq "egu"} {
 } elseif {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
   utl::warn FLW 51 "hold repair stopped: $message"
 }
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 # after the timing repair the bank's north edge held hundreds of new buffers, and the router's
 # overflow passes there had not ended after 55 minutes (incremental) or 8 (full), where the

@@ -13,7 +13,9 @@ if {$level eq "egu"} {
 }
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+# slew margin: 15 bank and 8 engine pins passed the placement's repair and exceeded the kit's
+# 320 ps only with extracted parasitics (run 38, up to 375 ps)
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 # bounded effort, so that a path the RTL must fix does not hold the run for hours
 repair_timing -setup -repair_tns 20 -max_iterations 3000 -max_utilization 80
