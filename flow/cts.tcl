@@ -45,8 +45,9 @@ proc on_register_tree {net} {
   return [llength [$net getBTerms]]
 }
 
-# each SRAM gate one level above the leaf net of the nearest flop that the register tree clocks:
-# on the leaf itself, the gate's delay put the macro pins about 90 ps behind the mean arrival
+# each SRAM gate two levels above the leaf net of the nearest flop that the register tree clocks:
+# on the leaf itself, the gate's delay put the macro pins about 90 ps behind the mean arrival, and
+# one level above still about 70 ps (engine, 449.8 ps against a mean of about 380 ps at SS)
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match {[DS][FD]F*} [[$inst getMaster] getName]]} {
@@ -62,9 +63,11 @@ foreach gate $sram_gates {
   }
   foreach entry [lsort -integer -index 0 $ranked] {
     set leaf [[[lindex $entry 1] findITerm CLK] getNet]
-    set driver [$leaf getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set leaf [[[$driver getInst] findITerm A] getNet]
+    foreach level {1 2} {
+      set driver [$leaf getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set leaf [[[$driver getInst] findITerm A] getNet]
+      }
     }
     if {[on_register_tree $leaf]} {
       [$gate findITerm CLK] connect $leaf

@@ -180,6 +180,56 @@ if {$::env(CHECK_CLOCKS)} {
   report_clock_skew -setup -digits 1 > $out/clock_skew.txt
 }
 
+# port figures of every partition for the budgets: arrivals and slacks at each data pin, and the
+# mean clock arrival of the partition's own registers, SRAMs aside as in its own constraints
+set latencies [::clock_arrival::latencies {fakeregfile_128x64 fakeram_256x64}]
+set handle [open $out/port_pins.tsv w]
+puts $handle "instance\tport\tdirection\tclock_mean_ps\tpin\tarrival_max_rise\tarrival_max_fall\tarrival_min_rise\tarrival_min_fall\tslack_max_rise\tslack_max_fall\tslack_min_rise\tslack_min_fall"
+foreach name $partitions {
+  set times {}
+  dict for {clock pins} $latencies {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      if {[string match $name/* [get_full_name $pin]]} {
+        lappend times [expr {[lindex [dict values $corners] 0] * 1e12}]
+      }
+    }
+  }
+  if {![llength $times]} {
+    error "no register of $name is clocked by clk"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  figure clock_mean_${name}_ps [format %.2f $mean]
+  # a port pin has no timing of its own: an input is read at the partition's loads on its net,
+  # an output at the partition's driver
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk ring_clk}} continue
+    set direction [get_property $pin direction]
+    set net [get_nets -quiet $name/$port]
+    if {$net eq ""} {
+      error "$name/$port has no net inside the partition"
+    }
+    set ends {}
+    foreach leaf [get_pins -quiet -of_objects $net] {
+      if {[get_property $leaf is_hierarchical] || ![string match $name/* [get_full_name $leaf]]} continue
+      set leaf_direction [get_property $leaf direction]
+      if {($direction eq "input" && $leaf_direction eq "input") || ($direction eq "output" && $leaf_direction eq "output")} {
+        lappend ends $leaf
+      }
+    }
+    foreach leaf $ends {
+      set row [list $name $port $direction [format %.2f $mean] [get_full_name $leaf]]
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall \
+                        slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        lappend row [get_property $leaf $property]
+      }
+      puts $handle [join $row \t]
+    }
+  }
+}
+close $handle
+
 figure complete 1
 close $figures
 puts "flat timing done"
