@@ -63,7 +63,7 @@ foreach gate $sram_gates {
   }
   foreach entry [lsort -integer -index 0 $ranked] {
     set leaf [[[lindex $entry 1] findITerm CLK] getNet]
-    foreach level {1 2} {
+    foreach step {1 2} {
       set driver [$leaf getFirstOutput]
       if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set leaf [[[$driver getInst] findITerm A] getNet]
