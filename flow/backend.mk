@@ -10,7 +10,7 @@ run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit
 
 define backend_rules
 $(1)-cts: $(1)-repair
-	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
+	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl $(if $(filter egu,$(1)),flow/clock_top.tcl) \
 	  $(call flow_inputs,$(1)) build/$(1)/8_repair.stamp -- $(call run_openroad,$(1)) flow/cts.tcl
 
 $(1)-global_route: $(1)-cts

@@ -81,6 +81,8 @@ foreach gate $sram_gates {
 leaves_regroup
 
 if {$level eq "egu"} {
+  source flow/clock_top.tcl
+  top_parents_recentre
   set ::clock_tree_built 1
   read_constraints
   trunk_build
