@@ -96,7 +96,10 @@ for database in bank_unplaced bank_slvt top_outline top_channel; do
 done
 
 expect fail placed_cells_unplaced python3 scripts/checks/placed_cells.py --bank $work/bank_unplaced.odb \
-  --engine "$engine" --top "$top" --planned 1000000000 --tolerance 100 --results $results
+  --engine "$engine" --top "$top" --planned-bank 1000000 --planned-engine 1000000 --planned-top 1000000 \
+  --tolerance 100 --results $results
+expect fail placed_cells_over_plan python3 scripts/checks/placed_cells.py --bank "$bank" \
+  --engine "$engine" --top "$top" --planned-bank 1000 --results $results
 expect fail placed_cells_missing python3 scripts/checks/placed_cells.py --bank $work/none.odb \
   --engine "$engine" --top "$top" --results $results
 expect fail slvt_share_all_slvt python3 scripts/checks/slvt_share.py --bank $work/bank_slvt.odb \
