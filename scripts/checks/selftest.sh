@@ -150,6 +150,23 @@ expect fail ir_drop_sum_high python3 scripts/checks/ir_drop_sum.py --bank $work/
 expect fail ir_drop_sum_not_run python3 scripts/checks/ir_drop_sum.py --bank $work/ir_good/bank \
   --engine $work/ir_good/engine --top $work/ir_none/top --results $results
 
+# a late change's cells added: 150 over the bank and the top passes, 151 does not
+added() {
+  mkdir -p "$1"
+  python3 -c "import json; json.dump({'verdict': 'OPEN', 'not_run': [], 'figures': {'cells_added': $2}, 'checks': {}}, open('$1/report.json', 'w'))"
+}
+added $work/eco_good/bank 59
+added $work/eco_good/top 91
+added $work/eco_high/top 92
+mkdir -p $work/eco_none/top
+python3 -c "import json; json.dump({'verdict': 'PARTIAL', 'not_run': ['frozen'], 'figures': {}, 'checks': {}}, open('$work/eco_none/top/report.json', 'w'))"
+expect pass eco_cells_good python3 scripts/checks/eco_cells.py --revision 2 --bank $work/eco_good/bank \
+  --top $work/eco_good/top --results $results
+expect fail eco_cells_high python3 scripts/checks/eco_cells.py --revision 2 --bank $work/eco_good/bank \
+  --top $work/eco_high/top --results $results
+expect fail eco_cells_not_run python3 scripts/checks/eco_cells.py --revision 2 --bank $work/eco_good/bank \
+  --top $work/eco_none/top --results $results
+
 # a flat timing session's clock sinks: one late sink breaks insertion and skew
 session() {
   local folder=$1 late=$2 parasitics=$3 complete=${4:-1}

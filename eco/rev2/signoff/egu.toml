@@ -1,0 +1,189 @@
+# the top's supply is fed at its bump sites, which scripts/bump_sites.tcl writes from the grid
+include = ["signoff/egu.limits.toml", "signoff/egu.power.toml"]
+design = "designs/egu.json"
+# the top's drc and flat checks run long
+patience = 2
+
+[files]
+synth = "build/egu/1_synth.v"
+odb = "build/egu/final.odb"
+gds = "build/egu/final.gds"
+
+# functional ports in mode shift keep their functional budgets, and the clock and reset pins
+# have the same driver as every other port
+
+[[timing.port]]
+name = "link*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bcast_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "local_*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# in mode func the scan ports keep the functional budget that the SDC gives them (the links' 555 ps;
+# chain 4, on ring_clk, has 4 ns)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/egu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/egu.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# hardened partitions: the changed bank's views, written from the revision's routed bank
+[[macro]]
+name = "egu_bank"
+lef = "build/egu_bank/abstract/egu_bank.lef"
+gds = "build/egu_bank/final.gds"
+lib = { slow = "build/egu_bank/abstract/egu_bank_ss.lib", typical = "build/egu_bank/abstract/egu_bank_tt.lib", fast = "build/egu_bank/abstract/egu_bank_ff.lib" }
+report = "build/signoff/egu_bank/report.json"
+
+# the engine is the base's, unchanged by the late changes (start/ links to the base's build folders)
+[[macro]]
+name = "egu_engine"
+lef = "start/egu_engine/abstract/egu_engine.lef"
+gds = "start/egu_engine/final.gds"
+lib = { slow = "start/egu_engine/abstract/egu_engine_ss.lib", typical = "start/egu_engine/abstract/egu_engine_tt.lib", fast = "start/egu_engine/abstract/egu_engine_ff.lib" }
+report = "start/signoff/egu_engine/report.json"
+
+[[allow]]
+what = "constant_output"
+names = ["bcast_flit[175]", "bcast_flit[160]", "bcast_flit[161]", "bcast_flit[162]", "bcast_flit[163]", "bcast_flit[164]", "bcast_flit[165]", "bcast_flit[166]", "bcast_flit[167]"]
+reason = "a broadcast flit's reserved bit is 0 and its expected count is 1, as the interface states"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own domain"
+
+# the two handshakes between clk and ring_clk (egu_cdc_handshake) and the configuration's valid
+# bit back to the ring side (*Arawana-EGU interface*, "Configuration transfer")
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_valid", "u_config_cdc.request", "u_config_cdc.acknowledge", "u_error_cdc.request", "u_error_cdc.acknowledge"]
+reason = "single-bit request, acknowledge and valid, each into a two-flop synchronizer (egu_sync) of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc._*_"]
+to = ["cfg_eps", "cfg_lr"]
+reason = "the held word (renamed by synthesis), loaded only at a start and unchanged until the acknowledge returns; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_error_cdc._*_"]
+to = ["ring_errors"]
+reason = "the held error count (renamed by synthesis), loaded only at a start and unchanged until the acknowledge returns; captured on the synchronized request"
+
+# the overflow flags into the ring domain and their clear back to the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["bank_overflow"]
+reason = "each bank's overflow flag, a flop behind its spare_out[0], into a two-flop synchronizer (egu_sync) of the ring domain with no reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clear_cdc.request", "u_clear_cdc.acknowledge"]
+reason = "the overflow clear's request and acknowledge (egu_cdc_pulse), each into a two-flop synchronizer (egu_sync) of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clear_cdc.held_data"]
+to = ["u_clear_cdc.destination_pulse"]
+reason = "the held clear mask, loaded only at a start and unchanged until the acknowledge returns, and selected into the pulse flops on the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement"
+
+# the ECO starts from revision 1's routed top (start/ links to its build folders), and the
+# supply straps on M8 and M9 stay
+[frozen]
+start = "start/egu/final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+except = ["u_clear_cdc*", "u_overflow_sync*"]
+reason = "the overflow clear's handshake and the flags' synchronizers add flops, which join existing clock leaves of clk and ring_clk as new sinks of the clock tree"
+
+# the late changes' bounds: at most 150 cells added over the bank and the top of a revision
+# (their sum is scripts/checks/eco_cells.py's), and at most 1% of the 33,731 cells of the
+# top's final database (run 38) moved
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 337

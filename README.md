@@ -96,6 +96,8 @@ writes such selects with constant bases under an index compare (proved equal by 
 | `doc/` | specification, interface, design review, protocol models, physical design, integration notes |
 | `runs/` | run records, report excerpts and layout pictures |
 | `scripts/` | CI driver and the project's own checks |
+| `eco/` | the late changes as RTL and test patches by revision, the script and make targets that apply them to a copy under `build/eco/` (`eco/README.rst`) |
+| `eco/rev1/signoff/`, `eco/rev2/signoff/` | sign-off configurations of the bank and the top of each revision, with the locked limits |
 
 ## Tools
 
