@@ -39,15 +39,11 @@ if {$level eq "egu"} {
 
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization 80
-# the top's first tree missed hold by up to 129 ps, and its repair stopped at the buffer limit
-# (RSZ-0060): what remains is reported, and the stage goes on. At the top the misses on the routed
-# estimate come from clock leaves that span up to 142 um (-412.5 ps at 3,023 endpoints, run 30);
-# its hold repair there had not ended its first pass after 70 minutes (run 30), nor after 10 with
-# a cap of 2% of the cells in buffers (run 31). The top's hold is repaired after its clock tree
-# only, what remains is reported, and the leaves are the clock tree's to fix.
-if {$level eq "egu"} {
-  utl::warn FLW 52 "the top's hold is not repaired on the routed estimate"
-} elseif {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
+# hold again on the routed estimate, where the top's gated flops were clocked about 100 ps later
+# than on the placement's (run 38). With clock leaves up to 142 um wide the top's repair here had
+# not ended its first pass after 70 minutes (run 30); the leaves and their parents now follow
+# their sinks. What the repair leaves (RSZ-0060, RSZ-0064) is reported, and the stage goes on.
+if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
   utl::warn FLW 51 "hold repair stopped: $message"
 }
 repair_design -slew_margin 20 -cap_margin 10
