@@ -7,7 +7,8 @@ ports and one local port, applies the row-wise Adagrad step to each finished row
 read from memory, writes the row back and broadcasts the updated weights. This document
 specifies everything that is seen at the ports and in the registers, in enough detail to verify
 the block from it. The partition interfaces at the end are internal, but they are listed here
-because the partitions are tested where they stand.
+because the partitions are tested where they stand. What the two later revisions change is given
+under `Revisions`_.
 
 Clocks and resets
 =================
@@ -258,7 +259,7 @@ Every instance of every row completes when the senders keep these rules:
    t+1, and send their contributions in that order. A sender starts a contribution to a row only
    while that row is among the first W rows of its owner bank, in that order and over all steps,
    whose broadcast has not been received, with W = 16 in this revision (the table size less the
-   admission reserve).
+   admission reserve, 14 in revision 1).
 
 The plan's weaker form of rule 2 (step t+2 only after the broadcast of step t) is not enough.
 When port 0 alone contributes to a row in step t and both ports in step t+1, port 1 can open the
@@ -301,7 +302,7 @@ A queue head is admissible when both hold:
 
 - Its row is OPEN in the table with the same parity and either the beat is not 0 or fewer than
   count contributions have started; or its row is not in the table, the beat is 0 and more than
-  ``RESERVE`` entries are free (``RESERVE`` = 0 in this revision).
+  ``RESERVE`` entries are free (``RESERVE`` = 0 in this revision, 2 in revision 1).
 - Its address {slot, beat} matches no beat in stages R, A1 or A2, whose sums do not exist yet.
 
 Among admissible heads the pick is round robin over the ports, starting after the port picked
@@ -499,7 +500,8 @@ Register map
      - reserved
      - read
      - 0
-     - reserved for later revisions; reads return zero, writes are ignored
+     - reserved for later revisions; reads return zero, writes are ignored (revision 2 uses
+       them, see `Overflow registers`_)
 
 Every other address reads zero, and writes to it and to the read-only registers are ignored. The ``ERRORS`` value seen by the ring is a
 snapshot of the core's count, refreshed continuously through a request and acknowledge
@@ -600,11 +602,223 @@ number of cycles between retirements (last write beat accepted) of rows in stead
 out the first 8 and the last 4 retirements. The specification's goal is at
 most 64. Rows of 16 and 32 dimensions are limited by the scalar unit and take more than D cycles.
 
+Revisions
+=========
+
+The design described above is revision 0. Revisions 1 and 2 are each revision 0 with one change,
+revision 1 the admission reserve and revision 2 the overflow flag, and everything that this
+section does not change holds for them as it stands.
+
+Admission reserve
+-----------------
+
+In revision 1 ``RESERVE`` is 2. A queue head that would open a new row (beat 0 of a row that is
+not in the table) is admissible only while three or more of the bank's 16 entries are free. The
+other terms of `Admission`_ are unchanged. Only a new row takes an entry, so at most 14 entries
+are in use at any time, and because a new row takes the lowest free entry, slots 14 and 15 are
+never allocated.
+
+A new row's head that finds two or fewer entries free stays at the head of its port's queue at
+that bank. A bank returns a credit only when a beat leaves its queue (see `Queues and credits`_),
+so the credit of that beat, and of each beat of the port that queues behind it, is withheld until
+the head is picked. Admissible heads of the other ports are picked as before. Once the router
+holds no credit for the port at that bank, the port's receiver keeps its head flit, its entries
+fill and the port's ``link*_credit`` or ``local_credit`` pulses stop, as they do in revision 0 for
+a new row at a bank with no free entry.
+
+The withheld credit returns after an entry is freed. When the bank samples ``done_valid`` at a
+``clk`` edge, the entry is FREE from the next edge, and the waiting head can be picked by L in the
+cycle after that. Its ``in_credit`` pulse is launched at the edge that ends that cycle, two edges
+after the one that sampled ``done_valid``, unless round robin puts another port's admissible
+head first. Each freed entry admits one new row, because that row brings the free entries back
+to two.
+
+Sender rule 3 holds with W = 14, the table size less the reserve. For the link partners nothing
+else changes: the credits per port and bank, the receivers' 4 entries, the initial credits and
+the credit pulses are those of revision 0. What changes is that a bank stops admitting new rows,
+and the credits behind them, at 14 rows in use instead of 16. The reserve does not take the
+place of rule 3. Without rule 3 a burst of new rows still stops a bank (the case in
+`Sender rules`_), now with 14 rows open and two entries free, and senders that keep the window
+of revision 0 (W = 16) can stop it as well. The protocol model shows both.
+
+Overflow flag
+-------------
+
+In revision 2 each bank has a sticky overflow flag in the ``clk`` domain. The flag is set at a
+``clk`` edge at which stage W writes a sum that has, in any of its four values, an exponent field
+(bits 30:23) of all ones, which is an infinity or a NaN. A finite sum never sets it. The first
+beat of an instance stores add(g, −0.0) (see `Order of operations`_), so an infinite or NaN
+gradient value sets it as well. The flag stays set over any number of rows until a clear from the
+ring or a core reset. The drain, the forwards in R and the hold do not change it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank port
+     - Use in revision 2
+   * - ``spare_out[0]``
+     - the overflow flag, driven by its flop
+   * - ``spare_out[3:1]``
+     - zero
+   * - ``spare_in[0]``
+     - a one-cycle pulse from a flop at the top; high in a cycle, it clears the flag at the edge
+       that ends the cycle
+   * - ``spare_in[3:1]``
+     - ignored
+
+A sum that sets the flag at the edge at which ``spare_in[0]`` would clear it leaves the flag
+set. The engine's spare ports are unchanged.
+
+Overflow registers
+------------------
+
+Revision 2 uses the two addresses that the `Register map`_ reserves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Field
+     - Access
+     - Meaning
+   * - 0x04
+     - ``OVERFLOW``
+     - 3:0
+     - ``FLAG``
+     - read
+     - bit k is the overflow flag of bank k, as seen in the ring domain
+   * -
+     -
+     - 4
+     - ``CLEAR_BUSY``
+     - read
+     - a clear is in progress
+   * -
+     -
+     - 31:5
+     -
+     - read
+     - zero
+   * - 0x05
+     - ``OVERFLOW_CLEAR``
+     - 3:0
+     - ``MASK``
+     - write
+     - a write with bit k set clears the flag of bank k
+   * -
+     -
+     - 31:4
+     -
+     - write
+     - ignored
+
+Writes to ``OVERFLOW`` are ignored, and reads of ``OVERFLOW_CLEAR`` return zero. A write to
+``OVERFLOW_CLEAR`` while ``CLEAR_BUSY`` is set is ignored. A write with a zero mask runs a clear
+that changes no flag. ``FLAG`` has no reset value of its own, because it follows the banks'
+flags through both resets, and ``CLEAR_BUSY`` is zero after both domains have been reset.
+
+Each flag crosses into the ring domain as a level, through a two-flop synchronizer of its own
+that has no reset. The four bits cross independently, so a read can show one bank's change before
+another's. A read executed 3 ``ring_clk`` cycles or more after a flag changes returns the new
+value, and an earlier read can return either value.
+
+Clearing a flag
+---------------
+
+A clear crosses into the core domain through a four-phase request and acknowledge handshake, like
+the `Configuration transfer`_. At the ``ring_clk`` edge that executes the ``OVERFLOW_CLEAR``
+write, the ring side loads the mask into a register and raises its request, and it holds both
+until it drops the request. The core side passes the request through a two-flop synchronizer. In
+the cycle after the synchronizer first shows it high, the core side raises its acknowledge and
+launches a one-cycle pulse on ``spare_in[0]`` of each bank whose mask bit is set. The ring side
+drops its request when it sees the acknowledge through its own two-flop synchronizer, and the
+core side drops the acknowledge when it sees the request low. ``CLEAR_BUSY`` is the request or
+the synchronized acknowledge. The mask crosses as data that is held while the request is high,
+so it needs no synchronizer.
+
+The core side's part of each phase takes at most four ``clk`` cycles, well within one
+``ring_clk`` cycle, so in mode ``func`` the ring side sees fixed latencies. With E the
+``ring_clk`` edge that executes the write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - request raised and mask loaded
+     - at E
+   * - ``CLEAR_BUSY`` reads 1
+     - in frames executed at E+1 to E+5
+   * - ``spare_in[0]`` high at the banks of the mask
+     - one ``clk`` cycle, from the third or fourth ``clk`` edge after E
+   * - flag cleared
+     - at the fourth or fifth ``clk`` edge after E
+   * - ``FLAG`` reads the cleared flag
+     - in frames executed at E+3 and later, unless the bank has set it again
+   * - ``CLEAR_BUSY`` reads 0, and a write starts the next clear
+     - in frames executed at E+6 and later
+
+A flag that a sum sets at the edge of its clear stays set, and a flag set after its clear is set
+again. Either shows in ``FLAG`` 3 ``ring_clk`` cycles after the set at the latest.
+
+Resets in revision 2
+--------------------
+
+A core reset alone clears every bank's flag, and ``FLAG`` reads zero in frames executed 4
+``ring_clk`` cycles or more after ``rst_n`` falls. In reset the core side holds its acknowledge low
+and sends no pulse, so a request that is still high keeps ``CLEAR_BUSY`` set until the core domain
+has left reset. A request that is high when the core domain leaves reset counts, also one that the
+core side had answered before the reset. When the request was high before, the core side raises its
+acknowledge and launches its pulse at the first edge after the top's logic leaves reset, which is
+the edge at which the banks leave reset, so the banks see the pulse. The flags are already clear,
+and the handshake completes as above.
+
+A ring reset alone leaves the flags as they are. ``FLAG`` keeps following them, so a read in the
+first cycle after a ring reset returns them. The ring reset drops a request in progress, and the
+ring side starts no clear while it sees the acknowledge high. A clear whose write was executed
+before the ring reset always takes effect, because the request stays high for at least one
+``ring_clk`` cycle and the core side acts on it within four ``clk`` cycles. The acknowledge then
+falls within the ring reset's minimum of 4 ``ring_clk`` cycles, so a frame in the first cycle
+after a ring reset finds ``CLEAR_BUSY`` clear, and a write to ``OVERFLOW_CLEAR`` there starts a
+clear.
+
+Where requests meet in the revisions
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Meeting
+     - Outcome
+   * - 1
+     - a new row at a bank with two or fewer free entries
+     - waits in its queue with its credit withheld until three entries are free, holding back
+       only its port at that bank
+   * - 2
+     - a sum that sets a flag and the clear pulse of that flag in one cycle
+     - the flag stays set
+   * - 2
+     - a write to ``OVERFLOW_CLEAR`` while ``CLEAR_BUSY`` is set
+     - ignored
+   * - 2
+     - clears of several banks in one write
+     - carried out at one ``clk`` edge
+   * - 2
+     - an ``OVERFLOW_CLEAR`` write and a later ring reset
+     - the clear takes effect
+   * - 2
+     - a clear in progress and a core reset
+     - the flags clear, and the handshake completes after the core domain leaves reset
+
 Partition interfaces
 ====================
 
 Every signal between the top and a partition is launched by a flop and captured by a flop.
-``spare_in`` and ``spare_out`` are reserved for later revisions; ``spare_out`` is zero.
+``spare_in`` and ``spare_out`` are reserved for later revisions; ``spare_out`` is zero. Revision 2
+uses bit 0 of a bank's spare ports (see `Overflow flag`_).
 
 Bank (``egu_bank``)
 -------------------
