@@ -14,7 +14,9 @@ fp-test:
 	bash tests/fp/run.sh
 
 model-selftest:
-	python3 model/egu_model.py --selftest
+	python3 model/egu_model.py --selftest --revision 0
+	python3 model/egu_model.py --selftest --revision 1
+	python3 model/egu_model.py --selftest --revision 2
 
 cases:
 	python3 tests/gen_cases.py

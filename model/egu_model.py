@@ -16,6 +16,25 @@ NEG_ZERO = 0x80000000
 DIMS_OF_CODE = {0: 16, 1: 32, 2: 64}
 CODE_OF_DIMS = {16: 0, 32: 1, 64: 2}
 
+PORTS = 5
+BANKS = 4
+TABLE_ENTRIES = 16
+QUEUE_DEPTH = 5
+
+REG_ID = 0x00
+REG_LR = 0x01
+REG_EPS = 0x02
+REG_ERRORS = 0x03
+REG_OVERFLOW = 0x04
+REG_OVERFLOW_CLEAR = 0x05
+ID_VALUE = 0x45475501
+RESET_LR = 0x3C23D70A
+RESET_EPS = 0x322BCC77
+CLEAR_BUSY = 1 << 4
+
+# revision 0 is the frozen design, 1 adds the admission reserve, 2 the overflow flag
+REVISIONS = (0, 1, 2)
+
 
 # binary32 fields
 
@@ -273,6 +292,179 @@ def broadcast_flits(row, parity, weights):
     return [flit(group, row, 1, beat, dims, parity) for beat, group in enumerate(beats_of(weights))]
 
 
+# revisions
+
+def reserve_of(revision):
+    return 2 if revision == 1 else 0
+
+
+def window_of(revision):
+    """Rows of one bank that sender rule 3 lets be open at once."""
+    return TABLE_ENTRIES - reserve_of(revision)
+
+
+def header_of(word):
+    return {
+        "row": (word >> 128) & 0xFFFFFFFF,
+        "count": (word >> 160) & 0xFF,
+        "beat": (word >> 168) & 0xF,
+        "dims": DIMS_OF_CODE[(word >> 172) & 0x3],
+        "parity": (word >> 174) & 1,
+    }
+
+
+class BankTable:
+    """Row table and port queues of one bank, one pick at a time and without the address window.
+
+    A pick returns the port whose credit the bank returns; a head that cannot be picked keeps its
+    credit."""
+
+    def __init__(self, revision=0):
+        self.reserve = reserve_of(revision)
+        self.entries = [None] * TABLE_ENTRIES
+        self.queues = [[] for _ in range(PORTS)]
+        self.last_port = PORTS - 1
+        self.open_slot = [None] * PORTS
+        self.slots_used = set()
+
+    def free_count(self):
+        return sum(1 for entry in self.entries if entry is None)
+
+    def find(self, row):
+        for slot, entry in enumerate(self.entries):
+            if entry is not None and entry["row"] == row:
+                return slot
+        return None
+
+    def arrive(self, port, word):
+        assert len(self.queues[port]) < QUEUE_DEPTH, "beat sent without a credit"
+        self.queues[port].append(header_of(word))
+
+    def admissible(self, port):
+        if not self.queues[port]:
+            return False
+        head = self.queues[port][0]
+        if head["beat"] != 0:
+            return True
+        slot = self.find(head["row"])
+        if slot is None:
+            return self.free_count() > self.reserve
+        entry = self.entries[slot]
+        return entry["state"] == "open" and entry["parity"] == head["parity"] and entry["starts"] < entry["count"]
+
+    def pick(self):
+        for offset in range(1, PORTS + 1):
+            port = (self.last_port + offset) % PORTS
+            if self.admissible(port):
+                self.admit(port)
+                self.last_port = port
+                return port
+        return None
+
+    def admit(self, port):
+        head = self.queues[port].pop(0)
+        last = head["beat"] == head["dims"] // 4 - 1
+        if head["beat"] == 0:
+            slot = self.find(head["row"])
+            if slot is None:
+                slot = self.entries.index(None)
+                self.entries[slot] = {"row": head["row"], "parity": head["parity"], "count": head["count"],
+                                      "starts": 0, "ends": 0, "state": "open"}
+                self.slots_used.add(slot)
+            self.entries[slot]["starts"] += 1
+            self.open_slot[port] = slot
+        slot = self.open_slot[port]
+        if last:
+            entry = self.entries[slot]
+            entry["ends"] += 1
+            if entry["ends"] == entry["count"]:
+                entry["state"] = "finished"
+
+    def done(self, row):
+        slot = self.find(row)
+        assert slot is not None and self.entries[slot]["state"] == "finished", "done for a row not finished"
+        self.entries[slot] = None
+
+
+def sets_overflow(values):
+    """A sum beat sets the overflow flag when any of its values has an all-ones exponent."""
+    return any((value >> 23) & 0xFF == 0xFF for value in values)
+
+
+def bank_sum_overflow(contributions):
+    """Sum like bank_sum and report whether any partial sum written would set the overflow flag."""
+    flagged = False
+    for d in range(len(contributions[0])):
+        total = f_add(contributions[0][d], NEG_ZERO)
+        flagged = flagged or sets_overflow([total])
+        for contribution in contributions[1:]:
+            total = f_add(total, contribution[d])
+            flagged = flagged or sets_overflow([total])
+    return flagged
+
+
+class RingRegisters:
+    """Register map as ring frames see it, with every crossing taken as settled.
+
+    A clear written to OVERFLOW_CLEAR stays in progress until settle(), which applies it to the
+    flags; a bank that sets its flag at the clear's edge keeps it set."""
+
+    def __init__(self, revision=0):
+        self.revision = revision
+        self.flags = 0
+        self.errors = 0
+        self.clear_mask = None
+        self.reset_ring()
+
+    def reset_ring(self):
+        # a clear already written is carried out, and the acknowledge has fallen once the ring leaves reset
+        self.settle()
+        self.staged_lr = RESET_LR
+        self.learning_rate = RESET_LR
+        self.epsilon = RESET_EPS
+
+    def reset_core(self):
+        self.flags = 0
+        self.errors = 0
+
+    def set_overflow(self, bank):
+        if self.revision == 2:
+            self.flags |= 1 << bank
+
+    def settle(self, setting=()):
+        if self.clear_mask is not None:
+            kept = sum(1 << bank for bank in setting)
+            self.flags &= ~self.clear_mask | kept
+            self.clear_mask = None
+
+    def write(self, address, data):
+        """Return True when the write changes a register or starts a clear."""
+        if address == REG_LR:
+            self.staged_lr = data
+            return True
+        if address == REG_EPS:
+            self.learning_rate = self.staged_lr
+            self.epsilon = data
+            return True
+        if address == REG_OVERFLOW_CLEAR and self.revision == 2 and self.clear_mask is None:
+            self.clear_mask = data & 0xF
+            return True
+        return False
+
+    def read(self, address):
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_LR:
+            return self.learning_rate
+        if address == REG_EPS:
+            return self.epsilon
+        if address == REG_ERRORS:
+            return self.errors
+        if address == REG_OVERFLOW and self.revision == 2:
+            return self.flags | (CLEAR_BUSY if self.clear_mask is not None else 0)
+        return 0
+
+
 # self-test
 
 def f32(value):
@@ -282,7 +474,78 @@ def f32(value):
     return round_fraction(Fraction(value))
 
 
-def selftest():
+def send(table, port, row, beats=4, count=2, parity=0, first=0):
+    """Send beats of a 16-dimension contribution, picking after each; return the ports picked."""
+    picked = []
+    for beat in range(first, first + beats):
+        table.arrive(port, flit([0] * 4, row, count, beat, 16, parity))
+        picked.append(table.pick())
+    return picked
+
+
+def revision_cases(revision):
+    cases = [("window of sender rule 3", window_of(revision), 14 if revision == 1 else 16)]
+
+    # admission reserve: 14 open rows on port 0 leave two entries free
+    table = BankTable(revision)
+    for row in range(14):
+        send(table, 0, row)
+    cases.append(("free entries after 14 open rows", table.free_count(), 2))
+    held = send(table, 1, 14, beats=1)
+    cases.append(("new row with two entries free", held, [None] if revision == 1 else [1]))
+    cases.append(("held new row holds back only its own port", send(table, 2, 0, beats=1), [2]))
+    send(table, 2, 0, beats=3, first=1)
+    cases.append(("row 0 finished", table.entries[0]["state"], "finished"))
+    table.done(0)
+    released = table.pick()
+    cases.append(("held new row picked once an entry is free", released, 1 if revision == 1 else None))
+    cases.append(("new row takes the lowest free entry", table.find(14), 0 if revision == 1 else 14))
+
+    # a burst of new rows never reaches the reserved entries
+    table = BankTable(revision)
+    for row in range(20):
+        table.arrive(3 + row % 2, flit([0] * 4, 0x100 + row, 2, 0, 16, 0))
+        table.pick()
+    for _ in range(10):
+        table.pick()
+    cases.append(("entries used by a burst of new rows", len(table.slots_used), 14 if revision == 1 else 16))
+
+    # overflow flag and its registers
+    overflow = revision == 2
+    cases.append(("overflow set by max + max", bank_sum_overflow([[0x7F7FFFFF], [0x7F7FFFFF]]), True))
+    cases.append(("overflow set by a NaN gradient", bank_sum_overflow([[0x7F812345]]), True))
+    cases.append(("overflow set by inf - inf", bank_sum_overflow([[POS_INF], [NEG_INF]]), True))
+    cases.append(("overflow not set by max finite", bank_sum_overflow([[0x7F7FFFFF], [0]]), False))
+    cases.append(("overflow not set by a subnormal", bank_sum_overflow([[0x00000001]]), False))
+    cases.append(("overflow beat with one infinite value", sets_overflow([0, 0, NEG_INF, 0]), True))
+
+    registers = RingRegisters(revision)
+    registers.set_overflow(2)
+    cases.append(("OVERFLOW after bank 2 set", registers.read(REG_OVERFLOW), 0x04 if overflow else 0))
+    cases.append(("clear of bank 2 starts", registers.write(REG_OVERFLOW_CLEAR, 0x04), overflow))
+    cases.append(("OVERFLOW during the clear", registers.read(REG_OVERFLOW), 0x14 if overflow else 0))
+    cases.append(("clear written while busy", registers.write(REG_OVERFLOW_CLEAR, 0x0F), False))
+    registers.settle()
+    cases.append(("OVERFLOW after the clear", registers.read(REG_OVERFLOW), 0))
+    registers.set_overflow(1)
+    registers.set_overflow(3)
+    registers.write(REG_OVERFLOW_CLEAR, 0x0A)
+    registers.settle(setting=(3,))
+    cases.append(("set and clear at one edge", registers.read(REG_OVERFLOW), 0x08 if overflow else 0))
+    cases.append(("OVERFLOW_CLEAR reads zero", registers.read(REG_OVERFLOW_CLEAR), 0))
+    cases.append(("OVERFLOW write ignored", registers.write(REG_OVERFLOW, 0xFF), False))
+    registers.set_overflow(0)
+    registers.write(REG_OVERFLOW_CLEAR, 0x08)
+    registers.reset_ring()
+    cases.append(("clear written before a ring reset", registers.read(REG_OVERFLOW), 0x01 if overflow else 0))
+    cases.append(("LR after a ring reset", registers.read(REG_LR), RESET_LR))
+    registers.reset_core()
+    cases.append(("OVERFLOW after a core reset", registers.read(REG_OVERFLOW), 0))
+    cases.append(("ID", registers.read(REG_ID), ID_VALUE))
+    return cases
+
+
+def selftest(revision=0):
     two = Fraction(2)
     one = 0x3F800000
     cases = [
@@ -372,6 +635,7 @@ def selftest():
     cases.append(("bank order matters", bank_sum_any_order([[one], [0x4B800000], [0xCB800000]]), None))
     cases.append(("owner bank", owner_bank(0x00000007), 2))
     cases.append(("owner bank xor", owner_bank(0xC0000003), 0))
+    cases += revision_cases(revision)
 
     failed = 0
     for name, got, expected in cases:
@@ -380,16 +644,18 @@ def selftest():
             shown_got = f"0x{got:08X}" if isinstance(got, int) and not isinstance(got, bool) else repr(got)
             shown_expected = f"0x{expected:08X}" if isinstance(expected, int) and not isinstance(expected, bool) else repr(expected)
             print(f"FAIL {name}: got {shown_got}, expected {shown_expected}")
-    print(f"selftest: {len(cases) - failed} of {len(cases)} passed")
+    print(f"selftest, revision {revision}: {len(cases) - failed} of {len(cases)} passed")
     return failed == 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Arawana-EGU reference model")
     parser.add_argument("--selftest", action="store_true", help="check the model against hand-computed values")
+    parser.add_argument("--revision", type=int, choices=REVISIONS, default=0,
+                        help="0: frozen design, 1: admission reserve, 2: overflow flag")
     arguments = parser.parse_args()
     if arguments.selftest:
-        sys.exit(0 if selftest() else 1)
+        sys.exit(0 if selftest(arguments.revision) else 1)
     parser.print_help()
 
 
