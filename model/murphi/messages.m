@@ -686,6 +686,10 @@ invariant "an entry's beats belong to its row"
       -> (sram[e][b].row = table[e].row & sram[e][b].step = table[e].step & !sram[e][b].mixed)
   endforall endforall;
 
+-- the reserve is never used, because only a new row takes an entry
+invariant "reserved entries stay free"
+  free_entries() >= RESERVE;
+
 invariant "contribution counts in range"
   forall e: entry_t do
     table[e].phase != FREE
