@@ -7,7 +7,8 @@ RTL is written. The message model follows contributions from the senders through
 queues, row table and drain to the engine, memory and broadcast. The pipeline model follows the
 bank's accumulate pipeline cycle by cycle. Both are run by rumur, which generates a C verifier
 that is compiled with ``cc -O2 -mcx16 -pthread`` and run with 4 threads. ``make model`` runs
-every configuration below. It is not part of CI.
+every configuration below, and ``make model RESERVE=2`` runs them for the first late change (see
+`Admission reserve`_). Neither is part of CI.
 
 Fields that carry no information (free table entries, empty queue slots, idle pipeline stages
 and the SRAM words of a free slot) are undefined with ``undefine``, so that states differing
@@ -134,12 +135,35 @@ reports as a start whose count differs from its row's.
 Admission reserve
 -----------------
 
-The first late change keeps ``RESERVE`` = 2 entries back from new rows. It was run with 3 entries
-(W = 1) and the rules above, and passes. With per-port bank queues the base design does not
-need the reserve when the senders keep rule 3, and the reserve does not prevent case 1 when
-they do not. A scratch run with 3 entries, ``RESERVE`` = 2 and rule 3 dropped deadlocks as in
-case 1, with one open row instead of two. The reserve only narrows the window that rule 3
-allows.
+The first late change keeps ``RESERVE`` = 2 entries back from new rows. ``model-reserve`` runs the
+message model with 3 entries, so W = 1, and the sender rules above, and passes. In every
+configuration the invariant "reserved entries stay free" checks that at least ``RESERVE`` entries
+are free in every state.
+
+``make model RESERVE=2`` runs every configuration again, with ``RESERVE`` = 2 in the message model
+and its table grown to 4 entries, so that W stays at 2 rows. Its logs go to
+``build/model-reserve2``. The pipeline model has no admission of new rows to reserve entries for,
+and runs unchanged. Every configuration gives the outcome that it gives without the reserve (see
+`Results`_). The configurations that pass explore exactly as many states as without it, because
+the two reserved entries are never used and a free entry holds no other state. Only the rules
+fired grow, because a new row has more free entries to choose from.
+
+The reserve does not prevent case 1. ``model-starve-case`` runs the message model without rule 3
+on the script of case 1 alone. With the reserve it deadlocks just as without it: port 0 has
+started row C, port 1's contributions open rows A and B, and C's beat 0 waits at port 0's head
+with two of the 4 entries free, while port 0's contributions to A and B queue behind it. The
+bank stops holding as many open rows as the reserve leaves usable, 2 in the model and 14 at the
+design's size. ``model-starve``, which checks every script, finds the same trace. The reserve
+only narrows the window of rule 3. With per-port bank queues the design needs no reserve when
+the senders keep rule 3.
+
+With the reserve, W must also fall. ``model-base-window`` lets the senders keep the window of
+the frozen design, all 4 entries, and deadlocks. Rows 1 and 2 come from both ports and row 0
+from port 0 alone, in the order 0, 1, 2. Port 0 starts row 0, and port 1 sends rows 1 and 2,
+which open two entries, because W = 4 lets port 1 start row 2 while rows 0 and 1 have not been
+broadcast. Row 0's beat 0 then waits at port 0's head with two entries free, and port 0's
+contributions to rows 1 and 2 queue behind it. At the design's size this is a sender that keeps
+W = 16 at a bank with the reserve.
 
 Pipeline model
 ==============
@@ -186,9 +210,10 @@ lacks a contribution (found after 48,036 states).
 Results
 =======
 
-The last ``make model`` took 343 s in all, on a shared 15-core machine with 4 threads for each
-verifier. For an expected counterexample the number of states depends on the order in which the
-threads reach it.
+The last ``make model`` took 420 s in all, and the last ``make model RESERVE=2`` 871 s, on a
+shared 15-core machine with 2 threads for each verifier (``MODEL_RUMUR`` set on the command line).
+For an expected counterexample the number of states depends on the order in which the threads
+reach it.
 
 .. list-table::
    :header-rows: 1
@@ -206,66 +231,169 @@ threads reach it.
      - pass
      - 14,020,292
      - 40,035,382
-     - 129 s
+     - 177 s
    * - ``model-three-steps``
      - 2 rows, 3 steps
      - pass
      - pass
      - 3,575,074
      - 10,015,484
-     - 29 s
+     - 42 s
    * - ``model-reserve``
      - 3 entries, ``RESERVE`` = 2
      - pass
      - pass
      - 1,722,732
      - 3,824,520
-     - 20 s
+     - 29 s
    * - ``model-pipeline``
      - as described
      - pass
      - pass
      - 2,048,900
      - 20,817,565
-     - 33 s
+     - 43 s
    * - ``model-starve``
      - rule 3 dropped
      - deadlock
      - deadlock (case 1)
-     - 5,614,550
-     - 13,953,281
-     - 40 s
+     - 6,058,311
+     - 15,152,591
+     - 58 s
+   * - ``model-starve-case``
+     - rule 3 dropped, the script of case 1 alone
+     - deadlock
+     - deadlock (case 1)
+     - 586
+     - 1,359
+     - 0 s
    * - ``model-spec-rules``
      - rules 1 to 3 as specified
      - deadlock
      - deadlock (case 2)
-     - 410,108
-     - 849,053
-     - 3 s
+     - 466,500
+     - 962,751
+     - 5 s
    * - ``model-step-order``
      - rules 1 to 3 as specified, deadlock check off
      - step order broken
      - read ahead of the earlier step's write (case 3)
-     - 233,311
-     - 461,793
-     - 2 s
+     - 243,857
+     - 486,273
+     - 3 s
    * - ``model-step-window``
      - rule 3 counting only this step's rows
      - deadlock
      - deadlock (case 4)
-     - 1,530,101
-     - 3,543,287
-     - 11 s
+     - 1,601,830
+     - 3,728,841
+     - 17 s
    * - ``model-distances``
      - pipeline, distances recorded
      - all cases reached
      - all reached (case 7)
-     - 418,890
-     - 2,430,127
-     - 6 s
+     - 570,970
+     - 3,883,573
+     - 11 s
 
-A target whose expected result is a counterexample fails when the counterexample is not found.
-The traces are left in ``build/model/*.log``.
+With ``RESERVE`` = 2 and 4 table entries in the message model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Configuration
+     - Expected
+     - Outcome
+     - States
+     - Rules fired
+     - Time
+   * - ``model-messages``
+     - rule 2 restated, rules 1 and 3 as specified
+     - pass
+     - pass
+     - 14,020,292
+     - 46,330,822
+     - 387 s
+   * - ``model-three-steps``
+     - 2 rows, 3 steps
+     - pass
+     - pass
+     - 3,575,074
+     - 11,547,308
+     - 95 s
+   * - ``model-reserve``
+     - 3 entries, ``RESERVE`` = 2
+     - pass
+     - pass
+     - 1,722,732
+     - 3,824,520
+     - 30 s
+   * - ``model-pipeline``
+     - as described, no reserve
+     - pass
+     - pass
+     - 2,048,900
+     - 20,817,565
+     - 42 s
+   * - ``model-starve``
+     - rule 3 dropped
+     - deadlock
+     - deadlock (case 1)
+     - 6,093,370
+     - 19,829,318
+     - 158 s
+   * - ``model-starve-case``
+     - rule 3 dropped, the script of case 1 alone
+     - deadlock
+     - deadlock (case 1), two entries free
+     - 818
+     - 2,701
+     - 0 s
+   * - ``model-spec-rules``
+     - rules 1 to 3 as specified
+     - deadlock
+     - deadlock (case 2)
+     - 465,491
+     - 1,338,385
+     - 13 s
+   * - ``model-step-order``
+     - rules 1 to 3 as specified, deadlock check off
+     - step order broken
+     - read ahead of the earlier step's write (case 3)
+     - 243,744
+     - 714,126
+     - 8 s
+   * - ``model-step-window``
+     - rule 3 counting only this step's rows
+     - deadlock
+     - deadlock (case 4)
+     - 1,599,114
+     - 4,897,000
+     - 43 s
+   * - ``model-distances``
+     - pipeline, distances recorded
+     - all cases reached
+     - all reached (case 7)
+     - 403,901
+     - 2,572,508
+     - 8 s
+   * - ``model-base-window``
+     - W of the whole table, 4 entries
+     - deadlock
+     - deadlock (case 8)
+     - 1,897,444
+     - 5,894,622
+     - 51 s
+
+With the reserve, the message model runs for 387 s, past the five minutes that the
+specification allows a model, although it explores the same states as without the reserve. It is
+not cut down, because any smaller table leaves no window or no second open row. A target whose
+expected result is a counterexample fails when the counterexample is not found. Run on scratch
+copies, ``model-starve-case`` failed so with rule 3 kept, and ``model-base-window`` without the
+reserve on the script of case 8. The invariant "reserved entries stay free" failed after 443
+states when a new row was let take any free entry.
+The traces are left in ``build/model/*.log`` and ``build/model-reserve2/*.log``.
 
 Decisions for the specification
 ===============================
@@ -295,7 +423,9 @@ and W becomes 16 (14 with the reserve).
 1. Starvation without rule 3. Rows A, B and C with count 2, except that C is sent by port 0
    alone. Port 0 starts C first. Port 1 sends A and B, which take both entries. C's beat 0 waits
    at port 0's head for a free entry, and port 0's contributions to A and B wait behind it. The
-   bank stops. With rule 3 port 0 cannot start C before A or B is broadcast.
+   bank stops. With rule 3 port 0 cannot start C before A or B is broadcast. The admission
+   reserve does not prevent this case: the bank then stops with two entries free, holding 14 open
+   rows at the design's size.
 2. Parity deadlock under the specified rule 2. Row A in step 0 is sent by port 0 alone, and in
    step 1 by ports 0 and 1. Port 1 has nothing in step 0 and sends A for step 1 at once, so A
    opens with parity 1 and count 2. Port 0's step 0 contribution has the other parity and waits,
@@ -317,3 +447,9 @@ and W becomes 16 (14 with the reserve).
    that admits it loses the earlier contribution from the sum.
 7. Every distance from 1 to 6 between beats of one address, and a drain that waits for L on its
    pair, in one run (the trace of ``model-distances``).
+8. The window of the frozen design with the admission reserve. Rows A, B and C come in that
+   order, A from port 0 alone and B and C from both ports. Port 0 starts A. Port 1 sends B and C,
+   which W = 4 allows while A and B have not been broadcast, and they open two of the 4 entries.
+   A's beat 0 waits at port 0's head with two entries free, and port 0's contributions to B and C
+   are behind it. The bank stops. At the design's size port 1 opens 14 rows after A under
+   W = 16, and the bank stops with 14 open rows.

@@ -506,11 +506,23 @@ sign-off configuration with the same limits.
    admitted only while more than two entries are free. A new row's head that finds two or fewer
    entries free stays in its queue, and its credit is withheld until it is admitted. The window
    of sender rule 3 falls from 16 to 14 rows, and the link team must approve the change because
-   it alters the credit flow that their buffers assume.
+   it alters the credit flow that their buffers assume. The reserve does not prevent the
+   starvation of case 1 in the *Protocol models*, section "Cases for the testbench". With rule 3
+   dropped, the message model with the reserve still deadlocks on that case's script, and the
+   bank then holds as many open rows as the reserve leaves usable, 14 at the design's size, with
+   two entries free (``make model RESERVE=2``, target ``model-starve-case``).
 2. Overflow flag. Each bank sets a sticky flag when a partial sum leaving its adders is infinite
-   or NaN. The flag reaches the ring on ``spare_out`` and its clear comes back on ``spare_in``,
-   and the register map reserves addresses 0x04 and 0x05 for them. The flag's register layout
-   awaits the customer's approval of the register map.
+   or NaN. The flag reaches the ring on ``spare_out[0]`` and its clear comes back on
+   ``spare_in[0]``. The register map gives ``OVERFLOW`` (0x04), which reads the four flags
+   and a busy bit, and ``OVERFLOW_CLEAR`` (0x05), whose write clears the flags of a mask. The
+   clear crosses into the core domain through a request and acknowledge handshake, and each
+   flag crosses back through a two-flop synchronizer, so the request, the acknowledge and the
+   four flags join the signals that pass through ``egu_sync``, and the mask crosses as data held
+   stable by its sender. The register layout awaits the customer's approval of the register
+   map.
+
+The behaviour of both revisions at the ports and registers is specified in the *Arawana-EGU
+interface*, section "Revisions".
 
 Each change adds at most 150 cells in all, a bank counted once, moves at most 1% of the cells and
 adds no clock buffer. New flops join existing clock leaves and scan chains by script. The flow
@@ -674,13 +686,16 @@ Verification
 
 The reference model and this specification come before the RTL. The reference model follows the
 arithmetic and the order of operations of the *Arawana-EGU interface* bit for bit and gives the
-expected memory writes and broadcast flits of every testbench run.
+expected memory writes and broadcast flits of every testbench run. Its ``--revision`` option
+selects revision 1 or 2, for which it also follows the admission reserve and the overflow
+registers, and ``make model-selftest`` checks all three revisions.
 
 Protocol models
 ---------------
 
 Two Murphi models are checked before the bank and router RTL is written. ``make model`` runs them
-outside CI with rumur, whose C output is compiled with -O2 -mcx16.
+outside CI with rumur, whose C output is compiled with -O2 -mcx16, and ``make model RESERVE=2``
+runs them again with the admission reserve of the first late change.
 
 - The message model holds the ports, credits, row table, parking, broadcast and done messages,
   at the smallest size at which requests collide: 2 table entries, 3 rows and 2 ports. A message

@@ -116,6 +116,8 @@ requires; only its SIGNOFF PASS counts as signed off.
 | `make signoff-checks` | the own scripts alone, on what is built |
 | `bash scripts/scan_shift.sh LEVEL` | flushes every scan chain of a level's final netlist |
 | `make model` | the protocol models (outside CI, about six minutes) |
+| `make model RESERVE=2` | the protocol models with the admission reserve of the first late change |
+| `make model-selftest` | the reference model's self-test, for revisions 0, 1 and 2 |
 | `make fp-test` | the floating-point unit tests |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases |
 | `signoff run signoff/egu_bank.toml --only lock,design,bench` | sign-off checks on one level |
