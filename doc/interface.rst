@@ -605,9 +605,9 @@ most 64. Rows of 16 and 32 dimensions are limited by the scalar unit and take mo
 Revisions
 =========
 
-The design described above is revision 0. Revisions 1 and 2 are each revision 0 with one change,
-revision 1 the admission reserve and revision 2 the overflow flag, and everything that this
-section does not change holds for them as it stands.
+The design described above is revision 0. Revision 1 adds the admission reserve to it, and
+revision 2 adds the overflow flag to revision 1, so revision 2 keeps the reserve. Everything that
+this section does not change holds for them as it stands.
 
 Admission reserve
 -----------------
