@@ -732,7 +732,9 @@ and rounding is checked with rows from one port. Its twelve runs take under 40 s
      - every malformed header case, each followed by normal traffic with exact results
    * - ``fp_specials``
      - NaN, infinities, subnormals and signed zeros through the banks, the lanes and the scalar
-       chain
+       chain, and the adder's corners (every leading-zero count, rounding carries) in each lane of
+       every bank, the sums whose squares stay finite on rows of zero weights so that each shows
+       bit for bit in the new weights
    * - ``hazards``
      - beats to one address at distances 1 to 6, one of them while a drain reads the same pair
        (the drain never stalls L, so the review's drain-forced stall cannot occur)
@@ -909,10 +911,31 @@ These survivors are left, with the reason no run reaches them where one is known
 
 - ``egu_skid`` of the write port, the output register loaded whenever it is free. It then loads
   payload while ``mem_wr_valid`` stays low, which the interface leaves undefined.
-- ``egu_bank_accumulate`` in bank 1, a constant bit of the read-data select, and ``egu_fp_add`` in
-  lane 3 of bank 3, one bit of the leading-zero count. Both are open test weaknesses: the
-  adder's corner cases now reach every lane of every bank, but this count bit still survives, and
-  the select has not been analysed.
+- ``egu_bank_accumulate`` in bank 1, bit 74 of the −0.0 operand that the first beat of an
+  instance adds to (bit 10 of lane 2). The operand becomes the negative subnormal 0x80000400,
+  which the adder takes as −0.0 by rule 1 of the interface's "Arithmetic", so no beat or address
+  can show it. A SAT proof of one adder fed each of the two operands against any other operand
+  finds no difference.
+- ``egu_fp_add`` in lane 3 of bank 3, bit 0 of the leading-zero count of the lowest two bits of
+  the adder's 28-bit raw sum, taken when the two bits above them are zero. It changes the
+  normalization shift only for a raw sum of 1 to 3 units, a count of 26 or 27, and no operand
+  pair gives one. A subtraction of operands with equal exponents leaves a multiple of 8 units,
+  with exponents one apart at least 4 units, and with a wider gap, like any addition, at least
+  2\ :sup:`24` units. The largest count reached is 25 (2.0 added to 0xBFFFFFFF). A SAT proof of
+  the adder with and without the change finds no difference.
+
+Both proofs ran on the adder alone for six cycles of free operands from zeros, which covers every
+input of its three-stage pipeline, and each found a difference when given a change that matters
+(bit 87 of the operand, or the same count bit for the two sum bits above).
+
+The analysis of the second survivor found that counts of 24 and 25 reached the banks' adders
+without being seen. Random weights absorbed the small sums, and a row holding a sum whose square
+overflows set its step factor to zero. A copy of the design with bit 0 of the count of one pair
+of sum bits inverted in lane 3 of bank 3 passed all twelve runs for those two counts. The
+``fp_specials`` run now puts the adder's corners whose squares stay finite on rows of zero
+weights, and the others on rows of their own, and the same copy fails it for each pair of counts
+from 0 to 25, one pair at a time. The sign-off mutant check of the top reproduced both survivors and gave 28 of 30 and 17 of
+20 with the same verdicts for every mutant before and after this change.
 
 Gate-level simulation, equivalence and the crossing checks have not run yet, because no level
 has a final netlist.

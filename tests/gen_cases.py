@@ -966,15 +966,23 @@ def scalar_corners(case, done):
     for sign, bit in ((0, 13), (1, 13), (0, 0), (1, 5), (0, 17), (1, 22)):
         pairs.append((0x3F800000, (sign << 31) | 0x7F800000 | (1 << bit)))
         pairs.append(((sign << 31) | 0x7F800000 | (1 << (22 - bit)), 0x3F800000))
-    # every corner in all four lanes
-    pairs = [pair for pair in pairs for _ in range(4)]
-    pairs += [(0, 0)] * (-len(pairs) % 16)
-    for bank in range(4):
-        for start in range(0, len(pairs), 16):
-            instance = case.instance(case.row(16, bank=bank))
-            for half in range(2):
-                case.contribute(instance, ports[(start // 16 + bank) % 5],
-                                [pair[half] for pair in pairs[start:start + 16]], ring_seen=seen)
+    # every corner in all four lanes. Zero weights make each w' = -s g, which shows every bit of a
+    # sum, but a sum of 2^64 or more overflows its square and makes s zero for its whole row, so the
+    # corners from 2^60 up, infinities and NaN take rows of their own
+    def observed(pair):
+        return (model.bank_sum([[pair[0]], [pair[1]]])[0] >> 23) & 0xFF < 127 + 60
+
+    groups = (([pair for pair in pairs if observed(pair)], [0] * 16),
+              ([pair for pair in pairs if not observed(pair)], None))
+    for group, weights in groups:
+        group = [pair for pair in group for _ in range(4)]
+        group += [(0, 0)] * (-len(group) % 16)
+        for bank in range(4):
+            for start in range(0, len(group), 16):
+                instance = case.instance(case.row(16, bank=bank, weights=weights))
+                for half in range(2):
+                    case.contribute(instance, ports[(start // 16 + bank) % 5],
+                                    [pair[half] for pair in group[start:start + 16]], ring_seen=seen)
     done = len(case.instances)
 
     # a NaN epsilon with a single payload bit
