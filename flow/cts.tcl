@@ -16,11 +16,11 @@ foreach pin [get_pins -hierarchical */u_macro/*clk] {
   lappend sram_gates $gate
 }
 
-# partition clock gates cloned by location (flow/clock_leaves.tcl)
+# clock gates cloned by location (flow/clock_leaves.tcl); at the top each gate's 128 to 177 sinks
+# lie along a strip, and without copies its own tree put the top's flops at 606 ps against the
+# partitions' 525 ps, and hold repair stopped at the buffer limit (7,024 buffers, -92 ps)
 source flow/clock_leaves.tcl
-if {$level ne "egu"} {
-  gates_clone $sram_gates
-}
+gates_clone $sram_gates
 
 # the top's partition clock pins get a trunk of their own (flow/clock_trunk.tcl)
 if {$level eq "egu"} {

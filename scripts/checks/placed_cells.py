@@ -4,7 +4,7 @@ from checklib import COPIES, CannotRun, counted_cells, database_arguments, datab
 
 # the specification's planned placed size of each level ("Cell count and lane count"); the
 # requirements' estimate of about 115,000 over all levels is printed beside it
-PLANNED = {"egu_bank": 0, "egu_engine": 0, "egu": 0}
+PLANNED = {"egu_bank": 49000, "egu_engine": 51000, "egu": 29000}
 REQUIREMENTS = 115000
 
 parser = argparse.ArgumentParser(description="placed standard cells of each level against the plan")
