@@ -43,10 +43,16 @@ repair_timing -setup -max_utilization 80
 # than on the placement's (run 38). With clock leaves up to 142 um wide the top's repair here had
 # not ended its first pass after 70 minutes (run 30); the leaves and their parents now follow
 # their sinks. What the repair leaves (RSZ-0060, RSZ-0064) is reported, and the stage goes on.
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
+# The margin is 10 ps: with 5 ps the bank's boundary inputs still missed by 2.1 ps at FF on the
+# extracted routing (in_flit1[32] into its port queue's arrival register, run 39).
+if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 80} message]} {
   utl::warn FLW 51 "hold repair stopped: $message"
 }
+# the case on scan_en is lifted again: held, it kept this repair off the test enables of the clock
+# gate copies, which the bank's sign-off found at up to 430 ps of slew (47 gates on one net, run 39)
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 # after the timing repair the bank's north edge held hundreds of new buffers, and the router's
 # overflow passes there had not ended after 55 minutes (incremental) or 8 (full), where the
