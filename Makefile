@@ -29,6 +29,7 @@ include model/murphi/model.mk
 -include flow/backend.mk
 -include flow/signoff.mk
 -include eco/eco.mk
+-include flow/views.mk
 
 # layout picture of the placed top for the README (runs/egu_placed.png)
 PYTHON_EXE ?= python3

@@ -3,9 +3,50 @@ Arawana-EGU integration notes
 =============================
 
 Arawana-EGU is delivered as one hard block, ``egu``, with its four banks and its engine hardened
-inside it. It is planned at about 377 x 192 um and is placed four times on the die, one copy next to
-each HBM stack. Its ports, formats and rules are specified in the *Arawana-EGU interface*, and its
-floorplan, clocking and budgets in the *Arawana-EGU specification*.
+inside it. It is placed four times on the die, one copy next to each HBM stack. Its ports, formats
+and rules are specified in the *Arawana-EGU interface*, and its floorplan, clocking and budgets in
+the *Arawana-EGU specification*.
+
+Instance
+========
+
+The block is the module ``egu``, which has no parameters. Its signal ports are listed with their
+widths and budgets in the *Arawana-EGU interface*, section "Top-level ports", and its supply
+pins are ``VDD`` and ``VSS``. The netlist instantiates the four copies of ``egu_bank`` and the
+one ``egu_engine`` as cells, whose netlists and models come with their own views. The
+partitions' abstracts give 85.104 x 200.88 um for ``egu_bank`` and 92.448 x 200.88 um for
+``egu_engine``.
+
+The abstract written from the top's database gives a die of 493.248 x 244.88 um and the pins
+below, all on the die's edges. ``clk`` and ``rst_n`` sit at the middle of the south edge. The
+supply pins are the M9 straps, 1.8 um wide across the die's height, 78 for ``VDD`` and 79 for
+``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+   * - north
+     - ``link0_*`` to ``link3_*``, ``bcast_*``
+     - 890
+     - M5, M7
+   * - south
+     - ``local_*``, ``mem_req_*``, ``mem_rsp_*``, ``mem_wr_*``, ``clk``, ``rst_n``
+     - 515
+     - M5, M7
+   * - west
+     - ``ring_in_*``, ``ring_out_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n``
+     - 111
+     - M4, M6
+   * - east
+     - none
+     - 0
+     -
+
+Every data port is registered next to its pins.
 
 Clocks
 ======
@@ -62,15 +103,23 @@ rules of the *Arawana-EGU interface*, section "Sender rules":
 
 1. A sender sends each contribution whole, in beat order, on one port, and sends all its
    contributions of step t before any of step t+1.
-2. A sender sends a row's contribution for step t+2 only after it has received the broadcast of
-   that row for step t.
-3. The senders of one step send their contributions in one agreed order of rows, and start a
-   contribution only while its row is among the first W rows of its owner bank, in that order,
-   whose broadcast for the step has not been received.
+2. A sender sends its contribution to a row for step t only after it has received the broadcast
+   of that row's latest earlier instance. The exception is an instance of step t−1 to which the
+   sender contributed itself, which need not have been broadcast.
+3. The senders agree on one order of all rows, with the rows of step t ahead of those of step
+   t+1, and send their contributions in that order. A sender starts a contribution only while its
+   row is among the first W rows of its owner bank, in that order and counted over all steps,
+   whose broadcast has not been received.
 
-W is 16 in the frozen revision. The revision with the admission reserve lowers it to 14, and the
-link team must approve that revision because it changes the credit flow that their buffers
-assume. The owner bank of a row is the XOR of the sixteen 2-bit groups of its row index.
+W is 16 in the frozen design and 14 in both revisions. The owner bank of a row is the XOR of the
+sixteen 2-bit groups of its row index.
+
+Two weaker forms deadlock in the *Protocol models*, section "Cases for the testbench". With
+rule 2 requiring only the broadcast of step t before step t+2, a row that one port alone sends in
+step t can be opened for step t+1 by another port with the other parity, and the step t
+contribution then waits for ever (case 2). With the window counted within one step, senders with
+nothing to send in step t can open rows of step t+1 and leave a row of step t without an entry
+(case 4).
 
 Memory
 ======
@@ -94,37 +143,6 @@ unchanged, so the ring master addresses the n-th node downstream with a hop coun
 Software writes ``LR`` and then ``EPS``, because only the ``EPS`` write commits the pair and sends
 it to the core. After a ring reset alone both must be written again. The frame format and the
 register map are in the *Arawana-EGU interface*, section "Register ring".
-
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-
-   * - Side
-     - Ports
-     - Pins
-     - Layer
-   * - north
-     - ``link0_*`` to ``link3_*``, ``bcast_*``
-     - 890
-     - M5, M7
-   * - south
-     - ``local_*``, ``mem_req_*``, ``mem_rsp_*``, ``mem_wr_*``, ``clk`` and ``rst_n`` at the
-       centre
-     - 515
-     - M5, M7
-   * - west
-     - ``ring_in_*``, ``ring_out_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n``
-     - 111
-     - M4, M6
-   * - east
-     - none
-     - 0
-     -
-
-Every data port is registered next to its pins. The external delay of each port is given in the
-*Arawana-EGU interface*, section "Top-level ports".
 
 Power
 =====
@@ -163,38 +181,180 @@ a chain. The chain lengths are reported by the scan insertion of the first place
 Hand-off views
 ==============
 
-``make views`` builds the views of both revisions from a clean checkout, the frozen design
-under ``build/views/frozen/`` and the revision with both late changes under
-``build/views/eco/``.
+``make views`` writes the views of every level into ``build/views/LEVEL/``, after building what
+they need. ``VIEWS_BUILD`` names the build folder that holds the levels' final databases and
+``VIEWS_OUT`` the folder that receives the views (``$(VIEWS_BUILD)/views`` by default). Each
+view is a stage that runs again only when the content of its inputs changes, and its log is in
+``VIEWS_OUT/stamps/LEVEL/logs/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
+     - Written by
    * - layout
-     - ``egu.gds``
+     - ``LEVEL.gds``
+     - the level's final GDS. The top's holds the partitions' layouts, and the SRAMs are empty
+       cells.
    * - abstract
-     - ``egu.lef``
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database. A partition's is the
+       abstract that the top was built on.
    * - timing models
-     - ``egu_slow.lib``, ``egu_fast.lib``, ``egu_typical.lib``, each written in a session with
-       only its own corner loaded
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``write_timing_model`` with the extraction, in a session with only that corner loaded and
+       the constraints of mode ``func`` read without port drivers
    * - netlist
-     - ``egu.v``, with ``egu_bank.v`` and ``egu_engine.v``
+     - ``LEVEL.v``
+     - the level's final netlist
    * - parasitics
-     - ``egu_slow.spef``, ``egu_fast.spef``, ``egu_typical.spef``, with the partitions' own
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - one extraction, copied for each corner
    * - constraints
-     - ``egu_func.sdc``, ``egu_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` after the level's constraints of that mode were read on the final database
+       with the extraction at SS and FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+   * - ``ss``
+     - 0.63 V, 100 C
+     - typical view, 0.7 V, 25 C
+   * - ``tt``
+     - 0.7 V, 25 C
+     - typical view
+   * - ``ff``
+     - 0.77 V, 0 C
+     - typical view
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - ``func``
+     - 1.111 ns
+     - 10 ns
+     - low
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - high
+
+The kit has one extraction rule set, so the three SPEF files of a level are the same extraction
+and the corners share one set of wire resistances and capacitances. Only the cells differ between
+the corners. The SRAMs have a typical view only, which every corner uses with a 10% derate, so
+every delay through an SRAM in the timing models is an estimate. A timing model leaves out the
+port drivers because ``write_timing_model`` would add a driver's delay to every arc, the clock
+pins' insertion delays among them. The constraints files keep the drivers and loads of the
+level's constraints.
+
+A flat analysis reads each level's netlist, links the top, and reads the top's SPEF and each
+partition's SPEF with ``-path`` set to its instance (``u_bank0`` to ``u_bank3``, ``u_engine``).
+
+A revision's copy rebuilds the bank and the top, so its views are
+``make egu_bank-views egu-views VIEWS_BUILD=build/eco/revN/build``, which writes them into
+``build/eco/revN/build/views/``. The engine's views are those of the frozen design, which the top
+of the copy reads through ``start/egu_engine``.
+
+Revisions
+=========
+
+Two revisions follow the frozen design, as the *Arawana-EGU specification*, section "Late
+changes", describes. Revision 1 adds the admission reserve, and revision 2 adds the overflow
+flag on top of it. Both keep the ports, pins and outline of the frozen design, and its clock tree
+apart from the new flops, as their sign-off configurations require. Their behaviour is specified
+in the *Arawana-EGU interface*, section "Revisions".
+
+Admission reserve
+-----------------
+
+In revision 1 a bank admits a new row only while three or more of its 16 entries are free, so at
+most 14 rows are open in a bank. For the link team two things change.
+
+- Credits can be withheld. A new row's first beat that finds two or fewer entries free waits at
+  the head of its port's queue at that bank, and the credit of that beat and of every beat of the
+  port behind it comes back only when the beat is admitted. That happens once the engine has
+  written back and broadcast a row of that bank, which frees an entry. When the port's credits at
+  that bank are spent, the port's receiver holds its head flit, so the port's flits to every bank
+  wait and ``link*_credit`` or ``local_credit`` stops pulsing, as in the frozen design when a bank
+  has no free entry. The other ports go on.
+- The window of sender rule 3 falls from 16 to 14 rows. Senders that keep the window of 16 can
+  stop a bank with 14 rows open, as the *Protocol models* show (case 8).
+
+The credits per port and bank, the receivers' 4 entries, the initial credits and the form of the
+credit pulses are those of the frozen design. The link team must approve the revision, because it
+changes the credit flow that their buffers assume.
+
+Overflow flag
+-------------
+
+Revision 2 gives each bank a sticky flag that is set when the bank writes a partial sum that is
+infinite or NaN, and uses the two register addresses that the frozen design reserves. In the
+frozen design and in revision 1 both addresses read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Field
+     - Access
+     - Meaning
+   * - 0x04
+     - ``OVERFLOW``
+     - 3:0
+     - ``FLAG``
+     - read
+     - bit k is the flag of bank k
+   * -
+     -
+     - 4
+     - ``CLEAR_BUSY``
+     - read
+     - a clear is in progress
+   * -
+     -
+     - 31:5
+     -
+     - read
+     - zero
+   * - 0x05
+     - ``OVERFLOW_CLEAR``
+     - 3:0
+     - ``MASK``
+     - write
+     - a write clears the flag of each bank whose bit is set
+   * -
+     -
+     - 31:4
+     -
+     - write
+     - ignored
+
+Writes to ``OVERFLOW`` are ignored and ``OVERFLOW_CLEAR`` reads zero. A write to
+``OVERFLOW_CLEAR`` while ``CLEAR_BUSY`` is set is ignored, so software reads ``OVERFLOW`` until
+``CLEAR_BUSY`` is clear before it writes the next mask. A read returns a flag's new value 3
+``ring_clk`` cycles after the flag changed. A cleared flag reads clear from 3 ``ring_clk`` cycles
+after the write was executed, and ``CLEAR_BUSY`` reads zero from 6 cycles after it. A core reset
+clears every flag, and a ring reset leaves them as they are. The timing of a clear is given in
+the *Arawana-EGU interface*, section "Clearing a flag". The register layout awaits the
+customer's approval of the register map.
 
 Known limits
 ============
 
 - The kit's SRAM macros have a typical Liberty view only (0.7 V, 25 C). Timing through the 18
-  SRAMs at the slow and fast corners uses that view with a 10% derate, and every figure that
-  rests on it is an estimate.
+  SRAMs at every corner uses that view with a 10% derate, and every figure that rests on it is
+  an estimate.
 - The kit has no layout for the SRAM macros, so the GDS holds them as empty cells.
-- The outline, the partition sizes, the cell counts and the SRAM power figures are planning
-  estimates until the runs listed in the *Arawana-EGU specification*, section "Results", have
-  measured them. The pin sides will not change.
-- The overflow flag's register layout awaits approval of the register map, and addresses 0x04
-  and 0x05 read zero until then.
+- The corners share one extraction, because the kit has one rule set.
+- The SRAM power figures are estimates.

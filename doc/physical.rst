@@ -349,8 +349,10 @@ boundary has. ``rst_n`` is the exception: its register at the top stands next to
 has 300 ps outside and 778 ps inside, which the fan-out to every flop of the block needs. The
 top's ports have the budgets of the specification. The crossings between ``clk`` and
 ``ring_clk`` and the two asynchronous resets are bounded to 1,111 ps with
-``-ignore_clock_latency`` and have no hold check. A partition's timing views are written
-without port drivers, because ``write_timing_model`` would count the driver into every arc.
+``-ignore_clock_latency`` and have no hold check. Every level's timing views are written
+without port drivers, because ``write_timing_model`` would count the driver into every arc. A
+partition's constraints leave the drivers out when ``block_views`` is set, and the top's hand-off
+views read the top's constraints with ``set_driving_cell`` ignored (``flow/views.tcl``).
 
 Changes from the planned floorplan
 ==================================

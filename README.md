@@ -116,6 +116,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 | `make egu_bank-final`, `make egu_engine-final`, `make egu-final` | clock tree, routing, the SLVT-swap ECO, fill, extraction and GDS of a level; the top first writes the partitions' abstracts |
 | `make signoff` | every level to GDS, `signoff run` on each, the own scripts and the scan shift simulations |
 | `make signoff-checks` | the own scripts alone, on what is built |
+| `make views`, `make LEVEL-views` | the hand-off views of the levels into `build/views/LEVEL/` (the integration notes, "Hand-off views") |
 | `bash scripts/scan_shift.sh LEVEL` | flushes every scan chain of a level's final netlist |
 | `make model` | the protocol models (outside CI, about six minutes) |
 | `make model RESERVE=2` | the protocol models with the admission reserve of the first late change |
