@@ -254,7 +254,8 @@ the corners. The SRAMs have a typical view only, which every corner uses with a 
 every delay through an SRAM in the timing models is an estimate. A timing model leaves out the
 port drivers because ``write_timing_model`` would add a driver's delay to every arc, the clock
 pins' insertion delays among them. The constraints files keep the drivers and loads of the
-level's constraints.
+level's constraints, and give every port's delay from a register's clock pin near the mean
+clock arrival, in ps and fF.
 
 A flat analysis reads each level's netlist, links the top, and reads the top's SPEF and each
 partition's SPEF with ``-path`` set to its instance (``u_bank0`` to ``u_bank3``, ``u_engine``).
