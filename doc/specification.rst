@@ -450,6 +450,37 @@ needs it.
    * - SLVT cells
      - at most 32%
 
+The partition and top budgets split the 600 ps. The top's trunk reaches the partition pins
+through three buffers and up to about 250 um of wire, 212 ps at the banks' pins and 145 ps at the
+engine's before any balancing (run 39, SS), so 250 ps covers it and leaves 350 ps for a
+partition's own tree. Every clock gate sits one tree level above the flops it gates and adds
+its own delay, so a gated flop is clocked later than an ungated one unless the gate is driven
+earlier. Each gate whose sinks exceed about 12 or span more than 25 um is therefore cloned by
+location before the tree is built, one copy for each cluster, so that the tree builder reaches
+the copies as ordinary sinks and each copy drives a short net (``flow/clock_leaves.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (run 39, SS)
+     - Earliest
+     - Latest
+     - Spread
+   * - ``egu_bank``, own tree
+     - 336.6 ps
+     - 433.2 ps
+     - 96.6 ps (run 38: 123 ps)
+   * - ``egu_engine``, own tree
+     - 317.8 ps
+     - 466.9 ps
+     - 149.1 ps (run 38: 162 ps)
+
+Neither partition meets 350 ps at its latest flop. The top's own flops, with its clock gates
+cloned as well, reach about 690 ps on the placement's estimate, and the trunk delays the
+partitions to match, so the insertion over all levels is about 90 ps over the 600 ps target
+(run 39). Without the top's gate copies its flops were at 606 ps, but its hold repair stopped at
+the buffer limit (7,024 buffers, -92 ps) against 474 buffers and +4.8 ps with them.
+
 Power plan
 ==========
 

@@ -1,0 +1,79 @@
+========================================================================
+Run 39: flop names kept, clock gates cloned, partitions and top rebuilt
+========================================================================
+
+Every level was rebuilt from a clean build folder on a new machine, with four changes to the
+flow that rebuild every level:
+
+- synthesis keeps each flop's RTL name (``splitnets``, then ``rename -wire`` on the flops before
+  ``dfflibmap``), so that sign-off's rtl check can partner every register (commit ``4e2a675``);
+- each clock gate whose sinks exceed a cluster of about 12 sinks or 25 um gets one copy for
+  each cluster, placed at the cluster's centre, before the tree is built, and ``repair_design``
+  keeps a 20% slew margin (commit ``e934247``);
+- each SRAM's clock gate hangs two tree levels above the leaf of its nearest flop (commit
+  ``da1e3c1``, with the level variable fixed in ``8611ff3``);
+- at the top, the buffers above the regrouped clock leaves move to the centre of their loads,
+  and hold is repaired again on the global route's estimate (commits ``93e4958`` and
+  ``45c2bb6``).
+
+The partitions were built twice. Run 39a used the scripts of ``8611ff3`` (6 threads for the bank,
+8 for the engine). Its sign-off runs found the clock gate copies' test enables over the slew
+limit and four boundary inputs of the bank short of hold, and run 39b rebuilt both partitions
+with the last slew repair of the global-route stage run with the case on ``scan_en`` lifted
+and a hold margin of 10 ps (commit ``02a36d9``, 5 threads each).
+
+Run 39a: the partitions
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at SS, hold at FF)
+     - ``egu_bank``
+     - ``egu_engine``
+   * - clock tree, before repair
+     - setup -75.7 ps, hold -39.1 ps
+     - setup -87.7 ps, hold -45.5 ps
+   * - clock tree, after repair
+     - setup -0.4 ps, hold +4.8 ps, 1,928 hold buffers
+     - setup -14.6 ps, hold +4.7 ps, 2,862 hold buffers (run 36: 4,438)
+   * - global route, after repair
+     - setup -22.3 ps, hold -0.6 ps
+     - setup -32.3 ps (TNS -6.75 ns), hold +3.0 ps
+   * - detailed route
+     - 0 markers (25 min at 6 threads)
+     - 0 markers
+   * - ECO (flow's figures)
+     - 1,239 setup swaps, 217 hold swaps: setup -70.3 ps to +0.5 ps, hold -8.7 ps to -6.7 ps,
+       57 to 51 slew pins
+     - 296 setup swaps: setup -28.7 ps to -20.9 ps, 37 to 7 slew pins
+   * - clock tree at SS, final
+     - 336.6 to 433.2 ps (96.6 ps; run 38: 342 to 465 ps)
+     - 317.8 to 466.9 ps (149.1 ps; run 38: 305 to 466 ps)
+   * - placed cells
+     - 49,053 (run 38: 48,039)
+     - 51,079 (run 38: 51,241)
+
+``signoff run signoff/LEVEL.toml --record -j 3`` on each:
+
+- ``egu_bank``: **SIGNOFF FAIL**, 25 checks passed. rtl failed only because its two pending rows
+  matched nothing: with the flops named after the RTL, every register and SRAM input is
+  partnered, and the rows are removed. Open: electrical, 49 pins over the 320 ps slew limit at
+  SS, nearly all of them test enables of the clock gate copies (worst 429.9 ps at
+  ``g_port[0].u_queue/u_arrival_gate/u_icg_copy9/SE``, 47 gates on one net driven by a BUFx16f
+  repeater); slack, hold -2.1 ps at FF at 9 of 17,822 endpoints, the input ``in_flit1[32]``
+  into its port queue's arrival register against the input's earliest budget of 20 ps. drc (38
+  of 189 windows), lvs, equiv, gatesim, mutants, coverage, crossings, power (20.73 mW, 11.82 mW
+  of it the SRAMs) and ir pass.
+- ``egu_engine``: **SIGNOFF FAIL**, 25 checks passed. clocks failed only because its pending
+  rows for clock-pin slew matched nothing: the cloned gates keep every clock pin within 60 ps
+  at TT (run 38: 153.8 ps at 157 pins), and the rows are removed. Open: slack, setup -15.2 ps
+  at SS at 99 of 23,025 endpoints, from ``mem_wr_ready`` to the write port's data flops against
+  the input's budget of 750 ps (run 38: -29.3 ps at 129); electrical, 7 pins over the slew
+  limit, in the write port (worst 370.3 ps at ``u_out/u_write_port/_1918_/B``). rtl, drc (42 of
+  210 windows), lvs, equiv, gatesim, mutants, coverage, crossings, power (26.33 mW) and ir
+  pass.
+
+The slew of the gate copies' test enables comes from the global-route stage: its first slew
+repair runs with the case on ``scan_en`` lifted, but the hold repair then moves cells, and the
+last slew repair ran with the case held, which keeps ``repair_design`` off those nets.
