@@ -87,8 +87,36 @@ it. The top reads the revision's bank views and sign-off report from the copy's 
 the base's engine through ``start/``. Revision 2 narrows the bank's allowances for unused spare
 ports and lists the crossings of the flags and of the clear.
 
-The base testbench's ``table_full`` run sends the first contributions of 17 rows to one bank on
-one port, and their other contributions only after a row behind them at another bank has been
+Test changes
+------------
+
+The base testbench's ``table_full`` run sent the first contributions of 17 rows to one bank on
+one port, and their other contributions only after a row behind them at another bank had been
 broadcast. With the reserve only 14 of the rows open, the beats of the other three fill that
-port's queues and hold back the row at the other bank, so the run stops at its watchdog in both
-revisions. Revision 1's test patch is to change the run.
+port's queues and hold back the row at the other bank, so the run stopped at its watchdog in both
+revisions. The test patches change the testbench and its cases as follows, and the copies' cases
+are written by ``python3 tests/gen_cases.py --revision N``, which sizes sender rule 3's window to
+the table less the reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``rev1.tests.patch``
+     - ``table_full`` fills the 14 entries that the reserve leaves and sends a 15th row beyond the
+       window. A new row behind 14 open rows must hold back its port's credits until an entry is
+       freed, and the port's next credit pulse must come at most 16 cycles after the row that
+       freed it was written and broadcast. The protocol models' starvation case (case 1, sender
+       rule 3 dropped) is the run ``starvation``. The ``parity`` rows run first in ``hazards``.
+   * - ``rev2.tests.patch``
+     - the run ``overflow``: the flags of all four banks from infinite and NaN sums, finite sums
+       that leave them clear, the clear's timing and the writes it ignores, sums at the clear's
+       edge and one edge before and after it, and each reset alone in mid-traffic with a ring
+       frame in its first cycle. The ``aligned`` rows run last in ``mixed``.
+
+The ``starvation`` run stops at its watchdog in both revisions, because the reserve keeps entries
+only from new rows and the rows that starve are already open. It is listed in the copies'
+``signoff/pending``. The testbench times the sums at the clear's edge from a fixed latency
+between a link flit and its sum's write, which was found in simulation (``SET_LATENCY`` in
+``tests/gen_cases.py``).
