@@ -105,10 +105,12 @@ the table less the reserve.
      - Change
    * - ``rev1.tests.patch``
      - ``table_full`` fills the 14 entries that the reserve leaves and sends a 15th row beyond the
-       window. A new row behind 14 open rows must hold back its port's credits until an entry is
-       freed, and the port's next credit pulse must come at most 16 cycles after the row that
-       freed it was written and broadcast. The protocol models' starvation case (case 1, sender
-       rule 3 dropped) is the run ``starvation``. The ``parity`` rows run first in ``hazards``.
+       window. Then 14 new rows wait in turn behind 14 open rows, which finish one at a time and
+       free every slot from 0 to 13 once. Each new row must hold back its port's credits until
+       an entry is freed, and the port's next credit pulse must come at most 16 cycles after the
+       row that freed it was written and broadcast (10 cycles in simulation). The protocol
+       models' starvation case (case 1, sender rule 3 dropped) is the run ``starvation``. The
+       ``parity`` rows run first in ``hazards``.
    * - ``rev2.tests.patch``
      - the run ``overflow``: the flags of all four banks from infinite and NaN sums, finite sums
        that leave them clear, the clear's timing and the writes it ignores, sums at the clear's
