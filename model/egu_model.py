@@ -32,7 +32,7 @@ RESET_LR = 0x3C23D70A
 RESET_EPS = 0x322BCC77
 CLEAR_BUSY = 1 << 4
 
-# revision 0 is the frozen design, 1 adds the admission reserve, 2 the overflow flag
+# revision 0 is the frozen design, 1 adds the admission reserve, 2 adds the overflow flag to 1
 REVISIONS = (0, 1, 2)
 
 
@@ -295,7 +295,7 @@ def broadcast_flits(row, parity, weights):
 # revisions
 
 def reserve_of(revision):
-    return 2 if revision == 1 else 0
+    return 2 if revision >= 1 else 0
 
 
 def window_of(revision):
@@ -484,7 +484,8 @@ def send(table, port, row, beats=4, count=2, parity=0, first=0):
 
 
 def revision_cases(revision):
-    cases = [("window of sender rule 3", window_of(revision), 14 if revision == 1 else 16)]
+    reserved = revision >= 1
+    cases = [("window of sender rule 3", window_of(revision), 14 if reserved else 16)]
 
     # admission reserve: 14 open rows on port 0 leave two entries free
     table = BankTable(revision)
@@ -492,14 +493,14 @@ def revision_cases(revision):
         send(table, 0, row)
     cases.append(("free entries after 14 open rows", table.free_count(), 2))
     held = send(table, 1, 14, beats=1)
-    cases.append(("new row with two entries free", held, [None] if revision == 1 else [1]))
+    cases.append(("new row with two entries free", held, [None] if reserved else [1]))
     cases.append(("held new row holds back only its own port", send(table, 2, 0, beats=1), [2]))
     send(table, 2, 0, beats=3, first=1)
     cases.append(("row 0 finished", table.entries[0]["state"], "finished"))
     table.done(0)
     released = table.pick()
-    cases.append(("held new row picked once an entry is free", released, 1 if revision == 1 else None))
-    cases.append(("new row takes the lowest free entry", table.find(14), 0 if revision == 1 else 14))
+    cases.append(("held new row picked once an entry is free", released, 1 if reserved else None))
+    cases.append(("new row takes the lowest free entry", table.find(14), 0 if reserved else 14))
 
     # a burst of new rows never reaches the reserved entries
     table = BankTable(revision)
@@ -508,7 +509,7 @@ def revision_cases(revision):
         table.pick()
     for _ in range(10):
         table.pick()
-    cases.append(("entries used by a burst of new rows", len(table.slots_used), 14 if revision == 1 else 16))
+    cases.append(("entries used by a burst of new rows", len(table.slots_used), 14 if reserved else 16))
 
     # overflow flag and its registers
     overflow = revision == 2
