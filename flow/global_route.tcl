@@ -44,8 +44,11 @@ repair_timing -setup -max_utilization 80
 # not ended its first pass after 70 minutes (run 30); the leaves and their parents now follow
 # their sinks. What the repair leaves (RSZ-0060, RSZ-0064) is reported, and the stage goes on.
 # The margin is 10 ps: with 5 ps the bank's boundary inputs still missed by 2.1 ps at FF on the
-# extracted routing (in_flit1[32] into its port queue's arrival register, run 39).
-if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 80} message]} {
+# extracted routing (in_flit1[32] into its port queue's arrival register, run 39a). The bank keeps
+# 5 ps, because its 912 hold buffers at 10 ps left detailed routing at 467 markers after 18
+# iterations and 70 minutes, where 62 buffers at 5 ps routed clean in 25 (run 39).
+set hold_margin [expr {$level eq "egu_bank" ? 5 : 10}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 80} message]} {
   utl::warn FLW 51 "hold repair stopped: $message"
 }
 # the case on scan_en is lifted again: held, it kept this repair off the test enables of the clock

@@ -24,33 +24,33 @@ egu_bank,bench_drain_stream_cycles,23
 egu_bank,bench_row_cycles,64
 egu_bank,bench_state_to_write,99
 egu_bank,bench_stream_idle_cycles,23
-egu_bank,cell_area_um2,7292.17
+egu_bank,cell_area_um2,7639.53
 egu_bank,core_area_um2,16482.6
 egu_bank,die_area_um2,17095.7
 egu_bank,excepted_endpoints,0
 egu_bank,exceptions,2
-egu_bank,hold_slack_ns,-0.001402
+egu_bank,hold_slack_ns,-0.002084
 egu_bank,period_ns,1.111
-egu_bank,power_mw,18.991
-egu_bank,setup_slack_ns,0.000418
-egu_bank,synth_cells,40862
-egu_bank,timed_endpoints,35078
-egu_bank,wire_length_um,549239
+egu_bank,power_mw,20.7259
+egu_bank,setup_slack_ns,0.00052
+egu_bank,synth_cells,41036
+egu_bank,timed_endpoints,36000
+egu_bank,wire_length_um,548579
 egu_engine,bench_aligned2_cycles,34
 egu_engine,bench_aligned_cycles,76
 egu_engine,bench_drain_stream_cycles,23
 egu_engine,bench_row_cycles,64
 egu_engine,bench_state_to_write,99
 egu_engine,bench_stream_idle_cycles,23
-egu_engine,cell_area_um2,8334.44
+egu_engine,cell_area_um2,8639.69
 egu_engine,core_area_um2,17942
 egu_engine,die_area_um2,18571
 egu_engine,excepted_endpoints,0
 egu_engine,exceptions,2
-egu_engine,hold_slack_ns,6.3e-05
+egu_engine,hold_slack_ns,0.000235
 egu_engine,period_ns,1.111
-egu_engine,power_mw,24.6615
-egu_engine,setup_slack_ns,-0.029318
-egu_engine,synth_cells,41268
-egu_engine,timed_endpoints,45802
-egu_engine,wire_length_um,432069
+egu_engine,power_mw,26.3208
+egu_engine,setup_slack_ns,-0.015007
+egu_engine,synth_cells,41266
+egu_engine,timed_endpoints,46858
+egu_engine,wire_length_um,429670
