@@ -77,3 +77,83 @@ Run 39a: the partitions
 The slew of the gate copies' test enables comes from the global-route stage: its first slew
 repair runs with the case on ``scan_en`` lifted, but the hold repair then moves cells, and the
 last slew repair ran with the case held, which keeps ``repair_design`` off those nets.
+
+Run 39b: the engine
+===================
+
+The engine was built again from synthesis with ``02a36d9`` at 5 threads (the thread count is
+part of each stage's hash). With the 10 ps hold margin its global-route stage inserted 1,064
+hold buffers (run 39a: 191); detailed routing ended clean. The flow's ECO swapped 8 drivers to
+SLVT for slew and took setup from -41.5 ps to -14.5 ps (TNS -0.66 ns) and hold from -6.5 ps to
++0.2 ps; 51,952 placed cells.
+
+``signoff run signoff/egu_engine.toml --record -j 4``: **SIGNOFF OPEN**, 26 checks passed. Open
+on its rows: slack, setup -15.0 ps at SS at 87 of 23,025 endpoints, from ``mem_wr_ready``
+against its 750 ps budget; electrical, 6 pins over the slew limit at SS (worst 375.9 ps at
+``u_lanes/_4352_/B``). The capture flops of the ``mem_wr_ready`` paths are clocked about 60 ps
+before the mean clock arrival from which the budget counts, so the partition has about 270 ps,
+not 328 ps, for a pin buffer and the write port's load-enable fan-out.
+
+Run 39b: the bank
+=================
+
+Built with the same scripts, the bank's global-route stage inserted 912 hold buffers (run 39a:
+62) and left setup at -60.8 ps; detailed routing then stalled between 420 and 470 markers from
+its 12th iteration and stood at 467 after 18 iterations and 70 minutes (run 39a: 0 markers after
+25 minutes). The run was stopped. The bank keeps a 5 ps margin at the global route (commit
+``5d8c1ef``), with the case on ``scan_en`` lifted for the last slew repair, and was built again
+from its global route (run 39c, below).
+
+Run 39: the top
+===============
+
+The top was built on run 39a's bank views and run 39b's engine views (the bank's run 39c was
+not finished when the top started), with 6 threads. Two trials of its clock tree came first, on
+the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage (placement's estimate)
+     - Top's clock gates kept
+     - Top's clock gates cloned (commit ``02d2249``)
+   * - gate copies
+     - none
+     - 509 copies of 39 gates
+   * - top's flops, mean arrival at SS
+     - 606 to 611 ps
+     - 688 to 695 ps
+   * - trunk's wait ahead of the partitions
+     - 5 buffers, partitions' flops at 603 ps
+     - 9 buffers, partitions' flops at 682 to 685 ps
+   * - hold repair
+     - stopped at the buffer limit (RSZ-0060), 7,024 buffers, -92.0 ps (TNS -4.43 ns)
+     - 474 buffers, +4.8 ps
+   * - setup after repair
+     - +0.8 ps
+     - -1.2 ps
+
+The copies bring the top's gated flops onto one balanced tree, and hold repair after the tree
+needs a fifteenth of the buffers, so they were kept, at the cost of about 85 ps more insertion.
+Moving the buffers above the regrouped leaves to their loads' centre moved 31, 15 and 7 buffers
+at three levels, by up to 166 um: the tree builder's H-tree over the strips' bounding box puts
+its branch points far from the sinks.
+
+The top's run with the committed scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - clock tree
+     - top's flops 529 to 834 ps at SS (305 ps spread), partitions' flops brought to 682 ps by
+       9 buffers; setup +0.7 ps after repair; hold -98.2 ps after repair (RSZ-0064, TNS
+       -0.44 ns; -167.5 ps and -94.8 ns before it)
+   * - global route, repair
+     - setup -374.0 ps before repair, -129.7 ps after it (ICG copy enables of the router's send
+       gates); hold repair on the routed estimate: 1,575 endpoints, -6.1 ps after 63 buffers in
+       about 30 minutes
+   * - global route, final
+     - setup -216.5 ps (TNS -6.23 ns), hold -45.5 ps (TNS -2.93 ns), overflow 147 (M4 85, M6
+       39, M2 21)
