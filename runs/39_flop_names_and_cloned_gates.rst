@@ -101,7 +101,7 @@ Built with the same scripts, the bank's global-route stage inserted 912 hold buf
 62) and left setup at -60.8 ps; detailed routing then stalled between 420 and 470 markers from
 its 12th iteration and stood at 467 after 18 iterations and 70 minutes (run 39a: 0 markers after
 25 minutes). The run was stopped. The bank keeps a 5 ps margin at the global route (commit
-``5d8c1ef``), with the case on ``scan_en`` lifted for the last slew repair, and was built again
+``3baa00a``), with the case on ``scan_en`` lifted for the last slew repair, and was built again
 from its global route (run 39c, below).
 
 Run 39: the top
