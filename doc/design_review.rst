@@ -194,6 +194,13 @@ estimate the top's gated flops are clocked about 100 ps later than on the placem
 against which the trunk balanced the partitions, and the register tree's parent nets reach
 their moved leaf buffers with up to 664 ps of slew (run 38).
 
+Run 39 leaves findings 9, 10 and 15 open. The top was built on the rebuilt partitions with its
+clock gates cloned by location, and its global route ended at 147 overflow (M4 85, M6 39, M2
+21), so finding 10 stands; neither the top's sign-off IR check nor the flat-timing script ran
+on it in run 39, so findings 9 and 15 keep run 38's figures. After the top's clock tree its own
+flops spread from 529 to 834 ps at SS, so the boundary registers are not within 20 ps of each
+other.
+
 Second review
 =============
 

@@ -157,3 +157,39 @@ The top's run with the committed scripts:
    * - global route, final
      - setup -216.5 ps (TNS -6.23 ns), hold -45.5 ps (TNS -2.93 ns), overflow 147 (M4 85, M6
        39, M2 21)
+   * - detailed route
+     - 0 markers after 7 iterations (33 min at 6 threads; run 38: 1 h 9 min at 8)
+   * - ECO (flow's figures)
+     - setup -201.3 ps to -62.2 ps (TNS -0.82 ns), hold -35.1 ps to -27.2 ps (TNS -0.45 ns), 7
+       slew pins
+   * - final
+     - 36,970 cells (run 38: 33,731), 10,593 of them hold buffers, 6,762.7 um² of cell area
+
+The top's ICG copies take the setup misses: the router's send gates are cloned along the strip,
+and their enable, one net from the send logic, reaches the far copies late while each copy is
+clocked early, one tree level above its flops. Its hold buffers follow the spread of its own
+tree.
+
+Run 39c: the bank
+=================
+
+The bank was built again from its global route with ``3baa00a`` (5 threads): 62 hold buffers at
+the global route, setup -10.4 ps and hold +2.8 ps after it (run 39a: -22.3 ps and -0.6 ps);
+detailed routing 0 markers in 6 iterations (28 min); ECO setup -74.6 ps to -6.8 ps, hold -5.0 ps
+to -0.2 ps, 31 to 20 slew pins; 49,054 cells; its own tree 326.5 to 423.6 ps at SS.
+
+``signoff run signoff/egu_bank.toml --record -j 5`` (18 min): **SIGNOFF FAIL**, 26 checks passed,
+rtl, lvs, drc, equiv, gatesim, mutants, coverage, crossings, power and ir among them. Failed:
+slack, setup -1.9 ps at SS at 1 of 17,822 endpoints, ``in_valid[4]`` into the enable of a copy of
+port queue 4's arrival clock gate, which had no row (added). Open on their rows: hold -1.7 ps at
+SS at one endpoint, ``in_flit0[150]`` into its arrival register against the input's earliest
+budget of 20 ps; electrical, 20 pins over the slew limit at SS, worst 344.5 ps, nearly all the
+test enables of gate copies (run 39a: 49 pins, 429.9 ps).
+
+Not done in run 39
+==================
+
+The top's full sign-off run, and therefore the levels check, did not run: the session's time
+ended first. The top's views and the revisions' databases were not built. ``make signoff`` was
+not run from a clean checkout in one go; each stage ran with the committed scripts at the thread
+counts given above.
