@@ -14,31 +14,31 @@ and the engine partition `egu_engine`, with 18 SRAMs in all.
 
 ![Routed top level, egu, with the four banks and the engine as hardened partitions](runs/egu_routed.png)
 
-The routed top level (493.248 x 244.88 um, run 38, M8 and M9 left out), written by
-`make egu-image`; the routed engine and bank (run 36) are in `runs/egu_engine_routed.png` and
+The routed top level (493.248 x 244.88 um, run 39, M8 and M9 left out), written by
+`make egu-image`; the routed engine and bank (runs 39b and 39c) are in `runs/egu_engine_routed.png` and
 `runs/egu_bank_routed.png`, the placed top level of an earlier run in `runs/egu_placed.png`
 (`make picture`).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Engine, bank and top figures are from
-run 38 (the bank routed by the committed stages from its run-36 global route, the engine on its
-run-36 route, both finished again with the current ECO; the top rebuilt on them) and its sign-off
-runs where the row says so.
+Figures name the run that made them (records in `runs/`). The bank, engine and top figures are
+from run 39 (every level rebuilt from the RTL with flop names kept and clock gates cloned by
+location; the bank from run 39c, the engine from run 39b) and their sign-off runs where the row
+says so; the top has not had a full sign-off run since run 38.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -29.3 ps at 129 endpoints (the input budget of `mem_wr_ready`); bank met (+0.4 ps); top -40.5 ps at 7 endpoints (after the ECO; -116.7 ps and -61.1 ps before it at the bank and the top) | sign-off of run 38 |
-| hold at FF, uncertainty 8 ps | engine met; bank -1.4 ps at 4 endpoints (an input against its earliest budget); top -111.3 ps at 1,113 endpoints (run 37: -89.9 ps at 2,002) | sign-off of run 38 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine -15.0 ps at 87 endpoints (the input budget of `mem_wr_ready`); bank -1.9 ps at 1 endpoint (an input into a clock gate copy's enable); top -62.2 ps in the flow's final report (run 38's sign-off: -40.5 ps) | sign-off of runs 39b and 39c; top flow of run 39 |
+| hold at FF, uncertainty 8 ps | engine met; bank -1.7 ps at SS at 1 endpoint (an input against its earliest budget); top -27.2 ps at FF in the flow's final report (run 38's sign-off: -111.3 ps at 1,113 endpoints) | sign-off of runs 39b and 39c; top flow of run 39 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells | 277,128 (4 x 48,039 bank, 51,241 engine, 33,731 top, final databases; `scripts/checks/placed_cells.py`) | run 38 |
+| about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,054 bank, 51,952 engine, 36,970 top (10,593 of them hold buffers), 285,138 over all levels | run 39 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
 | SLVT at most 32% of cells | 5.62% over all levels by copies (bank 6.97%, engine 3.61%, top 0.94%; `scripts/checks/slvt_share.py`) | run 38 |
 | outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 38 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included; `scripts/checks/start_utilization.py`) | run 36 |
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 38 |
-| insertion at most 600 ps, skew 100 ps | engine 305 to 466 ps (162 ps); bank 342 to 465 ps after its clock tree; over all levels flat at SS, clk 789.3 ps at the latest of 52,187 sinks and 264.1 ps of skew, ring_clk 357.1 ps and 99.0 ps (`scripts/checks/clock_tree.py`; run 37: 801.6 ps and 274.6 ps) | runs 25, 35, 38 |
-| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker; sign-off ir: engine and bank pass (1.0% bar; bank 0.15%, engine 0.84%), top VDD 1.75% at bank 3's centre and VSS 2.53% at the engine's centre against its 2% (run 34: 6.23%); summed with a partition's own drop (own check), VSS 3.37% for the engine and the top against 3%, the rest within it | run 38 |
+| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 317.8 to 466.9 ps (run 39a); the top's flops 529 to 834 ps after its tree, the partitions delayed to 682 ps to meet them; over all levels flat, run 38: clk 789.3 ps and 264.1 ps of skew (`scripts/checks/clock_tree.py`) | runs 38, 39 |
+| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 39); sign-off ir: bank and engine pass (runs 39b, 39c); top VDD 1.75% and VSS 2.53% at the engine's centre against its 2%, summed VSS 3.37% for the engine and the top against 3% | runs 38, 39 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
@@ -47,27 +47,21 @@ The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a late
 a reason from a report, a review finding or a failing test, and the specification lists each
 one (the top's scan chain links, commit `7c4b13e`). The design is **not signed off**.
 
-Every level has been routed with no router marker, streamed to GDS and judged by a full
-`signoff run` in both modes, last in run 38. No level signs off. The bank, routed by the
-committed detailed-routing and route-fix stages from its global route (10 markers after
-detailed routing, 0 after the route fix), ends **SIGNOFF OPEN**: every miss is a row of
-`signoff/pending` (hold -1.4 ps at FF at 4 endpoints, 15 slew pins at SS, the rtl check's
-unpartnered registers). The engine passed 24 checks; its hold now passes at every corner, and
-its run failed slack only on the four hold rows of run 36, which nothing fails under any more
-and which are removed (a run limited to slack now reads open); it stays open on setup (-29.3 ps at SS against the budget of
-`mem_wr_ready`), clock-pin slew and 8 slew pins. The ECO stage now also swaps the drivers of
-nets over the slew limit to SLVT and slows cells on failing hold paths, within their
-footprints. The top was built again with the scan fix: its netlist drives each scan port once
-and the scan shift simulation passes on all five chains. Its sign-off run ended SIGNOFF FAIL
-with 23 checks passed, failing only structure on its pending row for the scan ports, which
-nothing failed under any more (removed); lvs passes and drc passes on 250 of the die's 1,250
-windows (1 h 48 min with 14 jobs). It is open on slack (hold -111.3 ps at FF at 1,113
-endpoints, setup -40.5 ps at 7, output hold -9.2 ps, a pulse-width miss behind one long clock
-net), port-register skew, clock-pin and signal slew (most of them the register tree's long
-parent nets) and IR on VSS (2.53%); levels fails because the partitions' runs are not PASS.
-The placed cell
-count is about twice the planned 115,000, for the reasons in the specification's "Cell count and
-lane count" section. Open items with their figures are listed in `signoff/pending`.
+Run 39 rebuilt every level from the RTL on a new machine. Synthesis now keeps each flop's RTL
+name, and the bank's rtl check partners every register and SRAM input. Clock gates are cloned by
+location, one copy a cluster of about 12 sinks, which keeps every clock pin of the engine within
+the 60 ps slew limit. The engine's sign-off run ends **SIGNOFF OPEN** with 26 checks passed,
+open on setup against the `mem_wr_ready` budget (-15.0 ps) and 6 slew pins. The bank's run ends
+**SIGNOFF FAIL** with 26 checks passed: setup -1.9 ps at one input into a gate copy's enable,
+hold -1.7 ps at one input and 20 slew pins, nearly all gate copies' test enables. The top was
+routed with no marker on the rebuilt partitions, with its own clock gates cloned as well; its
+tree spreads its flops from 529 to 834 ps, and the flow's final report reads setup -62.2 ps and
+hold -27.2 ps. Its full sign-off run has not been repeated since run 38 (SIGNOFF FAIL). Open
+items with their figures are listed in `signoff/pending`.
+
+The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
+`eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Neither
+revision has been built on a routed database through sign-off, and release 1.0 is not tagged.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
 builds. `make signoff` rebuilds every level to GDS from a clean checkout, runs `signoff run` on
