@@ -33,7 +33,9 @@ set_output_delay {*}$core -max 750 [get_ports {bank?_take bank?_pull bank?_done_
 set_output_delay {*}$core -min 0 [get_ports {bank?_take bank?_pull bank?_done_valid bank?_done_slot*}]
 
 # memory
-set_input_delay {*}$core -max 750 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data* mem_wr_ready mem_wr_sent}]
+# the memory inputs come from the top's memory-port skid registers beside the engine: 215.8 ps
+# outside at most in the flat timing of run 39, plus 100 ps of margin
+set_input_delay {*}$core -max 320 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data* mem_wr_ready mem_wr_sent}]
 set_input_delay {*}$core -min 20 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data* mem_wr_ready mem_wr_sent}]
 set_output_delay {*}$core -max 750 [get_ports {mem_req_valid mem_req_row* mem_req_dims* mem_req_state mem_rsp_ready}]
 set_output_delay {*}$core -min 0 [get_ports {mem_req_valid mem_req_row* mem_req_dims* mem_req_state mem_rsp_ready}]

@@ -195,11 +195,13 @@ against which the trunk balanced the partitions, and the register tree's parent 
 their moved leaf buffers with up to 664 ps of slew (run 38).
 
 Run 39 leaves findings 9, 10 and 15 open. The top was built on the rebuilt partitions with its
-clock gates cloned by location, and its global route ended at 147 overflow (M4 85, M6 39, M2
-21), so finding 10 stands; neither the top's sign-off IR check nor the flat-timing script ran
-on it in run 39, so findings 9 and 15 keep run 38's figures. After the top's clock tree its own
-flops spread from 529 to 834 ps at SS, so the boundary registers are not within 20 ps of each
-other.
+clock gates cloned by location. Its global route ended at 147 overflow (M4 85, M6 39, M2 21),
+so finding 10 stands. Its sign-off IR check, in a run limited to slack, clocks, electrical and
+ir, read 2.70% on VSS at the engine's centre against 2% (finding 9). The flat-timing script at
+FF found 35 endpoints across a partition port that miss hold, by up to 9.3 ps, the engine's
+request port into the top's memory request skid (finding 15; run 38: 485 endpoints, 72.8 ps).
+After the top's clock tree its own flops spread from 529 to 834 ps at SS, so the boundary
+registers are not yet within 20 ps of each other.
 
 Second review
 =============

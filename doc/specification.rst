@@ -636,6 +636,90 @@ fail by about 81 ps on every ingress bit. With the two sides within 20 ps and 8 
 uncertainty, about 24 ps is left against the flop's hold time, which is not enough, so the cell
 budget holds one hold buffer for each boundary bit.
 
+Measured budgets
+----------------
+
+The flat-timing script writes, for every partition pin, the arrival at the partition's loads
+(inputs) or the time the top needs after the pin (outputs), counted from the partition's mean
+clock arrival, and ``scripts/port_budgets.py`` turns them into budgets: the worst figure at SS
+plus a setup margin of 100 ps, and the earliest at FF less a hold margin of 20 ps. The margins
+cover the change of the top's tree and routing from one build to the next. On run 39:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Latest outside at SS
+     - Earliest outside at FF
+     - Budget (max, min)
+   * - bank ``in_valid``, ``in_flit``
+     - input
+     - 892.5 ps
+     - 46.5 ps
+     - 1,000 ps, 20 ps
+   * - bank ``out_take``, ``out_pull``, ``done_*``
+     - input
+     - 394.5 ps
+     - 15.3 ps
+     - 500 ps, -10 ps
+   * - bank ``in_credit``
+     - output
+     - 476.3 ps
+     - 13.2 ps
+     - 580 ps, -10 ps
+   * - bank ``out_*``
+     - output
+     - 369.1 ps
+     - 10.3 ps
+     - 470 ps, -10 ps
+   * - engine ``bank?_*``
+     - input
+     - 476.1 ps
+     - 14.5 ps
+     - 580 ps, -10 ps
+   * - engine ``mem_*``
+     - input
+     - 215.8 ps
+     - 30.8 ps
+     - 320 ps, 10 ps
+   * - engine ``mem_req_*``, ``mem_rsp_ready``
+     - output
+     - 409.0 ps
+     - -44.5 ps
+     - 510 ps, -70 ps
+   * - engine ``mem_wr_*``
+     - output
+     - 355.0 ps
+     - -63.7 ps
+     - 460 ps, -90 ps
+   * - engine ``bcast_ready``, ``bcast_sent``
+     - input
+     - 112.3 ps
+     - 18.5 ps
+     - 220 ps, -10 ps
+   * - engine ``bcast_*``
+     - output
+     - 488.8 ps
+     - -25.9 ps
+     - 590 ps, -50 ps
+   * - engine ``cfg_*``
+     - input
+     - 396.0 ps
+     - 71.4 ps
+     - 500 ps, 50 ps
+
+Only the engine's memory inputs take the measured budget so far (320 ps, with the minimum of
+20 ps kept, which the measured 30.8 ps covers): at 750 ps the write port's load enable behind
+``mem_wr_ready`` failed setup inside the engine by 15.0 ps (run 39b). The other groups keep 750
+ps and 20 ps (0 ps for outputs) until the next build of every level. The banks' inputs from the
+router need more than 750 ps outside, because the router's send registers sit in the north
+strip up to about 300 um from bank 3; their flat paths pass (8.0 ps at the worst, to an SI pin),
+and a budget of 1,000 ps leaves the bank 78 ps, so those paths are judged whole by the
+flat-timing script. Several output groups need a negative hold budget: the top captures them
+earlier than the partition's mean arrival. The flat script's boundary hold, -9.3 ps at 35
+endpoints (the engine's request port into the top's memory request skid), is that side.
+
 Credit loops
 ------------
 

@@ -21,9 +21,11 @@ input_ns = [0.02, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# the memory inputs come from the top's memory-port skid registers beside the engine: 215.8 ps
+# outside at most in run 39's flat timing, plus 100 ps of margin
 [[timing.port]]
 name = "mem_*"
-input_ns = [0.02, 0.75]
+input_ns = [0.02, 0.32]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
