@@ -26,6 +26,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 -include flow/backend.mk
 -include flow/signoff.mk
+-include eco/physical.mk
 
 # layout picture of the placed top for the README (runs/egu_placed.png)
 PYTHON_EXE ?= python3

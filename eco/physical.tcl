@@ -1,0 +1,895 @@
+source flow/common.tcl
+source eco/netlist.tcl
+set ::clock_tree_built 1
+interp recursionlimit {} 20000
+
+set revision $::env(REVISION)
+set start $::env(START)
+set out $build
+set netlist build/eco/rev$revision/build/$level/1_synth.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+file mkdir $out/reports
+
+# a partition's views and layout come from its own folder, the revision's where it has one
+set partition_builds {}
+foreach partition [partition_names] {
+  dict set partition_builds $partition build/$partition
+}
+if {[info exists ::env(PARTITION_BUILDS)]} {
+  foreach entry $::env(PARTITION_BUILDS) {
+    lassign [split $entry =] partition folder
+    dict set partition_builds $partition $folder
+  }
+}
+proc read_libraries {} {
+  global corners macro_libs platform_dir partition_builds
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+    dict for {partition folder} $partition_builds {
+      read_liberty -corner $corner $folder/abstract/${partition}_$corner.lib
+    }
+  }
+}
+
+read_libraries
+read_db $start
+read_constraints
+set_parasitics
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# each net's wiring and each cell's master before the change, for the report
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return [list [$wire getLength] [$wire count]]
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+  dict set wires_before [$net getName] [wire_print $net]
+}
+set masters_before [dict create]
+set cells_before 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  dict set masters_before [$inst getName] [$master getName]
+  if {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+    incr cells_before
+  }
+}
+
+# the revision's netlist, flat, with the names of the database: hierarchy joined by a slash
+set yosys_script {}
+foreach lib [concat [corner_libs ss] $macro_libs] {
+  append yosys_script "read_liberty -lib $lib; "
+}
+dict for {partition folder} $partition_builds {
+  append yosys_script "read_liberty -lib $folder/abstract/${partition}_ss.lib; "
+}
+append yosys_script "read_verilog $netlist; hierarchy -top $level; flatten -separator /; "
+append yosys_script "write_verilog -noattr -noexpr -nohex -nodec $out/revision_flat.v"
+exec yosys -q -l $out/reports/flatten.log -p $yosys_script
+
+read_flat_netlist rev $out/revision_flat.v
+read_database_netlist
+
+# what differs: every compared point of the revision against the database
+set rev_points [endpoint_signatures rev]
+set db_points [endpoint_signatures db]
+set changed {}
+set added_registers {}
+foreach cell $cells(rev) {
+  if {[is_sequential [cell_function $cell_master(rev,$cell)]] && ![info exists db_inst($cell)]} {
+    lappend added_registers $cell
+  }
+}
+# points whose cones differ in structure are proved equal where they can be, since synthesis of
+# a revision also rearranges logic that the change does not reach
+proc point_net {d point} {
+  global cell_pins port_net
+  lassign $point cell pin
+  if {$cell eq "port"} {
+    return $port_net($d,$pin)
+  }
+  foreach {name bit direction} $cell_pins($d,$cell) {
+    if {$name eq $pin} {
+      return $bit
+    }
+  }
+  return ""
+}
+set compared {}
+set changed {}
+dict for {point signature} $rev_points {
+  if {![dict exists $db_points $point]} {
+    lappend changed $point
+  } elseif {[dict get $db_points $point] != $signature} {
+    dict set compared $point [dict create rev [point_net rev $point] db [point_net db $point]]
+  }
+}
+set proved 0
+if {[dict size $compared]} {
+  set unproved [unproved_points $compared $out/reports/equivalence]
+  set proved [expr {[dict size $compared] - [llength $unproved]}]
+  lappend changed {*}$unproved
+}
+set gone_registers {}
+foreach cell $cells(db) {
+  set function [cell_function $cell_master(db,$cell)]
+  if {[regexp {^(DFF|SDF)} $function] && ![info exists cell_master(rev,$cell)]} {
+    lappend gone_registers $cell
+  }
+}
+if {[llength $gone_registers]} {
+  utl::error FLW 110 "[llength $gone_registers] registers of the database are not in the revision, such as [lindex $gone_registers 0]; removing registers is not supported"
+}
+utl::info FLW 111 "[dict size $compared] of [dict size $rev_points] compared points differ in structure, $proved of them are proved equal; [llength $changed] points change and [llength $added_registers] registers are new"
+set changed_registers [lsort -unique [lmap point $changed {lindex $point 0}]]
+
+# the database's gates that the points left as they are still need
+set kept_bits {}
+dict for {point signature} $rev_points {
+  if {$point ni $changed} {
+    lappend kept_bits [point_net db $point]
+  }
+}
+foreach cell [cone_cells db $kept_bits] {
+  set kept_cells($cell) 1
+}
+
+# signatures of every net of the revision, and the database's nets by signature: a net driven
+# by a gate rather than a buffer; for a port, the output of its port buffer
+foreach cell $cells(rev) {
+  foreach {pin bit direction} $cell_pins(rev,$cell) {
+    if {$direction eq "OUTPUT"} {
+      set rev_signatures([net_signature rev $bit]) 1
+    }
+  }
+}
+foreach {key driver} [array get net_driver db,*] {
+  set net [string range $key 3 end]
+  set signature [net_signature db $net]
+  lassign $driver cell pin
+  set rank 0
+  if {$cell eq ""} {
+    set rank 1
+  } elseif {[cell_function $cell_master(db,$cell)] eq "BUF"} {
+    set input [[[$db_inst($cell) findITerm A] getNet] getName]
+    set rank [expr {[lindex $net_driver(db,$input) 0] eq "" ? 2 : 3}]
+  }
+  if {![info exists db_by_signature($signature)] || $rank < [lindex $db_by_signature($signature) 0]} {
+    set db_by_signature($signature) [list $rank $net]
+  }
+}
+foreach signature [array names db_by_signature] {
+  if {[lindex $db_by_signature($signature) 0] == 3} {
+    unset db_by_signature($signature)
+  } else {
+    set db_by_signature($signature) [lindex $db_by_signature($signature) 1]
+  }
+}
+set db_signatures_before [array size db_by_signature]
+
+# the edits from here on are routed again incrementally; fillers go first, so that new cells find
+# room
+remove_fillers
+global_route -start_incremental
+
+set new_cells {}
+set touched_nets [dict create]
+set net_count 0
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc new_net {} {
+  global block revision net_count touched_nets
+  while {[$block findNet [set name "eco${revision}_net$net_count"]] ne "NULL"} {
+    incr net_count
+  }
+  set net [odb::dbNet_create $block $name]
+  dict set touched_nets $name 1
+  return $net
+}
+proc new_cell {master name} {
+  global block db new_cells
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 112 "cannot create $name ($master)"
+  }
+  lappend new_cells $inst
+  return $inst
+}
+proc connect {term net} {
+  global touched_nets
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    dict set touched_nets [$old getName] 1
+    $term disconnect
+  }
+  $term connect $net
+  dict set touched_nets [$net getName] 1
+  return $old
+}
+
+# new registers keep the revision's names, as scan flops of the same size
+foreach cell $added_registers {
+  set master $cell_master(rev,$cell)
+  if {![regsub {^DFFHQN(x[123]_)} $master {SDFH\1} scan_master]} {
+    utl::error FLW 113 "new register $cell is a $master, which has no scan twin"
+  }
+  set db_inst($cell) [new_cell $scan_master $cell]
+}
+
+# the net of the database that carries a net of the revision: one of the same signature, a
+# register's or macro's output, a gate of the same name and function whose old output nothing in
+# the revision needs (its inputs are joined again), or a new gate
+set reused_gates {}
+set wanted {}
+proc target_net {bit} {
+  global kept_cells target db_by_signature net_driver cell_master cell_pins db_inst rev_signatures \
+    block reused_gates wanted new_cells
+  if {[info exists target($bit)]} {
+    return $target($bit)
+  }
+  set id [net_signature rev $bit]
+  foreach constant {1'b0 1'b1} {
+    if {$id == [intern $constant]} {
+      set target($bit) $constant
+      return $constant
+    }
+  }
+  if {[info exists db_by_signature($id)]} {
+    set target($bit) [$block findNet $db_by_signature($id)]
+    return $target($bit)
+  }
+  lassign $net_driver(rev,$bit) cell pin
+  if {$cell eq ""} {
+    utl::error FLW 114 "port $pin of the revision is not in the database"
+  }
+  set master $cell_master(rev,$cell)
+  set function [cell_function $master]
+  if {$function eq "BUF"} {
+    foreach {input next direction} $cell_pins(rev,$cell) {
+      if {$direction eq "INPUT"} {
+        set target($bit) [target_net $next]
+        return $target($bit)
+      }
+    }
+  }
+  if {[is_sequential $function] || [[[ord::get_db] findMaster $master] isBlock]} {
+    if {![info exists db_inst($cell)]} {
+      utl::error FLW 115 "$cell of the revision is not in the database"
+    }
+    set iterm [$db_inst($cell) findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [new_net]
+    }
+    set target($bit) [$iterm getNet]
+    return $target($bit)
+  }
+
+  # a gate: the database's gate of that name if its old output is dead in the revision
+  set inst ""
+  if {[info exists db_inst($cell)] && ![info exists kept_cells($cell)] && $db_inst($cell) ni $reused_gates
+      && [cell_function $cell_master(db,$cell)] eq $function} {
+    set candidate $db_inst($cell)
+    set old [[$candidate findITerm $pin] getNet]
+    if {$old ne "NULL" && ![info exists rev_signatures([net_signature db [$old getName]])]} {
+      set inst $candidate
+      lappend reused_gates $inst
+      set target($bit) $old
+    }
+  }
+  if {$inst eq ""} {
+    set name [regsub {([^/]*)$} $cell "eco$::revision\\1"]
+    set inst [new_cell $master $name]
+    set net [new_net]
+    [$inst findITerm $pin] connect $net
+    set target($bit) $net
+  }
+  foreach {input next direction} $cell_pins(rev,$cell) {
+    if {$direction eq "INPUT"} {
+      lappend wanted [$inst findITerm $input] [target_net $next]
+    }
+  }
+  return $target($bit)
+}
+
+# up through buffers to the net a gate drives
+proc root_net {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[cell_function [[$inst getMaster] getName]] ne "BUF"} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+# a load's own buffers (hold and repair buffers that drive nothing else) stay in front of it
+proc chain_head {term} {
+  while {[set net [$term getNet]] ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[cell_function [[$inst getMaster] getName]] ne "BUF"} break
+    set term [$inst findITerm A]
+  }
+  return $term
+}
+
+# every changed point gets its net from the revision
+foreach point $changed {
+  lassign $point cell pin
+  if {$cell eq "port"} {
+    set term [$block findBTerm $pin]
+    set bit $port_net(rev,$pin)
+  } else {
+    set term [$db_inst($cell) findITerm $pin]
+    foreach {name bit direction} $cell_pins(rev,$cell) {
+      if {$name eq $pin} break
+    }
+  }
+  lappend wanted $term [target_net $bit]
+}
+
+# joins: a constant gets a tie cell of its own next to its load; a load already on the net,
+# behind its own buffers, stays as it is
+set ties 0
+set swept_candidates {}
+foreach {term net} $wanted {
+  if {$net in {1'b0 1'b1}} {
+    lassign [expr {$net eq "1'b1" ? $tie_high : $tie_low}] tie_master tie_pin
+    set tie [new_cell $tie_master "eco${revision}_tie$ties"]
+    incr ties
+    set net [new_net]
+    [$tie findITerm $tie_pin] connect $net
+    set head $term
+  } else {
+    set head [chain_head $term]
+    set current [$head getNet]
+    if {$current ne "NULL" && [root_net $current] eq $net} continue
+  }
+  set old [connect $head $net]
+  if {$old ne "NULL"} {
+    lappend swept_candidates $old
+  }
+}
+
+# gates left without loads go, and so on up their cones
+set removed_cells {}
+proc sweep {nets} {
+  global removed_cells touched_nets
+  set names [lmap net $nets {$net getName}]
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver "NULL"
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set loaded 1
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$loaded} continue
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set function [cell_function [$master getName]]
+    if {[is_sequential $function] || [$master isBlock]} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+        dict set touched_nets [[$iterm getNet] getName] 1
+      }
+    }
+    lappend removed_cells [list [plain_name [$inst getName]] [$master getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend names {*}$inputs
+  }
+}
+sweep $swept_candidates
+utl::info FLW 116 "[llength $new_cells] cells added, [llength $reused_gates] gates joined again, [llength $removed_cells] removed"
+
+# the database's netlist against the revision's, point by point, once more from the start
+foreach name {cell_master cell_pins net_driver port_direction port_net signature_of} {
+  array unset $name db,*
+}
+array unset db_inst
+read_database_netlist
+set db_points_before $db_points
+set db_points [endpoint_signatures db]
+set mismatches {}
+dict for {point id} $rev_points {
+  if {$point in $changed} {
+    set expected $id
+  } else {
+    set expected [dict get $db_points_before $point]
+  }
+  if {![dict exists $db_points $point] || [dict get $db_points $point] != $expected} {
+    lappend mismatches $point
+  }
+}
+if {[llength $mismatches]} {
+  utl::error FLW 117 "after the edits [llength $mismatches] points differ from what they should be, such as [lindex $mismatches 0]"
+}
+utl::info FLW 118 "[llength $changed] changed points match the revision in structure, the other [expr {[dict size $rev_points] - [llength $changed]}] kept theirs"
+
+# placement: each new cell starts at the centre of the cells it connects to, then the detailed
+# placer puts it in whitespace while every other cell stays LOCKED
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[lsearch -exact $new_cells $neighbour] >= 0 && ![dict exists $placed $neighbour]} continue
+        lassign [centre [$neighbour getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set master [$inst getMaster]
+    set x [expr {round(([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2)}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2)}]
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $placed $inst]} {
+    utl::error FLW 119 "new cell [$inst getName] connects to no placed cell"
+  }
+}
+
+set statuses {}
+set locations {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] >= 0} continue
+  dict set locations $inst [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend statuses $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $statuses {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+dict for {inst location} $locations {
+  if {[$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+
+# clocks: a new register joins the nearest leaf of its clock's register tree, a leaf net that
+# reaches the clock port through buffers alone, with no clock gate and no inversion
+source flow/scan.tcl
+proc clock_port {d bit} {
+  global net_driver cell_master cell_pins
+  set inversions 0
+  for {set depth 0} {$depth < 64 && [info exists net_driver($d,$bit)]} {incr depth} {
+    lassign $net_driver($d,$bit) cell pin
+    if {$cell eq ""} {
+      return [expr {$inversions % 2 ? "" : $pin}]
+    }
+    set function [cell_function $cell_master($d,$cell)]
+    if {$function eq "INV"} {
+      incr inversions
+    } elseif {$function ne "BUF"} {
+      return ""
+    }
+    foreach {input next direction} $cell_pins($d,$cell) {
+      if {$direction eq "INPUT"} {
+        set bit $next
+      }
+    }
+  }
+  return ""
+}
+set leaves {}
+foreach cell $cells(db) {
+  if {![string match SDF* $cell_master(db,$cell)]} continue
+  set net [[$db_inst($cell) findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  set port [clock_port db [$net getName]]
+  if {$port eq "" || [$net getFirstOutput] eq "NULL"} continue
+  dict set leaves [$net getName] [list $port [centre [[[$net getFirstOutput] getInst] getBBox]]]
+}
+set clock_joins {}
+foreach cell $added_registers {
+  foreach {pin bit direction} $cell_pins(rev,$cell) {
+    if {$pin eq "CLK"} break
+  }
+  set port [clock_port rev $bit]
+  if {$port eq ""} {
+    utl::error FLW 120 "new register $cell is clocked through a gate or an inversion, which is not supported"
+  }
+  set flop $db_inst($cell)
+  lassign [centre [$flop getBBox]] x y
+  set best ""
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_port location
+    if {$leaf_port ne $port} continue
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 121 "no leaf of clock $port for $cell"
+  }
+  connect [$flop findITerm CLK] [$block findNet $best]
+  lappend clock_joins [list $cell $best [expr {$best_distance / double($dbu)}]]
+}
+
+# scan: a new register takes the shift enable of its nearest scan flop on the same leaf and joins
+# the chain just ahead of it, so that chains keep their ports, their order through the partitions
+# and their last flops
+set scan_joins {}
+foreach cell $added_registers {
+  set flop $db_inst($cell)
+  set leaf [[$flop findITerm CLK] getNet]
+  lassign [centre [$flop getBBox]] x y
+  set next ""
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $flop || ![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [centre [$inst getBBox]] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$next eq "" || $distance < $next_distance} {
+      set next $inst
+      set next_distance $distance
+    }
+  }
+  if {$next eq ""} {
+    utl::error FLW 122 "no scan flop on the leaf of $cell"
+  }
+  connect [$flop findITerm SE] [[$next findITerm SE] getNet]
+  set output [$flop findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [new_net]
+  }
+  set shift_net [[$next findITerm SI] getNet]
+  connect [$next findITerm SI] [$output getNet]
+  connect [$flop findITerm SI] $shift_net
+  lappend scan_joins [list $cell [plain_name [$next getName]]]
+}
+
+# every chain traced from its input port through flops, partitions and buffers
+set partition_lengths {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $partition_builds $master]} {
+    set path [dict get $partition_builds $master]/reports/scan_chains.txt
+    set lengths [scan_chain_lengths $path]
+    if {![dict size $lengths]} {
+      utl::error FLW 123 "no scan chain lengths of $master in $path"
+    }
+    dict set partition_lengths [$inst getName] $lengths
+  }
+}
+set chain_report [open $out/reports/scan_chains.txt w]
+puts $chain_report [format "%-6s %-9s %7s %6s  %s" chain clock length own through]
+set chained 0
+for {set k 0} {[set in_port [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr k} {
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  set net [$in_port getNet]
+  set own 0
+  set length 0
+  set through {}
+  set clock ""
+  while {1} {
+    # the next stage's input on this net or behind the buffers it drives
+    set next {}
+    set ends 0
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets here]
+      if {[lsearch -exact [$here getBTerms] $out_port] >= 0} {
+        incr ends
+      }
+      foreach iterm [$here getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || $pin eq "scan_in\[$k\]"} {
+          lappend next $iterm
+        } elseif {[cell_function [[$inst getMaster] getName]] eq "BUF"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$ends && ![llength $next]} break
+    if {[llength $next] != 1 || $ends} {
+      close $chain_report
+      utl::error FLW 124 "scan chain $k breaks or forks at net [$net getName]"
+    }
+    set iterm [lindex $next 0]
+    set stage [$iterm getInst]
+    if {[incr steps($k)] > 100000} {
+      utl::error FLW 125 "scan chain $k does not reach scan_out\[$k\]"
+    }
+    if {[[$stage getMaster] isBlock]} {
+      lappend through [$stage getName]
+      incr length [dict get $partition_lengths [$stage getName] $k]
+      set net [[$stage findITerm "scan_out\[$k\]"] getNet]
+    } else {
+      set stage_clock [scan_clock_of [$stage findITerm CLK]]
+      if {$clock eq ""} {
+        set clock $stage_clock
+      } elseif {$stage_clock ne $clock} {
+        utl::error FLW 126 "scan chain $k mixes clocks at [$stage getName]"
+      }
+      incr own
+      incr length
+      set net [[$stage findITerm QN] getNet]
+    }
+  }
+  incr chained $own
+  puts $chain_report [format "%-6d %-9s %7d %6d  %s" $k $clock $length $own [join $through]]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+puts $chain_report "\nscan flops $scan_flops, stitched $chained"
+close $chain_report
+if {$chained != $scan_flops} {
+  utl::error FLW 127 "[expr {$scan_flops - $chained}] scan flops left out of the chains"
+}
+
+# routing: the wires of every net whose pins changed or moved go, and the router takes them anew;
+# M5 is closed along the macros' pin edges as in the detailed routing stage (flow/detail_route.tcl)
+set destroyed 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+
+set m5 [[ord::get_db_tech] findLayer M5]
+set depth [expr {round(0.4 * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set gaps [list [expr {[$pin xMin] - [$box xMin]}] [expr {[$box xMax] - [$pin xMax]}] \
+      [expr {[$pin yMin] - [$box yMin]}] [expr {[$box yMax] - [$pin yMax]}]]
+    lappend edges [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  }
+  foreach edge [lsort -unique $edges] {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    switch $edge {
+      0 { set x1 [expr {$x0 + $depth}] }
+      1 { set x0 [expr {$x1 - $depth}] }
+      2 { set y1 [expr {$y0 + $depth}] }
+      3 { set y0 [expr {$y1 - $depth}] }
+    }
+    lappend strips [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
+  }
+}
+
+# the router can stop on a pin without an access point (DRT-1231) on nets that the change did not
+# touch: every signal net then loses its wires, the guides staying, and the router starts again
+set route_report $out/reports/route_drc.rpt
+set full_route 0
+if {[catch {detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1} message]} {
+  utl::warn FLW 128 "detailed routing stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  set full_route 1
+  detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1
+}
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
+set markers 0
+if {[file exists $route_report]} {
+  set handle [open $route_report]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+
+# fill and supplies as in the finish stage
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# what changed
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_print $net]} {
+    incr rerouted
+  }
+}
+set resized 0
+set cells_after 0
+set added_masters [dict create]
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  if {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+    incr cells_after
+  }
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]} {
+    if {[dict get $masters_before $name] ne [$master getName]} {
+      incr resized
+    }
+    continue
+  }
+  dict incr added_masters [$master getName]
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_buffers
+  }
+}
+set moved 0
+dict for {inst location} $locations {
+  if {[$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+
+# database and DEF before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# extracted timing, each corner annotated on its own
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+report_checks -corner ss -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $out/reports/final_setup_ss.txt
+report_checks -corner ff -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $out/reports/final_hold_ff.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.txt
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+set setup [expr {1e12 * [sta::worst_slack_scene $ss max]}]
+set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $ss max]}]
+set hold [expr {1e12 * [sta::worst_slack_scene $ff min]}]
+set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $ff min]}]
+
+# report
+set report [open $out/reports/eco.txt w]
+puts $report "revision $revision of $level on $start"
+puts $report [format "%-28s %8d" "compared points" [dict size $rev_points]]
+puts $report [format "%-28s %8d" "points of other structure" [dict size $compared]]
+puts $report [format "%-28s %8d" "of them proved equal" $proved]
+puts $report [format "%-28s %8d" "points changed" [llength $changed]]
+puts $report [format "%-28s %8d" "registers changed" [llength $changed_registers]]
+puts $report [format "%-28s %8d" "registers added" [llength $added_registers]]
+puts $report [format "%-28s %8d" "cells before" $cells_before]
+puts $report [format "%-28s %8d" "cells after" $cells_after]
+puts $report [format "%-28s %8d" "cells added" [llength $new_cells]]
+puts $report [format "%-28s %8d" "gates joined again" [llength $reused_gates]]
+puts $report [format "%-28s %8d" "cells removed" [llength $removed_cells]]
+puts $report [format "%-28s %8d (%.2f%%)" "cells moved" $moved [expr {100.0 * $moved / $cells_before}]]
+puts $report [format "%-28s %8d" "cells resized" $resized]
+puts $report [format "%-28s %8d" "clock buffers added" $clock_buffers]
+puts $report [format "%-28s %8d" "nets with wires removed" $destroyed]
+puts $report [format "%-28s %8d" "nets rerouted" $rerouted]
+puts $report [format "%-28s %8d%s" "router markers" $markers [expr {$full_route ? " (every net routed again)" : ""}]]
+puts $report [format "%-28s %8.1f ps (TNS %.1f ps)" "setup at SS, extracted" $setup $setup_total]
+puts $report [format "%-28s %8.1f ps (TNS %.1f ps)" "hold at FF, extracted" $hold $hold_total]
+puts $report "\ncells added by master"
+dict for {master count} $added_masters {
+  puts $report [format "  %-28s %4d" $master $count]
+}
+puts $report "\ncells removed"
+foreach cell $removed_cells {
+  puts $report "  [join $cell { }]"
+}
+puts $report "\nnew registers: clock leaf (distance of its buffer), and the scan flop each precedes"
+foreach join $clock_joins scan $scan_joins {
+  lassign $join cell leaf distance
+  puts $report [format "  %s on %s (%.1f um), ahead of %s" $cell $leaf $distance [lindex $scan 1]]
+}
+puts $report "\nchanged registers"
+foreach cell $changed_registers {
+  puts $report "  $cell"
+}
+close $report
+
+# GDS as in the finish stage, with the partitions' own layouts at the top
+set handle [open $platform_dir/KLayout/asap7.lyt]
+set tech [read $handle]
+close $handle
+set lef_entries ""
+set partition_lefs {}
+set partition_gds {}
+dict for {partition folder} $partition_builds {
+  lappend partition_lefs [file normalize $folder/abstract/$partition.lef]
+  lappend partition_gds [file normalize $folder/final.gds]
+}
+foreach lef [concat $tech_lef $cell_lefs $macro_lefs $partition_lefs] {
+  append lef_entries "<lef-files>$lef</lef-files>"
+}
+regsub {<lef-files>.*?</lef-files>} $tech $lef_entries tech
+set handle [open $out/klayout.lyt w]
+puts -nonewline $handle $tech
+close $handle
+set gds_files [concat [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds] $partition_gds]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd design_name=$level -rd in_def=$out/final.def -rd in_files=$gds_files \
+  -rd seal_file= -rd layer_map= -rd out_file=$out/final.gds -rd tech_file=$out/klayout.lyt \
+  -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+if {$markers > 0} {
+  utl::error FLW 129 "$markers routing markers left; see $route_report"
+}
