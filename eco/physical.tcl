@@ -87,13 +87,13 @@ read_database_netlist
 # what differs: every compared point of the revision against the database
 set rev_points [endpoint_signatures rev]
 set db_points [endpoint_signatures db]
-set changed {}
 set added_registers {}
 foreach cell $cells(rev) {
   if {[is_sequential [cell_function $cell_master(rev,$cell)]] && ![info exists db_inst($cell)]} {
     lappend added_registers $cell
   }
 }
+
 # points whose cones differ in structure are proved equal where they can be, since synthesis of
 # a revision also rearranges logic that the change does not reach
 proc point_net {d point} {
@@ -163,10 +163,10 @@ foreach {key driver} [array get net_driver db,*] {
   lassign $driver cell pin
   set rank 0
   if {$cell eq ""} {
-    set rank 1
+    set rank 2
   } elseif {[cell_function $cell_master(db,$cell)] eq "BUF"} {
     set input [[[$db_inst($cell) findITerm A] getNet] getName]
-    set rank [expr {[lindex $net_driver(db,$input) 0] eq "" ? 2 : 3}]
+    set rank [expr {[lindex $net_driver(db,$input) 0] eq "" ? 1 : 3}]
   }
   if {![info exists db_by_signature($signature)] || $rank < [lindex $db_by_signature($signature) 0]} {
     set db_by_signature($signature) [list $rank $net]
@@ -179,7 +179,6 @@ foreach signature [array names db_by_signature] {
     set db_by_signature($signature) [lindex $db_by_signature($signature) 1]
   }
 }
-set db_signatures_before [array size db_by_signature]
 
 # the edits from here on are routed again incrementally; fillers go first, so that new cells find
 # room
@@ -353,6 +352,7 @@ foreach point $changed {
 # behind its own buffers, stays as it is
 set ties 0
 set swept_candidates {}
+set joins 0
 foreach {term net} $wanted {
   if {$net in {1'b0 1'b1}} {
     lassign [expr {$net eq "1'b1" ? $tie_high : $tie_low}] tie_master tie_pin
@@ -367,80 +367,52 @@ foreach {term net} $wanted {
     if {$current ne "NULL" && [root_net $current] eq $net} continue
   }
   set old [connect $head $net]
+  incr joins
   if {$old ne "NULL"} {
     lappend swept_candidates $old
   }
 }
 
-# gates left without loads go, and so on up their cones
-set removed_cells {}
-proc sweep {nets} {
-  global removed_cells touched_nets
-  set names [lmap net $nets {$net getName}]
-  while {[llength $names]} {
-    set names [lassign $names name]
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set driver "NULL"
-    set loaded 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set loaded 1
-      } elseif {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
+# gates left without loads, and so on up their cones
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
     }
-    if {$loaded} continue
-    if {$driver eq "NULL"} {
-      odb::dbNet_destroy $net
-      continue
+  }
+  return $count
+}
+proc dead_gates {nets} {
+  set loads [dict create]
+  set dead {}
+  set queue $nets
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {![dict exists $loads $net]} {
+      dict set loads $net [load_count $net]
     }
+    if {[dict get $loads $net] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     set master [$inst getMaster]
-    set function [cell_function [$master getName]]
-    if {[is_sequential $function] || [$master isBlock]} continue
-    set inputs {}
+    if {[is_sequential [cell_function [$master getName]]] || [$master isBlock] || $inst in $dead} continue
+    lappend dead $inst
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [[$iterm getNet] getName]
-        dict set touched_nets [[$iterm getNet] getName] 1
+      if {![$iterm isInputSignal] || [set input [$iterm getNet]] eq "NULL"} continue
+      if {![dict exists $loads $input]} {
+        dict set loads $input [load_count $input]
       }
+      dict incr loads $input -1
+      lappend queue $input
     }
-    lappend removed_cells [list [plain_name [$inst getName]] [$master getName]]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    lappend names {*}$inputs
   }
+  return $dead
 }
-sweep $swept_candidates
-utl::info FLW 116 "[llength $new_cells] cells added, [llength $reused_gates] gates joined again, [llength $removed_cells] removed"
+set dead [dead_gates $swept_candidates]
 
-# the database's netlist against the revision's, point by point, once more from the start
-foreach name {cell_master cell_pins net_driver port_direction port_net signature_of} {
-  array unset $name db,*
-}
-array unset db_inst
-read_database_netlist
-set db_points_before $db_points
-set db_points [endpoint_signatures db]
-set mismatches {}
-dict for {point id} $rev_points {
-  if {$point in $changed} {
-    set expected $id
-  } else {
-    set expected [dict get $db_points_before $point]
-  }
-  if {![dict exists $db_points $point] || [dict get $db_points $point] != $expected} {
-    lappend mismatches $point
-  }
-}
-if {[llength $mismatches]} {
-  utl::error FLW 117 "after the edits [llength $mismatches] points differ from what they should be, such as [lindex $mismatches 0]"
-}
-utl::info FLW 118 "[llength $changed] changed points match the revision in structure, the other [expr {[dict size $rev_points] - [llength $changed]}] kept theirs"
-
-# placement: each new cell starts at the centre of the cells it connects to, then the detailed
-# placer puts it in whitespace while every other cell stays LOCKED
+# starting places: each new cell at the centre of the cells it connects to
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -482,6 +454,82 @@ foreach inst $new_cells {
   }
 }
 
+# a dead gate of the same function within reach takes a new gate's connections, and the new gate
+# goes: it needs no room and moves nothing
+set reach [expr {round(20.0 * $dbu)}]
+set taken_gates {}
+foreach inst $new_cells {
+  set function [cell_function [[$inst getMaster] getName]]
+  if {[is_sequential $function] || [regexp {^TIE} $function]} continue
+  lassign [centre [$inst getBBox]] x y
+  set best ""
+  foreach candidate $dead {
+    if {[cell_function [[$candidate getMaster] getName]] ne $function} continue
+    lassign [centre [$candidate getBBox]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    connect [$best findITerm $pin] $net
+  }
+  set dead [lsearch -all -inline -not -exact $dead $best]
+  lappend taken_gates $best
+  set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+  odb::dbInst_destroy $inst
+}
+
+# the other dead gates go, with the nets left without connections
+set removed_cells {}
+foreach inst $dead {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+  lappend removed_cells [list [plain_name [$inst getName]] [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 116 "[llength $new_cells] cells added, $joins pins joined to other nets, [llength $reused_gates] gates joined again, [llength $taken_gates] dead gates taken over, [llength $removed_cells] removed"
+
+# the database's netlist against the revision's, point by point, once more from the start
+foreach name {cell_master cell_pins net_driver port_direction port_net signature_of} {
+  array unset $name db,*
+}
+array unset db_inst
+read_database_netlist
+set db_points_before $db_points
+set db_points [endpoint_signatures db]
+set mismatches {}
+dict for {point id} $rev_points {
+  if {$point in $changed} {
+    set expected $id
+  } else {
+    set expected [dict get $db_points_before $point]
+  }
+  if {![dict exists $db_points $point] || [dict get $db_points $point] != $expected} {
+    lappend mismatches $point
+  }
+}
+if {[llength $mismatches]} {
+  utl::error FLW 117 "after the edits [llength $mismatches] points differ from what they should be, such as [lindex $mismatches 0]"
+}
+utl::info FLW 118 "[llength $changed] changed points match the revision in structure, the other [expr {[dict size $rev_points] - [llength $changed]}] kept theirs"
+
+# placement: the detailed placer puts new cells in whitespace while every other cell stays LOCKED
 set statuses {}
 set locations {}
 foreach inst [$block getInsts] {
@@ -838,6 +886,8 @@ puts $report [format "%-28s %8d" "cells before" $cells_before]
 puts $report [format "%-28s %8d" "cells after" $cells_after]
 puts $report [format "%-28s %8d" "cells added" [llength $new_cells]]
 puts $report [format "%-28s %8d" "gates joined again" [llength $reused_gates]]
+puts $report [format "%-28s %8d" "dead gates taken over" [llength $taken_gates]]
+puts $report [format "%-28s %8d" "pins joined to other nets" $joins]
 puts $report [format "%-28s %8d" "cells removed" [llength $removed_cells]]
 puts $report [format "%-28s %8d (%.2f%%)" "cells moved" $moved [expr {100.0 * $moved / $cells_before}]]
 puts $report [format "%-28s %8d" "cells resized" $resized]
