@@ -352,6 +352,44 @@ top's ports have the budgets of the specification. The crossings between ``clk``
 ``-ignore_clock_latency`` and have no hold check. A partition's timing views are written
 without port drivers, because ``write_timing_model`` would count the driver into every arc.
 
+Late changes
+============
+
+A late change is applied to a level's routed database by ``eco/physical.tcl``, without a new
+implementation. ``make eco-rev1-egu_bank``, ``eco-rev2-egu_bank`` and ``eco-rev2-egu`` make the
+revision's copy of the sources under ``build/eco/revN/``, synthesize it there with the frozen
+settings, and apply it to ``build/LEVEL/final.odb`` (revision 2 of the bank starts from revision
+1's result, and the top from its own database, which revision 1 does not change). The outputs
+are written to ``build/eco/revN/LEVEL/``: ``final.odb``, ``final.def``, ``final.gds``,
+``final.v``, ``final.spef``, the scan chain report and ``reports/eco.txt``.
+
+No tool computes a functional patch, so the script compares the two netlists itself. Every input
+of a register, clock gate and macro (clock and scan pins aside) and every output port is a
+compared point. Registers keep their RTL names through synthesis, so both netlists name the
+same leaves, while gate and net names differ. A net's signature is built from the gates of its
+cone, with buffers passed through, drive strength and threshold voltage ignored and the inputs
+that the resizer may swap taken in sorted order, so the routed database and the netlist it was
+built from have equal signatures at every point. Synthesis of a revision also rearranges logic
+that the change does not reach (revision 2 rebuilt part of the accumulator's control), so a
+point whose signature differs is first proved equal or not. The two cones go into one miter,
+and ABC's ``fraig``, which merges only what its SAT solver proves, leaves each proved
+comparison constant.
+
+For every point that changes, the revision's net is taken from the database where a net of
+the same signature exists, from a gate of the same name and function whose old output nothing
+in the revision needs (its inputs are joined again), or from a new gate. A load keeps the hold
+and repair buffers that drive it alone. Gates left without loads are removed, and a dead gate
+of the same function within 20 um takes the place of a new one. Afterwards every changed point
+must match the revision in structure and every other point its old structure, or the script
+stops. New registers keep their RTL names as scan flops, take the nearest leaf of their clock's
+register tree whose path to the port has no clock gate and no inversion, and join the scan chain
+just ahead of the nearest scan flop on that leaf, so the chains keep their ports, their order
+through the partitions and their last flops. Only new cells are placed: every other cell is
+``LOCKED`` while the detailed placer runs. The nets whose pins changed lose their wires and are
+routed by the incremental global route and the detailed router, with M5 closed along the macro
+pin edges as in the detailed-routing stage. If the router stops on a pin without an access
+point (DRT-1231), every signal net is routed again on its guides.
+
 Changes from the planned floorplan
 ==================================
 

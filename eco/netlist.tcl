@@ -566,3 +566,27 @@ proc miter_net {d module bit names_var leaves_var} {
   }
   return [dict get $names $bit]
 }
+
+# each net's routing in a DEF, its segments in sorted order
+proc def_routes {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text $start]
+  if {$start < 0 || $end < 0} {
+    utl::error FLW 108 "$path has no NETS section"
+  }
+  set routes [dict create]
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    set at [string first "+ ROUTED" $entry]
+    if {$at < 0} {
+      dict set routes $name {}
+      continue
+    }
+    regsub -all {\s+} [string range $entry [expr {$at + 8}] end] " " routing
+    dict set routes $name [lsort [split [string map {" NEW " "\n"} $routing] "\n"]]
+  }
+  return $routes
+}

@@ -46,18 +46,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# each net's wiring and each cell's master before the change, for the report
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  return [list [$wire getLength] [$wire count]]
-}
-set wires_before [dict create]
-foreach net [$block getNets] {
-  dict set wires_before [$net getName] [wire_print $net]
-}
+# each cell's master before the change, for the report
 set masters_before [dict create]
 set cells_before 0
 foreach inst [$block getInsts] {
@@ -180,10 +169,12 @@ foreach signature [array names db_by_signature] {
   }
 }
 
-# the edits from here on are routed again incrementally; fillers go first, so that new cells find
-# room
+# fillers go first, so that new cells find room
 remove_fillers
-global_route -start_incremental
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
 
 set new_cells {}
 set touched_nets [dict create]
@@ -315,22 +306,24 @@ proc root_net {net} {
   return $net
 }
 
-# a load's own buffers (hold and repair buffers that drive nothing else) stay in front of it
-proc chain_head {term} {
-  while {[set net [$term getNet]] ne "NULL"} {
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+# loads under a net, through the buffers it drives: pins of gates, registers and macros, and ports
+proc tree_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets here]
+    lappend loads {*}[$here getBTerms]
+    foreach iterm [$here getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[cell_function [[$inst getMaster] getName]] eq "BUF"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
       }
     }
-    set driver [$net getFirstOutput]
-    if {$loads != 1 || $driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {[cell_function [[$inst getMaster] getName]] ne "BUF"} break
-    set term [$inst findITerm A]
   }
-  return $term
+  return $loads
 }
 
 # every changed point gets its net from the revision
@@ -348,11 +341,22 @@ foreach point $changed {
   lappend wanted $term [target_net $bit]
 }
 
-# joins: a constant gets a tie cell of its own next to its load; a load already on the net,
-# behind its own buffers, stays as it is
+# joins: a constant gets a tie cell of its own next to its load. A load that is on the net it
+# wants, behind buffers, stays; the others move with the buffers above them that serve only loads
+# wanting the same net, so that the repair's buffer trees and hold buffers stay in place.
 set ties 0
 set swept_candidates {}
 set joins 0
+set want [dict create]
+set roots [dict create]
+proc join_term {term net} {
+  global swept_candidates joins
+  set old [connect $term $net]
+  incr joins
+  if {$old ne "NULL"} {
+    lappend swept_candidates $old
+  }
+}
 foreach {term net} $wanted {
   if {$net in {1'b0 1'b1}} {
     lassign [expr {$net eq "1'b1" ? $tie_high : $tie_low}] tie_master tie_pin
@@ -360,17 +364,50 @@ foreach {term net} $wanted {
     incr ties
     set net [new_net]
     [$tie findITerm $tie_pin] connect $net
-    set head $term
-  } else {
-    set head [chain_head $term]
-    set current [$head getNet]
-    if {$current ne "NULL" && [root_net $current] eq $net} continue
+    join_term $term $net
+    continue
   }
-  set old [connect $head $net]
-  incr joins
-  if {$old ne "NULL"} {
-    lappend swept_candidates $old
+  set current [$term getNet]
+  if {$current eq "NULL"} {
+    join_term $term $net
+    continue
   }
+  set root [root_net $current]
+  if {$root eq $net} continue
+  dict set want $term $net
+  dict set roots $root 1
+}
+proc move_loads {net} {
+  global want
+  foreach term [concat [$net getBTerms] [$net getITerms]] {
+    if {[string match *dbITerm* $term] && ![$term isInputSignal]} continue
+    if {[dict exists $want $term]} {
+      join_term $term [dict get $want $term]
+      continue
+    }
+    if {![string match *dbITerm* $term]} continue
+    set inst [$term getInst]
+    if {[cell_function [[$inst getMaster] getName]] ne "BUF"} continue
+    set output [[$inst findITerm Y] getNet]
+    set targets {}
+    set whole 1
+    foreach load [tree_loads $output] {
+      if {![dict exists $want $load]} {
+        set whole 0
+        break
+      }
+      lappend targets [dict get $want $load]
+    }
+    set targets [lsort -unique $targets]
+    if {$whole && [llength $targets] == 1} {
+      join_term $term [lindex $targets 0]
+    } else {
+      move_loads $output
+    }
+  }
+}
+foreach root [dict keys $roots] {
+  move_loads $root
 }
 
 # gates left without loads, and so on up their cones
@@ -529,36 +566,6 @@ if {[llength $mismatches]} {
 }
 utl::info FLW 118 "[llength $changed] changed points match the revision in structure, the other [expr {[dict size $rev_points] - [llength $changed]}] kept theirs"
 
-# placement: the detailed placer puts new cells in whitespace while every other cell stays LOCKED
-set statuses {}
-set locations {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] >= 0} continue
-  dict set locations $inst [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend statuses $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $statuses {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-dict for {inst location} $locations {
-  if {[$inst getLocation] ne $location} {
-    incr moved
-  }
-}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set touched_nets [[$iterm getNet] getName] 1
-    }
-  }
-}
-
 # clocks: a new register joins the nearest leaf of its clock's register tree, a leaf net that
 # reaches the clock port through buffers alone, with no clock gate and no inversion
 source flow/scan.tcl
@@ -654,6 +661,56 @@ foreach cell $added_registers {
   lappend scan_joins [list $cell [plain_name [$next getName]]]
 }
 
+# timing: the new logic is synthesized for the clock but not sized for its loads, so the resizer
+# runs on the placement estimate. This happens before any global routing in the session: with the
+# global router's incremental window open, the resizer stopped on GRT-0703, and after it on
+# RSZ-0074, since the router's view of the untouched nets comes from their guides alone.
+set masters_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_repair $inst [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_repair $inst]} {
+    lappend new_cells $inst
+  } elseif {[dict get $masters_repair $inst] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+  }
+  if {![dict exists $masters_repair $inst] || [dict get $masters_repair $inst] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+
+# placement: the detailed placer puts new and resized cells in whitespace while every other cell
+# stays LOCKED
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] >= 0 || [lsearch -exact $repaired $inst] >= 0} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend statuses $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $statuses {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+
 # every chain traced from its input port through flops, partitions and buffers
 set partition_lengths {}
 foreach inst [$block getInsts] {
@@ -741,15 +798,25 @@ if {$chained != $scan_flops} {
 
 # routing: the wires of every net whose pins changed or moved go, and the router takes them anew;
 # M5 is closed along the macros' pin edges as in the detailed routing stage (flow/detail_route.tcl)
+# The edits were made before the router's incremental window opened, so each changed net has one
+# pin taken off and put back inside it, which tells the router to route that net again.
+global_route -start_incremental
 set destroyed 0
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+
 
 set m5 [[ord::get_db_tech] findLayer M5]
 set depth [expr {round(0.4 * $dbu)}]
@@ -812,14 +879,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # what changed
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_print $net]} {
-    incr rerouted
-  }
-}
 set resized 0
 set cells_after 0
 set added_masters [dict create]
@@ -844,8 +903,9 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0
-dict for {inst location} $locations {
-  if {[$inst getLocation] ne $location} {
+dict for {name location} $locations {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
     incr moved
   }
 }
@@ -854,6 +914,15 @@ dict for {inst location} $locations {
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
+
+# nets whose routing differs from the start's DEF, which the finish stage writes beside its database
+set routes_before [def_routes [file rootname $start].def]
+set rerouted 0
+dict for {name routing} [def_routes $out/final.def] {
+  if {![dict exists $routes_before $name] || [dict get $routes_before $name] ne $routing} {
+    incr rerouted
+  }
+}
 
 # extracted timing, each corner annotated on its own
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
