@@ -46,7 +46,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# each cell's master before the change, for the report
+# each net's pins and each cell's master and place before the change: the nets whose pins changed,
+# or whose cells moved or changed size, are routed again
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
 set masters_before [dict create]
 set cells_before 0
 foreach inst [$block getInsts] {
@@ -126,6 +139,10 @@ if {[llength $gone_registers]} {
 utl::info FLW 111 "[dict size $compared] of [dict size $rev_points] compared points differ in structure, $proved of them are proved equal; [llength $changed] points change and [llength $added_registers] registers are new"
 set changed_registers [lsort -unique [lmap point $changed {lindex $point 0}]]
 
+# a level that the revision leaves as it is keeps its placement, routing and fill; it is written
+# again for the partitions' new views and layouts
+set changes [expr {[llength $changed] + [llength $added_registers]}]
+
 # the database's gates that the points left as they are still need
 set kept_bits {}
 dict for {point signature} $rev_points {
@@ -170,7 +187,9 @@ foreach signature [array names db_by_signature] {
 }
 
 # fillers go first, so that new cells find room
-remove_fillers
+if {$changes} {
+  remove_fillers
+}
 set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
@@ -661,52 +680,66 @@ foreach cell $added_registers {
   lappend scan_joins [list $cell [plain_name [$next getName]]]
 }
 
-# timing: the new logic is synthesized for the clock but not sized for its loads, so the resizer
-# runs on the placement estimate. This happens before any global routing in the session: with the
-# global router's incremental window open, the resizer stopped on GRT-0703, and after it on
-# RSZ-0074, since the router's view of the untouched nets comes from their guides alone.
-set masters_repair [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_repair $inst [[$inst getMaster] getName]
-}
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
 set repaired {}
-foreach inst [$block getInsts] {
-  if {![dict exists $masters_repair $inst]} {
-    lappend new_cells $inst
-  } elseif {[dict get $masters_repair $inst] ne [[$inst getMaster] getName]} {
-    lappend repaired $inst
+if {$changes} {
+  # timing: the new logic is synthesized for the clock but not sized for its loads, so the resizer
+  # runs on the placement estimate: buffers for slew only on the nets that the change touched, then
+  # sizes and threshold voltages on the failing paths, whose buffers would take more cells than a
+  # change may add. This happens before any global routing in the session: with the
+  # global router's incremental window open, the resizer stopped on GRT-0703, and after it on
+  # RSZ-0074, since the router's view of the untouched nets comes from their guides alone.
+  set masters_repair [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_repair $inst [[$inst getMaster] getName]
   }
-  if {![dict exists $masters_repair $inst] || [dict get $masters_repair $inst] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set touched_nets [[$iterm getNet] getName] 1
+  estimate_parasitics -placement
+  set held {}
+  foreach net [$block getNets] {
+    if {[dict exists $touched_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters_repair $inst]} {
+      lappend new_cells $inst
+    } elseif {[dict get $masters_repair $inst] ne [[$inst getMaster] getName]} {
+      lappend repaired $inst
+    }
+    if {![dict exists $masters_repair $inst] || [dict get $masters_repair $inst] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          dict set touched_nets [[$iterm getNet] getName] 1
+        }
       }
     }
   }
-}
 
-# placement: the detailed placer puts new and resized cells in whitespace while every other cell
-# stays LOCKED
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] >= 0 || [lsearch -exact $repaired $inst] >= 0} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend statuses $inst
-    $inst setPlacementStatus LOCKED
+  # placement: the detailed placer puts new and resized cells in whitespace while every other cell
+  # stays LOCKED
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0 || [lsearch -exact $repaired $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend statuses $inst
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $statuses {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set touched_nets [[$iterm getNet] getName] 1
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $statuses {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched_nets [[$iterm getNet] getName] 1
+      }
     }
   }
 }
@@ -796,87 +829,110 @@ if {$chained != $scan_flops} {
   utl::error FLW 127 "[expr {$scan_flops - $chained}] scan flops left out of the chains"
 }
 
-# routing: the wires of every net whose pins changed or moved go, and the router takes them anew;
-# M5 is closed along the macros' pin edges as in the detailed routing stage (flow/detail_route.tcl)
-# The edits were made before the router's incremental window opened, so each changed net has one
-# pin taken off and put back inside it, which tells the router to route that net again.
-global_route -start_incremental
 set destroyed 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
-
-
-set m5 [[ord::get_db_tech] findLayer M5]
-set depth [expr {round(0.4 * $dbu)}]
-set strips {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set edges {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    set pin [$iterm getBBox]
-    set gaps [list [expr {[$pin xMin] - [$box xMin]}] [expr {[$box xMax] - [$pin xMax]}] \
-      [expr {[$pin yMin] - [$box yMin]}] [expr {[$box yMax] - [$pin yMax]}]]
-    lappend edges [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-  }
-  foreach edge [lsort -unique $edges] {
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    switch $edge {
-      0 { set x1 [expr {$x0 + $depth}] }
-      1 { set x0 [expr {$x1 - $depth}] }
-      2 { set y1 [expr {$y0 + $depth}] }
-      3 { set y0 [expr {$y1 - $depth}] }
-    }
-    lappend strips [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
-  }
-}
-
-# the router can stop on a pin without an access point (DRT-1231) on nets that the change did not
-# touch: every signal net then loses its wires, the guides staying, and the router starts again
-set route_report $out/reports/route_drc.rpt
 set full_route 0
-if {[catch {detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1} message]} {
-  utl::warn FLW 128 "detailed routing stopped ($message); every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
-  set full_route 1
-  detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1
-}
-foreach strip $strips {
-  odb::dbObstruction_destroy $strip
-}
 set markers 0
-if {[file exists $route_report]} {
-  set handle [open $route_report]
-  set markers [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
+set route_report $out/reports/route_drc.rpt
+if {$changes} {
+  # routing: the wires of every net whose pins changed or moved go, and the router takes them anew;
+  # M5 is closed along the macros' pin edges as in the detailed routing stage (flow/detail_route.tcl)
+  # The edits were made before the router's incremental window opened, so each changed net has one
+  # pin taken off and put back inside it, which tells the router to route that net again.
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched_nets $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  global_route -start_incremental
+  set destroyed 0
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
 
-# fill and supplies as in the finish stage
-set fillers {}
-foreach tag $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set depth [expr {round(0.4 * $dbu)}]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set gaps [list [expr {[$pin xMin] - [$box xMin]}] [expr {[$box xMax] - [$pin xMax]}] \
+        [expr {[$pin yMin] - [$box yMin]}] [expr {[$box yMax] - [$pin yMax]}]]
+      lappend edges [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    }
+    foreach edge [lsort -unique $edges] {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      switch $edge {
+        0 { set x1 [expr {$x0 + $depth}] }
+        1 { set x0 [expr {$x1 - $depth}] }
+        2 { set y1 [expr {$y0 + $depth}] }
+        3 { set y0 [expr {$y1 - $depth}] }
+      }
+      lappend strips [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
+    }
+  }
+
+  # the router can stop on a pin without an access point (DRT-1231) on nets that the change did not
+  # touch: every signal net then loses its wires, the guides staying, and the router starts again
+  set route_report $out/reports/route_drc.rpt
+  set full_route 0
+  if {[catch {detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1} message]} {
+    utl::warn FLW 128 "detailed routing stopped ($message); every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+    set full_route 1
+    detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1
+  }
+  foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+  }
+  set markers 0
+  if {[file exists $route_report]} {
+    set handle [open $route_report]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+
+  # fill and supplies as in the finish stage
+  set fillers {}
+  foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
 }
-filler_placement $fillers
-check_placement -verbose
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
 
 # what changed
 set resized 0
