@@ -233,7 +233,7 @@ The flat session's port figures (``scripts/port_budgets.py``) are in the specifi
 "Measured budgets". The engine's memory inputs take the measured budget of 320 ps; a run of the
 engine's sign-off limited to sdc, constrained and slack on the same database reads it:
 ``signoff run signoff/egu_engine.toml --only sdc,constrained,slack`` found setup met at every
-corner, and its slack check failed only because the engine's setup row matched nothing (removed).
+corner, sdc and constrained passed, and its slack check failed only because the engine's setup row matched nothing (removed).
 
 Not done in run 39
 ==================
