@@ -658,7 +658,7 @@ foreach cell $added_registers {
   set next ""
   foreach iterm [$leaf getITerms] {
     set inst [$iterm getInst]
-    if {$inst eq $flop || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [plain_name [$inst getName]] in $added_registers} continue
     lassign [centre [$inst getBBox]] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$next eq "" || $distance < $next_distance} {
