@@ -356,12 +356,14 @@ Late changes
 ============
 
 A late change is applied to a level's routed database by ``eco/physical.tcl``, without a new
-implementation. ``make eco-rev1-egu_bank``, ``eco-rev2-egu_bank`` and ``eco-rev2-egu`` make the
-revision's copy of the sources under ``build/eco/revN/``, synthesize it there with the frozen
-settings, and apply it to ``build/LEVEL/final.odb`` (revision 2 of the bank starts from revision
-1's result, and the top from its own database, which revision 1 does not change). The outputs
-are written to ``build/eco/revN/LEVEL/``: ``final.odb``, ``final.def``, ``final.gds``,
-``final.v``, ``final.spef``, the scan chain report and ``reports/eco.txt``.
+implementation. ``make eco-rev1`` and ``make eco-rev2`` (or ``eco-revN-egu_bank`` and
+``eco-revN-egu`` alone) synthesize the revision's copy of the sources (``build/eco/revN``) in its
+own build folder with the frozen settings and apply it there: revision 1 to each level's
+``build/LEVEL/final.odb``, revision 2 to revision 1's result. The top changes only in revision 2,
+but revision 1 writes it again with the new bank's views and layout, keeping its placement and
+routing. Each level gets ``final.odb``, ``final.def``, ``final.gds``, ``final.v``, ``final.spef``,
+its scan chain report and ``reports/eco.txt`` in ``build/eco/revN/build/LEVEL``, where the
+revision's sign-off configurations read them, and the bank its abstract for the top.
 
 No tool computes a functional patch, so the script compares the two netlists itself. Every input
 of a register, clock gate and macro (clock and scan pins aside) and every output port is a
@@ -377,18 +379,48 @@ comparison constant.
 
 For every point that changes, the revision's net is taken from the database where a net of
 the same signature exists, from a gate of the same name and function whose old output nothing
-in the revision needs (its inputs are joined again), or from a new gate. A load keeps the hold
-and repair buffers that drive it alone. Gates left without loads are removed, and a dead gate
-of the same function within 20 um takes the place of a new one. Afterwards every changed point
-must match the revision in structure and every other point its old structure, or the script
-stops. New registers keep their RTL names as scan flops, take the nearest leaf of their clock's
-register tree whose path to the port has no clock gate and no inversion, and join the scan chain
-just ahead of the nearest scan flop on that leaf, so the chains keep their ports, their order
-through the partitions and their last flops. Only new cells are placed: every other cell is
-``LOCKED`` while the detailed placer runs. The nets whose pins changed lose their wires and are
+in the revision needs (its inputs are joined again), or from a new gate. Loads move with the
+buffers above them that serve only loads wanting the same net, so the repair's buffer trees and
+hold buffers stay. Gates left without loads are removed, and a dead gate of the same function
+within 20 um takes the place of a new one. Afterwards every changed point must match the
+revision in structure and every other point its old structure, or the script stops. New
+registers keep their RTL names as scan flops, take the nearest leaf of their clock's register
+tree whose path to the port has no clock gate and no inversion, and join the scan chain just
+ahead of the nearest existing scan flop on that leaf, so the chains keep their ports, their
+order through the partitions and their last flops.
+
+The new gates come from synthesis at their smallest sizes, so the resizer runs on the
+placement estimate: buffers for slew on the nets that the change touched, then sizes and
+threshold voltages on failing paths, without buffers, which would take more cells than a change
+may add. Only new and resized cells are placed: every other cell is ``LOCKED`` while the
+detailed placer runs. The nets whose pins, cells or places changed lose their wires and are
 routed by the incremental global route and the detailed router, with M5 closed along the macro
-pin edges as in the detailed-routing stage. If the router stops on a pin without an access
-point (DRT-1231), every signal net is routed again on its guides.
+pin edges as in the detailed-routing stage. The resizer runs before the router's incremental
+window opens (inside it, it stopped on GRT-0703), so each changed net has one pin taken off and
+put back inside the window. If the router stops (DRT-1231, or DRT-0206 as in one trial on the
+bank), every signal net is routed again on its guides.
+
+.. list-table:: Revision 1 on the bank (start: the bank's final database of the current build)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - compared points, of which changed
+     - 9,295, 328
+   * - cells added, removed, resized, moved
+     - 129 (87 gates and 42 slew buffers), 77, 639, 82 (0.17%)
+   * - clock buffers added, router markers
+     - 0, 0
+   * - nets rerouted (sign-off's frozen check)
+     - 1,489
+   * - setup at SS, hold at FF, extracted
+     - -32.6 ps (TNS -96.0 ps), -7.4 ps (TNS -305.4 ps)
+
+The start had +0.5 ps of setup and -6.7 ps of hold. The reserve lengthens the path from the row
+table's free entries through admission to the port queues' heads (at least three of 16 entries
+free in place of one), and the resizer's sizes leave it 32.6 ps short. Sign-off's equiv check
+passes on the result against the revision's synthesized netlist, and its frozen check keeps
+ports, pins, outline and clock tree and counts the figures above.
 
 Changes from the planned floorplan
 ==================================
