@@ -400,27 +400,45 @@ window opens (inside it, it stopped on GRT-0703), so each changed net has one pi
 put back inside the window. If the router stops (DRT-1231, or DRT-0206 as in one trial on the
 bank), every signal net is routed again on its guides.
 
-.. list-table:: Revision 1 on the bank (start: the bank's final database of the current build)
+.. list-table:: The bank after each revision (revision 1 from the bank's final database of the current build, revision 2 from revision 1's result)
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Revision 1
+     - Revision 2
    * - compared points, of which changed
      - 9,295, 328
-   * - cells added, removed, resized, moved
-     - 129 (87 gates and 42 slew buffers), 77, 639, 82 (0.17%)
+     - 9,296, 2 (328 more proved equal)
+   * - cells added
+     - 129 (87 gates, 42 slew buffers)
+     - 15 (one flop, 14 gates)
+   * - cells removed, resized, moved
+     - 77, 639, 82 (0.17%)
+     - 0, 132, 19 (0.04%)
    * - clock buffers added, router markers
+     - 0, 0
      - 0, 0
    * - nets rerouted (sign-off's frozen check)
      - 1,489
-   * - setup at SS, hold at FF, extracted
-     - -32.6 ps (TNS -96.0 ps), -7.4 ps (TNS -305.4 ps)
+     - 501
+   * - setup at SS, extracted
+     - -32.6 ps (TNS -96.0 ps)
+     - -39.9 ps (TNS -138.8 ps)
+   * - hold at FF, extracted
+     - -7.4 ps (TNS -305.4 ps)
+     - -7.3 ps (TNS -279.0 ps)
 
 The start had +0.5 ps of setup and -6.7 ps of hold. The reserve lengthens the path from the row
 table's free entries through admission to the port queues' heads (at least three of 16 entries
-free in place of one), and the resizer's sizes leave it 32.6 ps short. Sign-off's equiv check
-passes on the result against the revision's synthesized netlist, and its frozen check keeps
-ports, pins, outline and clock tree and counts the figures above.
+free in place of one), and the resizer's sizes leave it 32.6 ps short. In revision 2 the resizer
+also works on the paths that revision 1 left short on the placement estimate. On both results
+sign-off's equiv check passes against the revision's synthesized netlist, and its frozen check
+keeps ports, pins, outline and clock tree (revision 2's new flop excepted) and gives the cell
+figures above. Revision 2's flag flop joins scan chain 1, and the scan shift simulation passes
+on all four chains of its netlist. The top's revision 2 has been taken through the netlist edits,
+the resizer and placement on its clock-tree database only: 31 points change, 257 more are proved
+equal, and it adds 22 flops and 55 gates, which join chains 1 and 4, and 68 slew buffers on the
+long nets between the banks and the ring registers.
 
 Changes from the planned floorplan
 ==================================

@@ -137,7 +137,7 @@ if {[llength $gone_registers]} {
   utl::error FLW 110 "[llength $gone_registers] registers of the database are not in the revision, such as [lindex $gone_registers 0]; removing registers is not supported"
 }
 utl::info FLW 111 "[dict size $compared] of [dict size $rev_points] compared points differ in structure, $proved of them are proved equal; [llength $changed] points change and [llength $added_registers] registers are new"
-set changed_registers [lsort -unique [lmap point $changed {lindex $point 0}]]
+set changed_registers [lsort -unique [lsearch -all -inline -not -exact [lmap point $changed {lindex $point 0}] port]]
 
 # a level that the revision leaves as it is keeps its placement, routing and fill; it is written
 # again for the partitions' new views and layouts
