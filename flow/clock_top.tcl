@@ -91,3 +91,158 @@ proc top_parents_recentre {{levels 3} {threshold 5.0}} {
     if {$count == 0} break
   }
 }
+
+# The top's register tree, balanced by delay ahead of its early branches. After the tree builder,
+# the leaves' regrouping and the recentring above, the top's 7,024 flops spread from 598.2 to
+# 833.5 ps at SS (median 713.6 ps, run 39's tree database), 10,593 hold buffers followed that
+# spread, and 254 port registers stood more than 55.5 ps from their mean. A trial of this pass on
+# that database put 402 buffers in and took them to 745.9 to 832.8 ps (median 765.0 ps). Here the tree is walked from the root, one depth at a time: a buffer or
+# clock gate whose latest sink arrives more than one chain buffer before the target takes as many
+# BUFx4f ahead of its clock input as fit below the target, so no sink is made later than the
+# target and a branch whose sinks are all early waits once, high in the tree. The target is a
+# high quantile of the flops' arrivals: the few sinks above it keep their arrival.
+
+# rising clock arrival at each of the top's own flops, latest over the loaded corners, in ps, by
+# the database's clock pin
+proc top_sink_arrivals {} {
+  global top_arrivals
+  set top_arrivals [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    dict set top_arrivals $iterm [expr {[$path arrival] * 1e12}]
+  }
+  return [lsort -real [dict values $top_arrivals]]
+}
+
+proc top_sink_arrival {iterm} {
+  global top_arrivals
+  if {[dict exists $top_arrivals $iterm]} {
+    return [dict get $top_arrivals $iterm]
+  }
+  return ""
+}
+
+# the clock input of a tree node, or NULL for a sink
+proc top_node_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+proc top_node_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm Y]
+}
+
+# the register tree's nodes by depth from the clock port, the partitions' trunk left out
+proc top_tree_levels {} {
+  set block [ord::get_db_block]
+  set levels {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match clk_trunk* [$inst getName]]} continue
+        if {[top_node_input $inst] ne $iterm} continue
+        lappend level $inst
+        set out [[top_node_output $inst] getNet]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
+      }
+    }
+    if {[llength $level] > 0} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+# latest sink arrival under each node, over the sinks of every depth below it
+proc top_latest_under {levels} {
+  set latest [dict create]
+  foreach level [lreverse $levels] {
+    foreach inst $level {
+      set value ""
+      set out [[top_node_output $inst] getNet]
+      if {$out eq "NULL"} continue
+      foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[top_node_input $load] eq $iterm} {
+          if {![dict exists $latest $load]} continue
+          set arrival [dict get $latest $load]
+        } else {
+          set arrival [top_sink_arrival $iterm]
+        }
+        if {$arrival ne "" && ($value eq "" || $arrival > $value)} {
+          set value $arrival
+        }
+      }
+      if {$value ne ""} {
+        dict set latest $inst $value
+      }
+    }
+  }
+  return $latest
+}
+
+proc top_quantile {values q} {
+  return [lindex $values [expr {min([llength $values] - 1, int($q * [llength $values]))}]]
+}
+
+proc top_leaves_balance {{quantile 0.9} {step 21.0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  sta::find_timing
+  set before [top_sink_arrivals]
+  set target [top_quantile $before $quantile]
+  utl::info FLW 86 [format "register tree before balance: %d flops, %.1f to %.1f ps, 10%% %.1f, median %.1f, target %.1f ps" \
+    [llength $before] [lindex $before 0] [lindex $before end] [top_quantile $before 0.1] \
+    [top_quantile $before 0.5] $target]
+  set levels [top_tree_levels]
+  set added 0
+  set index 0
+  for {set depth 0} {$depth < [llength $levels]} {incr depth} {
+    if {$depth > 0} {
+      estimate_parasitics -placement
+      sta::find_timing
+      top_sink_arrivals
+    }
+    set latest [top_latest_under [lrange $levels $depth end]]
+    set count 0
+    foreach inst [lindex $levels $depth] {
+      if {![dict exists $latest $inst]} continue
+      set n [expr {int(floor(($target - [dict get $latest $inst]) / $step))}]
+      if {$n <= 0} continue
+      lassign [$inst getLocation] x y
+      trunk_insert_chain [list [top_node_input $inst]] $n clk_balance_$index \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+      incr index
+      incr count $n
+    }
+    incr added $count
+    utl::info FLW 87 "register tree depth $depth: $count buffers ahead of [llength [lindex $levels $depth]] nodes"
+  }
+  estimate_parasitics -placement
+  sta::find_timing
+  set after [top_sink_arrivals]
+  utl::info FLW 88 [format "register tree after balance: %d buffers, %.1f to %.1f ps, 10%% %.1f, median %.1f, 90%% %.1f ps" \
+    $added [lindex $after 0] [lindex $after end] [top_quantile $after 0.1] [top_quantile $after 0.5] \
+    [top_quantile $after 0.9]]
+}

@@ -85,6 +85,7 @@ if {$level eq "egu"} {
   top_parents_recentre
   set ::clock_tree_built 1
   read_constraints
+  top_leaves_balance
   trunk_build
   trunk_equalize
   trunk_balance

@@ -16,8 +16,26 @@ set die_y [expr {double([$die yMax]) / $dbu}]
 set pitch 50.0
 set pad 16.0
 set step 2.0
+# the array is aligned on the engine's centre, with a VSS bump over it and VDD 25 um away along
+# x: sign-off's drop analysis draws each partition's current at its centre, and with the array at
+# fixed offsets of 12.5 and 37.5 um the nearest VSS bump stood 15 um from the engine's centre and
+# the top's VSS read 2.70% there (run 39). The partitions' centres lie about 100 um apart, so the
+# banks' centres fall within 2.5 um of a VSS site too.
+set engine [$block findInst u_engine]
+if {$engine eq "NULL"} {
+  error "no engine instance to align the bumps on"
+}
+set engine_box [$engine getBBox]
+set centre_x [expr {([$engine_box xMin] + [$engine_box xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$engine_box yMin] + [$engine_box yMax]) / 2.0 / $dbu}]
+set vss_offset [expr {fmod($centre_x, $pitch)}]
+set vdd_offset [expr {fmod($vss_offset + $pitch / 2, $pitch)}]
+set y_offset [expr {fmod($centre_y, $pitch)}]
+if {$y_offset < $pad / 2} {
+  set y_offset [expr {$y_offset + $pitch}]
+}
 set lines {}
-foreach net_name {VDD VSS} offset {12.5 37.5} {
+foreach net_name {VDD VSS} offset [list $vdd_offset $vss_offset] {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -36,7 +54,7 @@ foreach net_name {VDD VSS} offset {12.5 37.5} {
     # each pad centred on the rail's strap nearest its site
     set x [lindex [lindex [lsort -real -index 0 [lmap strap $straps {
       list [expr {abs([lindex $strap 0] - $site)}] [lindex $strap 0]}]] 0] 1]
-    for {set y [expr {$pitch / 2}]} {$y < $die_y} {set y [expr {$y + $pitch}]} {
+    for {set y $y_offset} {$y + $pad / 2 < $die_y} {set y [expr {$y + $pitch}]} {
       set landed 0
       foreach strap $straps {
         lassign $strap strap_x bottom top
