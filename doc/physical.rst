@@ -269,8 +269,9 @@ aligned on the engine's centre, with a VSS site over it, since sign-off draws ea
 current at its centre and the VSS drop was the higher there. The partitions' centres lie about
 100 um apart, so each bank's centre falls within 2.5 um of a VSS site too. On run 39's database
 the alignment took the VSS drop from 2.70% to 2.56% and the VDD drop to 1.81% (a sign-off run
-limited to ir with the new sites). The current enters each partition at a single point of its M5
-straps, and most of the drop lies in the M5 to M7 straps around it, not between the bumps. A bump is a
+limited to ir with the new sites). The current enters each partition at a single point, and a bump
+moved onto that point changed the drop by 0.14 points only, so most of the drop lies in the grid
+around the point, not between the bumps. A bump is a
 16 um pad, so sign-off feeds each rail at points 2 um apart along its M9 straps under the pad
 (``scripts/bump_sites.tcl`` writes them). M8 and M9 straps stay under 1.805 um, the width above
 which a via needs two cuts. With 1.6 um straps every 25 um and one feed point a bump, a bump's
