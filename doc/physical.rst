@@ -261,8 +261,8 @@ apart, a pair every 5.4 um) joined to the rails by via stacks and to the SRAMs' 
 The straps end at the core edge, clear of the pins, and are the block's supply pins. A
 partition uses no layer above M5.
 
-The top has rails and the same M5 straps in the strips and channels, M6 straps (0.288 um, a pair
-every 10.8 um), M7 straps (0.544 um, a pair every 10.8 um), and M8 and M9 straps (1.8 um, a pair
+The top has rails and the same M5 straps in the strips and channels, M6 straps (0.416 um, a pair
+every 10.8 um), M7 straps (0.544 um, a pair every 5.4 um), and M8 and M9 straps (1.8 um, a pair
 every 6.25 um). The M9 straps are the top's supply pins. The bump sites stand 50 um apart on each
 rail, VDD and VSS sites 25 um apart along x, each centred on an M9 strap of its rail. The array is
 aligned on the engine's centre, with a VSS site over it, since sign-off draws each partition's
@@ -271,7 +271,11 @@ current at its centre and the VSS drop was the higher there. The partitions' cen
 the alignment took the VSS drop from 2.70% to 2.56% and the VDD drop to 1.81% (a sign-off run
 limited to ir with the new sites). The current enters each partition at a single point, and a bump
 moved onto that point changed the drop by 0.14 points only, so most of the drop lies in the grid
-around the point, not between the bumps. A bump is a
+around the point, not between the bumps. A probe of the engine's current alone on the VSS grid (OpenROAD's
+static solver with sign-off's layer resistances and the bump sites above) read 2.55% with the M6
+straps of 0.288 um and the M7 straps every 10.8 um of run 39, 1.89% with M7 every 5.4 um, 1.76%
+with M6 of 0.416 um as well, and 1.66% with M6 every 5.4 um too. The grid takes the second of
+these, since the router strip's M6 tracks cannot spare a doubled strap count. A bump is a
 16 um pad, so sign-off feeds each rail at points 2 um apart along its M9 straps under the pad
 (``scripts/bump_sites.tcl`` writes them). M8 and M9 straps stay under 1.805 um, the width above
 which a via needs two cuts. With 1.6 um straps every 25 um and one feed point a bump, a bump's

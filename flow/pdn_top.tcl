@@ -15,8 +15,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+# sign-off draws each partition's current at one point, and most of its drop lay in the M6 and M7
+# straps around that point: a probe of the engine's current alone on the VSS grid read 2.55% with
+# M6 of 0.288 um and M7 every 10.8 um, 1.89% with M7 every 5.4 um, and 1.76% with M6 of 0.416 um
+# as well (1.66% with M6 every 5.4 um too, which the router strip's M6 cannot spare)
+add_pdn_stripe -grid top -layer M6 -width 0.416 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 5.4
 # M8 and M9 straps of 1.8 um every 6.25 um, just under the 1.805 um at which a via needs two cuts:
 # with 1.6 um every 25 um, a bump's current ran along a single M9 strap, and a probe of the grid
 # read 8.3% of drop at the partitions' centres (run 37)
