@@ -274,8 +274,8 @@ moved onto that point changed the drop by 0.14 points only, so most of the drop 
 around the point, not between the bumps. A probe of the engine's current alone on the VSS grid (OpenROAD's
 static solver with sign-off's layer resistances and the bump sites above) read 2.55% with the M6
 straps of 0.288 um and the M7 straps every 10.8 um of run 39, 1.89% with M7 every 5.4 um, 1.76%
-with M6 of 0.416 um as well, and 1.66% with M6 every 5.4 um too. The grid takes the second of
-these, since the router strip's M6 tracks cannot spare a doubled strap count. A bump is a
+with M6 of 0.416 um as well, and 1.66% with M6 every 5.4 um too. The grid takes the 1.76% choice,
+since the router strip's M6 tracks cannot spare a doubled strap count. A bump is a
 16 um pad, so sign-off feeds each rail at points 2 um apart along its M9 straps under the pad
 (``scripts/bump_sites.tcl`` writes them). M8 and M9 straps stay under 1.805 um, the width above
 which a via needs two cuts. With 1.6 um straps every 25 um and one feed point a bump, a bump's
