@@ -3,7 +3,7 @@
 NUM_THREADS ?= 4
 LEVELS = egu_bank egu_engine egu
 
-.PHONY: test ci fp-test model-selftest xcheck cases picture
+.PHONY: test ci fp-test model-selftest proofs xcheck cases picture
 
 test: ci
 
@@ -17,6 +17,11 @@ model-selftest:
 	python3 model/egu_model.py --selftest --revision 0
 	python3 model/egu_model.py --selftest --revision 1
 	python3 model/egu_model.py --selftest --revision 2
+
+# the two adder survivors' equivalence proofs, each beside a change that must differ
+proofs:
+	mkdir -p build/proofs
+	yosys -q -l build/proofs/proofs.log -c tests/proofs/proofs.tcl
 
 cases:
 	python3 tests/gen_cases.py

@@ -1097,9 +1097,11 @@ These survivors are left, with the reason no run reaches them where one is known
   2\ :sup:`24` units. The largest count reached is 25 (2.0 added to 0xBFFFFFFF). A SAT proof of
   the adder with and without the change finds no difference.
 
-Both proofs ran on the adder alone for six cycles of free operands from zeros, which covers every
-input of its three-stage pipeline, and each found a difference when given a change that matters
-(bit 87 of the operand, or the same count bit for the two sum bits above).
+Both proofs run on the adder alone for six cycles of free operands from zeros, which covers every
+input of its three-stage pipeline, and each finds a difference when given a change that matters
+(bit 87 of the operand, or the same count bit for the two sum bits above). ``make proofs`` runs
+the four (``tests/proofs/proofs.tcl``, about 70 seconds, most of it the count proof) and fails
+when a proof or a difference is not decided within 120 seconds.
 
 The analysis of the second survivor found that counts of 24 and 25 reached the banks' adders
 without being seen. Random weights absorbed the small sums, and a row holding a sum whose square

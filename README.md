@@ -84,7 +84,7 @@ writes such selects with constant bases under an index compare (proved equal by 
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | top-level testbench (twelve runs) and the four-state bench |
-| `tests/` | case generator, generated cases (`tests/cases/`), floating-point unit tests |
+| `tests/` | case generator, generated cases (`tests/cases/`), floating-point unit tests, the survivors' proofs |
 | `model/` | bit-exact reference model and the Murphi protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
@@ -118,6 +118,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 | `make model RESERVE=2` | the protocol models with the admission reserve of the first late change |
 | `make model-selftest` | the reference model's self-test, for revisions 0, 1 and 2 |
 | `make fp-test` | the floating-point unit tests |
+| `make proofs` | the SAT proofs that the two surviving adder mutants change no sum, each beside a change that must show (`tests/proofs/`, about 70 s) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases |
 | `signoff run signoff/egu_bank.toml --only lock,design,bench` | sign-off checks on one level |
 
