@@ -18,8 +18,8 @@ model-selftest:
 	python3 model/egu_model.py --selftest --revision 1
 	python3 model/egu_model.py --selftest --revision 2
 
-# the two adder survivors' equivalence proofs, each beside a change that must differ
-proofs:
+# equivalence proofs of the surviving mutants, each beside a change that must differ
+proofs: eco-rev1-source
 	mkdir -p build/proofs
 	yosys -q -l build/proofs/proofs.log -c tests/proofs/proofs.tcl
 

@@ -1097,13 +1097,27 @@ These survivors are left, with the reason no run reaches them where one is known
   2\ :sup:`24` units. The largest count reached is 25 (2.0 added to 0xBFFFFFFF). A SAT proof of
   the adder with and without the change finds no difference.
 
-Both proofs run on the adder alone for six cycles of free operands from zeros, which covers every
-input of its three-stage pipeline, and each finds a difference when given a change that matters
-(bit 87 of the operand, or the same count bit for the two sum bits above). ``make proofs`` runs
-the four (``tests/proofs/proofs.tcl``, about 70 seconds, most of it the count proof) and fails
-when a proof or a difference is not decided within 120 seconds.
+- ``egu_bank_admit`` of revision 1, drawn by ``--seed 2``, the count of three free entries taken
+  as zero after entries 0 to 3 have been counted. The reserve then misses three free entries only
+  when every free entry is among entries 0 to 3, so entries 14 and 15 are in use. A new row takes
+  the lowest free entry and only while three are free, so these two are never allocated (the
+  interface's "Admission reserve"). A SAT proof of the module with and without the change, with
+  entries 14 and 15 free, finds no difference.
 
-The analysis of the second survivor found that counts of 24 and 25 reached the banks' adders
+Both adder proofs run on the adder alone for six cycles of free operands from zeros, which covers
+every input of its three-stage pipeline, and each finds a difference when given a change that
+matters (bit 87 of the operand, or the same count bit for the two sum bits above). The proof of
+the admission logic runs for six cycles from zeros as well, and finds a difference once entries
+14 and 15 may be in use. ``make proofs`` runs the six (``tests/proofs/proofs.tcl``, about 70
+seconds, most of it the count proof) and fails when a proof or a difference is not decided within
+120 seconds.
+
+The draw of ``--seed 2`` on revision 1's bank, with the ``starvation`` run left out, caught 24
+of 30 mutants and 17 of 20 in control logic. Its other five survivors of the 30, in
+``egu_bank_queue``, ``egu_fp_add`` and ``egu_row_table``, and the three of the 20, all in
+``egu_row_table``, have not been answered yet.
+
+The analysis of the leading-zero count survivor found that counts of 24 and 25 reached the banks' adders
 without being seen. Random weights absorbed the small sums, and a row holding a sum whose square
 overflows set its step factor to zero. A copy of the design with bit 0 of the count of one pair
 of sum bits inverted in lane 3 of bank 3 passed all twelve runs for those two counts. The
