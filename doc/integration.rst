@@ -61,8 +61,8 @@ Clocks
    * - ``clk``
      - the core clock tree, at the middle of the south edge
      - 1.111 ns in mode ``func``, 10 ns in mode ``shift``
-     - at most 600 ps of insertion from the pin to every flop and SRAM, to match the
-       neighbours' trees
+     - planned at most 600 ps of insertion from the pin to every flop and SRAM, to match the
+       neighbours' trees; run 39 measured 795.9 ps at the latest sink and 224.8 ps of skew
    * - ``ring_clk``
      - the register ring's clock, at the west edge
      - 10 ns
@@ -149,8 +149,11 @@ Power
 
 The block has one supply pair. Its grid runs on M6 and above at the top level and ends in bump
 sites 50 um apart on each rail, 50 sites a rail (``signoff/egu.power.toml`` lists the points
-of each site's 16 um pad on the M9 straps). The chip must provide a bump at every site. The block's static IR drop is at most 3% per rail from its bump sites, 1.0% inside a
-partition and 2.0% in the top's grid, and the chip's own drop to the bumps comes on top of that.
+of each site's 16 um pad on the M9 straps). The chip must provide a bump at every site. The block's static IR drop is budgeted at 3% per
+rail from its bump sites, 1.0% inside a partition and 2.0% in the top's grid, and the chip's own
+drop to the bumps comes on top of that. The partitions meet their share (runs 39b and 39c). The
+top's grid reaches 2.70% on VSS at the engine's centre (run 39), and the engine's and the top's
+drops summed 3.37% on VSS in run 38.
 Each 128x64 SRAM is counted at 2 mW and each 256x64 SRAM at 3 mW over what the macro's Liberty
 gives for the workload.
 

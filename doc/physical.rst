@@ -278,8 +278,8 @@ Clock trees
 ===========
 
 In a partition the tree builder clocks the flops and the clock gates; each SRAM's clock gate
-leaves the clock net for the build and then hangs one level above the leaf of the nearest flop on
-the register tree, so the SRAM clock pins arrive with the flops (``flow/cts.tcl``).
+leaves the clock net for the build and then hangs two levels above the leaf of the nearest flop
+on the register tree, so the SRAM clock pins arrive with the flops (``flow/cts.tcl``, run 39).
 
 The tree builder clusters the sinks of a large net before it lays its H-tree, but a gated net
 (the output of a clock gate, under 200 sinks here) gets no clusters: its H-tree's last buffers
@@ -402,7 +402,7 @@ window opens (inside it, it stopped on GRT-0703), so each changed net has one pi
 put back inside the window. If the router stops (DRT-1231, or DRT-0206 as in one trial on the
 bank), every signal net is routed again on its guides.
 
-.. list-table:: The bank after each revision (revision 1 from the bank's final database of the current build, revision 2 from revision 1's result)
+.. list-table:: The bank after each revision (revision 1 from a final database of the bank, revision 2 from revision 1's result)
    :header-rows: 1
 
    * - Figure
@@ -430,7 +430,8 @@ bank), every signal net is routed again on its guides.
      - -7.4 ps (TNS -305.4 ps)
      - -7.3 ps (TNS -279.0 ps)
 
-The start had +0.5 ps of setup and -6.7 ps of hold. The reserve lengthens the path from the row
+The start had +0.5 ps of setup and -6.7 ps of hold, the figures of run 39a's ECO, not those of
+the bank of run 39c (-6.8 ps and -0.2 ps). The reserve lengthens the path from the row
 table's free entries through admission to the port queues' heads (at least three of 16 entries
 free in place of one), and the resizer's sizes leave it 32.6 ps short. In revision 2 the resizer
 also works on the paths that revision 1 left short on the placement estimate. On both results
@@ -485,9 +486,9 @@ Changes from the planned floorplan
 Results
 =======
 
-The routed figures of the partitions (runs 25 and 29) and the top's clock trees and global routes
-(runs 26, 27 and 30) are in the specification's "Results" and in the run records. The table below is the
-placement of run 09, before scan.
+The routed figures of every level (runs 38 and 39) are in the specification's "Results", and
+those of earlier runs in the run records. The table below is the placement of run 09, before
+scan.
 
 Placed timing, with ideal clocks, at the SS corner for setup and the FF corner for hold, after
 the repair stage. The SRAMs are timed on their typical view with a 10% derate and the top on

@@ -462,24 +462,26 @@ the copies as ordinary sinks and each copy drives a short net (``flow/clock_leav
 .. list-table::
    :header-rows: 1
 
-   * - Tree (run 39, SS)
+   * - Tree (SS)
      - Earliest
      - Latest
      - Spread
-   * - ``egu_bank``, own tree
-     - 336.6 ps
-     - 433.2 ps
-     - 96.6 ps (run 38: 123 ps)
-   * - ``egu_engine``, own tree
+   * - ``egu_bank``, own tree (run 39c)
+     - 326.5 ps
+     - 423.6 ps
+     - 97.1 ps (run 39a: 96.6 ps, run 38: 123 ps)
+   * - ``egu_engine``, own tree (run 39a)
      - 317.8 ps
      - 466.9 ps
      - 149.1 ps (run 38: 162 ps)
 
 Neither partition meets 350 ps at its latest flop. The top's own flops, with its clock gates
 cloned as well, reach about 690 ps on the placement's estimate, and the trunk delays the
-partitions to match, so the insertion over all levels is about 90 ps over the 600 ps target
-(run 39). Without the top's gate copies its flops were at 606 ps, but its hold repair stopped at
-the buffer limit (7,024 buffers, -92 ps) against 474 buffers and +4.8 ps with them.
+partitions to match. After the top's tree its flops spread from 529 to 834 ps and the
+partitions' flops are brought to 682 ps, so the insertion over all levels is 795.9 ps at the
+latest sink, 196 ps over the 600 ps target, with 224.8 ps of skew (run 39, flat). Without the
+top's gate copies its flops were at 606 ps on the placement's estimate, but its hold repair
+stopped at the buffer limit (7,024 buffers, -92 ps) against 474 buffers and +4.8 ps with them.
 
 Power plan
 ==========
@@ -929,21 +931,21 @@ view with a 10% derate.
      - Run
    * - cells of ``egu_bank`` at synthesis
      - 20,000
-     - 40,866
-     - flow synthesis (first synthesis: 38,768)
+     - 41,036
+     - sign-off of run 39c (first synthesis: 38,768)
    * - cells of ``egu_engine`` at synthesis, two lanes
      - 26,000
-     - 40,380
-     - flow synthesis (first synthesis: 51,610)
+     - 41,266
+     - sign-off of run 39b (first synthesis: 51,610)
    * - cells of ``egu`` at synthesis, partitions aside
      - 9,000
-     - 16,502
-     - flow synthesis (first synthesis: 16,492)
+     - 16,493
+     - sign-off of run 38 (first synthesis: 16,492)
    * - placed cells over all levels
      - about 115,000
-     - 277,128 (4 x 48,039 bank, 51,241 engine, 33,731 top, from their final databases;
+     - 285,138 (4 x 49,054 bank, 51,952 engine, 36,970 top, from their final databases;
        ``scripts/checks/placed_cells.py``)
-     - run 38
+     - run 39
    * - worst setup slack after placement at SS
      - no worse than -55 ps
      - bank -2.4 ps, engine -3.2 ps, top -5.8 ps
@@ -958,30 +960,33 @@ view with a 10% derate.
      - ``write_before_read``, ``workload``
    * - worst slack after routing, extracted
      - no miss
-     - engine -29.3 ps setup (against the port budget of ``mem_wr_ready``; -16.0 ps in the
-       flow's report after its ECO), hold met; bank setup met after the ECO (-116.7 ps before
-       it), -1.4 ps hold at 4 endpoints; top -40.5 ps setup at 7 endpoints after the ECO
-       (-61.1 ps before it), -111.3 ps hold at 1,113 endpoints (run 37: -89.9 ps at 2,002)
-     - run 38 and its sign-off runs
+     - engine -15.0 ps setup at 87 endpoints against the former 750 ps budget of
+       ``mem_wr_ready``, met with the measured 320 ps, hold met; bank -1.9 ps setup at 1
+       endpoint and -1.7 ps hold at SS at 1 endpoint; top -62.2 ps setup at 27 endpoints and
+       -31.8 ps hold at FF at 385 endpoints in a sign-off run limited to slack, clocks,
+       electrical and ir (run 38's full run: -40.5 ps, and -111.3 ps at 1,113)
+     - sign-off of runs 39b and 39c, run 39
    * - router strip overflow at the top's first global route
      - zero
      - 3,923 with a 24 um strip (run 26), 87 with a 32 um strip and the clock trunk (run 27),
        209 in run 34 (141 at the end of its global routing), 133 in run 37 (105 at the end of
-       its global routing), 161 in run 38 (111 at the end); detailed routing ended with no
-       marker in each
-     - runs 26, 27, 34, 37, 38
+       its global routing), 161 in run 38 (111 at the end), 147 at the end of run 39's global
+       routing; detailed routing ended with no marker in each
+     - runs 26, 27, 34, 37, 38, 39
    * - insertion and skew at SS
      - 600 ps, 100 ps
-     - engine 305 to 466 ps (162 ps); over all levels flat after routing, clk 789.3 ps at the
-       latest sink and 264.1 ps of skew (run 37: 801.6 ps and 274.6 ps)
-     - runs 25, 38
+     - bank 326.5 to 423.6 ps (run 39c), engine 317.8 to 466.9 ps (149.1 ps, run 39a); over
+       all levels flat after routing, clk 795.9 ps at the latest sink and 224.8 ps of skew
+       (run 38: 789.3 ps and 264.1 ps)
+     - run 39
    * - static IR drop per rail
      - 1.0% in a partition, 3% summed
-     - engine and bank within 1.0% (sign-off ir passes; bank 0.15%, run 36); the top 1.75% on
-       VDD and 2.53% on VSS at the engine's centre against its 2% (run 34: 6.23%); summed
-       with a partition's own drop, VSS 3.37% for the engine and the top (own check), the rest
-       within 3%
-     - runs 25, 36, 37
+     - engine and bank within 1.0% (sign-off ir passes in runs 39b and 39c; bank 0.15%, run
+       36); the top 2.70% on VSS at the engine's centre against its 2% in run 39's limited
+       sign-off run (run 38: 1.75% on VDD and 2.53% on VSS; run 34: 6.23%); summed with a
+       partition's own drop, VSS 3.37% for the engine and the top (own check, run 38; it reads
+       the top's full sign-off report and did not run on run 39), the rest within 3%
+     - runs 36, 38, 39
 
 Cell count and lane count
 -------------------------
@@ -1126,5 +1131,7 @@ weights, and the others on rows of their own, and the same copy fails it for eac
 from 0 to 25, one pair at a time. The sign-off mutant check of the top reproduced both survivors and gave 28 of 30 and 17 of
 20 with the same verdicts for every mutant before and after this change.
 
-Gate-level simulation, equivalence and the crossing checks have not run yet, because no level
-has a final netlist.
+Gate-level simulation, equivalence and the crossing checks pass on the final netlists of every
+level: the bank's and the engine's in their sign-off runs of run 39 (runs 39a and 39c for the
+bank, run 39a for the engine), and the top's in its full sign-off run of run 38, the last one
+of the top.

@@ -33,12 +33,12 @@ says so; the top has not had a full sign-off run since run 38.
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,054 bank, 51,952 engine, 36,970 top (10,593 of them hold buffers), 285,138 over all levels | run 39 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | 5.62% over all levels by copies (bank 6.97%, engine 3.61%, top 0.94%; `scripts/checks/slvt_share.py`) | run 38 |
+| SLVT at most 32% of cells | 4.69% over all levels by copies (`scripts/checks/slvt_share.py`; run 38: 5.62%) | run 39 |
 | outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 38 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included; `scripts/checks/start_utilization.py`) | run 36 |
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 38 |
-| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 317.8 to 466.9 ps (run 39a); the top's flops 529 to 834 ps after its tree, the partitions delayed to 682 ps to meet them; over all levels flat, run 38: clk 789.3 ps and 264.1 ps of skew (`scripts/checks/clock_tree.py`) | runs 38, 39 |
-| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 39); sign-off ir: bank and engine pass (runs 39b, 39c); top VDD 1.75% and VSS 2.53% at the engine's centre against its 2%, summed VSS 3.37% for the engine and the top against 3% | runs 38, 39 |
+| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps (run 39c), engine 317.8 to 466.9 ps (run 39a); the top's flops 529 to 834 ps after its tree, the partitions delayed to 682 ps to meet them; over all levels flat: clk 795.9 ps and 224.8 ps of skew (`scripts/checks/clock_tree.py`; run 38: 789.3 ps and 264.1 ps) | run 39 |
+| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 39); sign-off ir: bank and engine pass (runs 39b, 39c); top VSS 2.70% at the engine's centre against its 2% (run 39's limited sign-off run; run 38: 2.53%, VDD 1.75%); summed VSS 3.37% for the engine and the top against 3% (run 38; not run on run 39, as it reads the top's full sign-off report) | runs 38, 39 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
