@@ -56,7 +56,8 @@ kept. Its ``start/`` folder links to the build folders that the revision starts 
      - the same
 
 Paths in the revisions' configurations count from the copy's root, so ``signoff`` runs there.
-In a copy the lock check reads N/A, because there is no ``../shared/lock`` beside it.
+In a copy the lock check reads N/A, since the locked originals it compares against are not beside
+the copy.
 
 Targets
 -------
