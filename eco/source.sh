@@ -59,10 +59,12 @@ ln -s "$build/signoff" "$copy/start/signoff"
 # patches
 # git apply is run with the copy's parent as ceiling, so that it finds no repository and takes
 # the paths from the copy's root; each patch applies whole or not at all
+# the patch is named by its absolute path, because build/ may be a link elsewhere
 ceiling=$(cd build/eco && pwd)
+root=$(pwd)
 for patch in "${patches[@]}"; do
   echo "applying $patch"
-  if ! (cd "$copy" && GIT_CEILING_DIRECTORIES=$ceiling git apply --verbose "../../../$patch"); then
+  if ! (cd "$copy" && GIT_CEILING_DIRECTORIES=$ceiling git apply --verbose "$root/$patch"); then
     echo "source: $patch does not apply to $copy" >&2
     exit 1
   fi
