@@ -509,8 +509,32 @@ def table_full(case):
         entries = case.contribute(instance, LOCAL, random_values(case.rng, 16))
         if slot == 0:
             entries[0].waits.append((table[halves[1][-1]].row.index, 1))
+    written_mask(case, [(instance.row, 2) for instance in again[-2:]], WINDOW)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
     case.config.update(watchdog=12000)
+
+
+def written_mask(case, after, entries):
+    """New rows opened slowly while another port streams into the rows opened before them."""
+    # link0 sends each new row's beats 4 cycles apart and link1 starts the previous row's second
+    # contribution one cycle after the new row's first beat, so beats 1 to 3 of other slots are
+    # picked ahead of the new row's own; every slot then holds an older sum, and the new row's
+    # beats must still add to -0.0
+    rows = [case.instance(case.row(16, bank=0)) for _ in range(entries)]
+    start = 300
+    for port, contributions, gap, beat_gap, delay in ((LINK0, rows, 3, 3, start), (LINK1, rows, 12, 0, start + 17)):
+        for index, instance in enumerate(contributions):
+            sent = case.contribute(instance, port, exact_values(case.rng, 16), window=False, gap=gap,
+                                   beat_gap=beat_gap)
+            if index == 0:
+                sent[0].waits.extend((row.index, k) for row, k in after)
+                sent[0].delay = delay
+    # the third contributions close the rows once all are open
+    for index, instance in enumerate(rows):
+        sent = case.contribute(instance, LINK2, exact_values(case.rng, 16), window=False)
+        if index == 0:
+            sent[0].waits.extend((row.index, k) for row, k in after)
+            sent[0].delay = start + 16 * entries + 100
 
 
 def parity(case):
@@ -983,6 +1007,15 @@ def scalar_corners(case, done):
                 for half in range(2):
                     case.contribute(instance, ports[(start // 16 + bank) % 5],
                                     [pair[half] for pair in group[start:start + 16]], ring_seen=seen)
+
+    # subnormal gradients added to sums of 2^-126 are flushed first and change no sum; a zero
+    # accumulator and zero weights make w' = -(lr / eps) g, which shows the sum's last bit
+    firsts = (0x80800000, 0x00800000, 0x80800000, 0x00800000)
+    seconds = (0x00000002, 0x00000002, 0x007FFFFF, 0x807FFFFF)
+    for bank in range(4):
+        instance = case.instance(case.row(16, bank=bank, accumulator=0, weights=[0] * 16))
+        for values in (firsts, seconds):
+            case.contribute(instance, ports[bank], [value for value in values for _ in range(4)], ring_seen=seen)
     done = len(case.instances)
 
     # a NaN epsilon with a single payload bit
