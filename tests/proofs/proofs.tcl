@@ -18,6 +18,22 @@ proc change {source module line changed copy} {
   close $file
 }
 
+# writes a copy of a file with each text of a list of pairs, found exactly once, replaced by its pair
+proc rewrite {source copy replacements} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+  foreach {from to} $replacements {
+    set first [string first $from $text]
+    if {$first < 0 || [string first $from $text [expr {$first + 1}]] >= 0} {
+      error "proofs: '$from' is not found exactly once in $source"
+    }
+  }
+  set file [open $copy w]
+  puts -nonewline $file [string map $replacements $text]
+  close $file
+}
+
 # expect is equal (proved, sat -verify) or differ (a difference found, sat -falsify); either
 # fails on a time-out, so an undecided proof never passes
 proc check {name expect top files parameters conditions} {
@@ -47,8 +63,6 @@ change $adder egu_fp_add $merge \
 change $adder egu_fp_add $merge \
   {count[k][g] = empty[k - 1][2 * g] ? (count[k - 1][2 * g + 1] | 5'(1 << (k - 1))) : (count[k - 1][2 * g] ^ 5'(k == 2 && g == 6));} \
   $out/egu_fp_add_count_high.sv
-check count_low equal egu_proof_count [list $adder $out/egu_fp_add_count_low.sv $proofs/egu_proof_count.sv] {} {}
-check count_high differ egu_proof_count [list $adder $out/egu_fp_add_count_high.sv $proofs/egu_proof_count.sv] {} {}
 
 # revision 1's admission, the count of three free entries taken as zero after entries 0 to 3.
 # It differs only when entries 14 and 15 are in use, which the reserve never allows, so the
@@ -64,3 +78,91 @@ change $admit egu_bank_admit \
 set files [list $admit $out/egu_bank_admit_reserve.sv $proofs/egu_proof_reserve.sv]
 check reserve_entries_14_15_free equal egu_proof_reserve $files {} [list -set {free_entries[15:14]} 2'b11]
 check reserve_any_entries differ egu_proof_reserve $files {} {}
+
+# unbounded proofs of sequential changes: the miter's output bad is checked from zeros by ABC's
+# property-directed reachability after its register correspondence, with clk2fflogic turning the
+# clock gates into logic; undefined constants are zeroed first, the same in both copies, so that
+# no optimization can pick them apart; equal needs "Property proved", differ a failing frame, and
+# anything else (a time-out or an undecided property) fails
+proc reach {name expect top files parameters} {
+  global out
+  yosys design -reset
+  yosys read_slang {*}$files --top $top {*}$parameters
+  yosys proc
+  yosys flatten
+  yosys setundef -zero
+  yosys clk2fflogic
+  yosys opt
+  yosys techmap
+  yosys dffunmap
+  yosys aigmap
+  yosys zinit -all
+  yosys tee -q write_aiger -zinit $out/$name.aig
+  set start [clock seconds]
+  set result [exec yosys-abc -c "read_aiger $out/$name.aig; strash; &get; &scorr; &put; pdr -T 60"]
+  set seconds [expr {[clock seconds] - $start}]
+  if {$expect eq "equal" && [string match "*Property proved*" $result]} {
+    puts "proofs: $name: equal, as expected ($seconds s)"
+  } elseif {$expect eq "differ" && [regexp {asserted in frame [0-9]+} $result]} {
+    puts "proofs: $name: differ, as expected ($seconds s)"
+  } else {
+    error "proofs: $name: expected $expect, ABC reported: $result"
+  }
+}
+
+# the adder's count proofs by reachability, which takes about a second where the six-cycle SAT
+# proof took two minutes
+reach count_low equal egu_proof_count [list $adder $out/egu_fp_add_count_low.sv $proofs/egu_proof_count.sv] {}
+reach count_high differ egu_proof_count [list $adder $out/egu_fp_add_count_high.sv $proofs/egu_proof_count.sv] {}
+
+# the row table with its entry states as an output, which the proofs' assumptions read
+proc probed {source copy module replacements} {
+  rewrite $source $copy [concat [list "module egu_row_table (\n" "module $module (\n  output logic \[15:0\]\[1:0\] probe_state,\n" \
+    "\nendmodule" "\n  assign probe_state = state;\n\nendmodule"] $replacements]
+}
+
+set table $root/rtl/egu_row_table.sv
+set files [list $out/egu_row_table.sv $out/egu_row_table_changed.sv $proofs/egu_proof_table.sv]
+probed $table $out/egu_row_table.sv egu_row_table {}
+
+# slot 14's start count with bit 1 of its decrement zeroed. Revision 1 never allocates slot 14, so
+# never picks it; the same change in slot 13 differs under that assumption.
+set decrement {starts_left[slot] <= starts_left[slot] - 8'd1;}
+probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
+  [list $decrement {starts_left[slot] <= (starts_left[slot] - 8'd1) & ((slot == 14) ? 8'hfd : 8'hff);}]
+reach start_count_slot14 equal egu_proof_table $files [list -G ASSUME=1]
+probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
+  [list $decrement {starts_left[slot] <= (starts_left[slot] - 8'd1) & ((slot == 13) ? 8'hfd : 8'hff);}]
+reach start_count_slot13 differ egu_proof_table $files [list -G ASSUME=1]
+
+# slot 10's start count reset to 32 instead of 0. An allocation loads the count before an open
+# entry reads it; bit 5 of the count loaded at allocation differs.
+probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
+  [list {starts_left[slot] <= '0;} {starts_left[slot] <= (slot == 10) ? 8'd32 : 8'd0;}]
+reach start_reset_slot10 equal egu_proof_table $files {}
+probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
+  [list {starts_left[slot] <= pick_count - 8'd1;} {starts_left[slot] <= (pick_count - 8'd1) ^ ((slot == 10) ? 8'd32 : 8'd0);}]
+reach start_allocation_slot10 differ egu_proof_table $files {}
+
+# slot 11 kept in DRAIN when the drain reports it, instead of moving to UPDATE. Both states hold
+# the entry in use and not open, so nothing tells them apart; slot 11 kept in UPDATE when the
+# engine frees it differs.
+probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
+  [list {if (drained_valid & (drained_slot == slot)) begin} {if (drained_valid & (drained_slot == slot) & (slot != 11)) begin}]
+reach drained_slot11 equal egu_proof_table $files [list -G ASSUME=2]
+probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
+  [list {if (freeing[slot]) begin} {if (freeing[slot] & (slot != 11)) begin}]
+reach freed_slot11 differ egu_proof_table $files [list -G ASSUME=2]
+
+# port queue 0, bit 3 of ~allocating stuck at 1 where a queued match is kept. A queued match
+# names only entries in use and an allocation takes a free entry, so the kept bit is already
+# clear; bit 3 of ~freeing stuck at 1 differs.
+set queue $root/rtl/egu_bank_queue.sv
+set kept {assign kept_match[entry] = (match[entry] & ~allocating & ~freeing) | (allocating & {16{entry_row[entry] == allocated_row}});}
+set files [list $root/rtl/egu_clock_gate.sv $proofs/egu_proof_icg.sv $queue $out/egu_bank_queue_changed.sv $proofs/egu_proof_queue.sv]
+rewrite $queue $out/egu_bank_queue_changed.sv [list "module egu_bank_queue (" "module egu_bank_queue_changed (" $kept \
+  {assign kept_match[entry] = (match[entry] & (~allocating | 16'h0008) & ~freeing) | (allocating & {16{entry_row[entry] == allocated_row}});}]
+reach kept_match_allocating equal egu_proof_queue $files {}
+rewrite $queue $out/egu_bank_queue_changed.sv [list "module egu_bank_queue (" "module egu_bank_queue_changed (" $kept \
+  {assign kept_match[entry] = (match[entry] & ~allocating & (~freeing | 16'h0008)) | (allocating & {16{entry_row[entry] == allocated_row}});}]
+reach kept_match_freeing differ egu_proof_queue $files {}
