@@ -859,6 +859,8 @@ module egu_tb;
           1: name = "aligned2_cycles";
           2: name = "aligned_cycles";
           3: name = "stream_idle_cycles";
+          5: name = "local_beside_open_cycles";
+          6: name = "local_beside_new_cycles";
           default: name = "drain_stream_cycles";
         endcase
         if (measure_done[m] < 0 || measure_first[m] < 0) begin

@@ -755,6 +755,10 @@ def ring_reset(case):
     case.config.update(watchdog=20000)
 
 
+# contributions of the local port's row in each stream of the malformed run
+LOCAL_CONTRIBUTIONS = 40
+
+
 def malformed(case):
     rng = case.rng
 
@@ -837,6 +841,25 @@ def malformed(case):
     extra.flags |= FLIT_FORCE
     case.ports[LINK0].insert(len(case.ports[LINK0]) - 4, case.ports[LINK0].pop())
     case.config.update(bcast_hold_row=held.index, bcast_hold_cycles=600)
+
+    # the local port streams one row into bank 0 while link0 sends a row every 17 cycles, first to
+    # rows already open and then new rows; an allocation holds back no head of another row, so
+    # both streams take the same time
+    streams = []
+    for start, new in ((2600, False), (3600, True)):
+        stream = case.instance(case.row(16, bank=0))
+        for index in range(LOCAL_CONTRIBUTIONS):
+            case.contribute(stream, LOCAL, exact_values(rng, 16), window=False, at=start if index == 0 else 0)
+        beside = [case.instance(case.row(16, bank=0)) for _ in range(12)]
+        if not new:
+            for index, instance in enumerate(beside):
+                case.contribute(instance, LINK2, exact_values(rng, 16), window=False, at=start - 300 if index == 0 else 0)
+        for index, instance in enumerate(beside):
+            case.contribute(instance, LINK0, exact_values(rng, 16), window=False, gap=4, beat_gap=3,
+                            at=start + 3 if index == 0 else 0)
+        streams.append(stream.row)
+    case.measure(streams[0], 5)
+    case.measure(streams[1], 6, limit=2, relative=1)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=30, errors=case.malformed)
     case.config.update(watchdog=8000)
 
