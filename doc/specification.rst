@@ -843,7 +843,10 @@ and rounding is checked with rows from one port. Its twelve runs take under 40 s
        32 cycles after a request and broadcast credits back 4 cycles after each flit. It prints
        ``FIGURE row_cycles N`` (at most 64) and gives the activity for power.
    * - ``table_full``
-     - 17 rows at one bank under sender rule 3, in both revisions
+     - 17 rows at one bank under sender rule 3, in both revisions, and then a new row in every
+       slot opened a beat every 4 cycles while another port streams into the row opened before
+       it, so that the new row's first beats at each address add to −0.0 after other slots'
+       beats at that address
    * - ``parity``
      - contributions of two consecutive instances of one row interleaved beat by beat
    * - ``write_before_read``
@@ -861,12 +864,18 @@ and rounding is checked with rows from one port. Its twelve runs take under 40 s
        non-zero hop count, ``LR`` written without ``EPS``, and a frame in the first cycle after
        reset
    * - ``malformed``
-     - every malformed header case, each followed by normal traffic with exact results
+     - every malformed header case, each followed by normal traffic with exact results, then
+       the local port streaming one row into a bank beside a row every 17 cycles on a link, first
+       rows already open and then new rows. The second stream may take at most 2 cycles more than
+       the first (``local_beside_open_cycles`` and ``local_beside_new_cycles``), because an
+       allocation holds back no head of another row.
    * - ``fp_specials``
      - NaN, infinities, subnormals and signed zeros through the banks, the lanes and the scalar
        chain, and the adder's corners (every leading-zero count, rounding carries) in each lane of
        every bank, the sums whose squares stay finite on rows of zero weights so that each shows
-       bit for bit in the new weights
+       bit for bit in the new weights, and subnormal gradients added to sums of ±2\ :sup:`−126`
+       on rows of zero weights and a zero accumulator, where w′ = −(lr / eps) g shows the sum's
+       last bit
    * - ``hazards``
      - beats to one address at distances 1 to 6, one of them while a drain reads the same pair
        (the drain never stalls L, so the review's drain-forced stall cannot occur)
@@ -1099,8 +1108,8 @@ These survivors are left, with the reason no run reaches them where one is known
   normalization shift only for a raw sum of 1 to 3 units, a count of 26 or 27, and no operand
   pair gives one. A subtraction of operands with equal exponents leaves a multiple of 8 units,
   with exponents one apart at least 4 units, and with a wider gap, like any addition, at least
-  2\ :sup:`24` units. The largest count reached is 25 (2.0 added to 0xBFFFFFFF). A SAT proof of
-  the adder with and without the change finds no difference.
+  2\ :sup:`24` units. The largest count reached is 25 (2.0 added to 0xBFFFFFFF). A proof of the
+  adder with and without the change finds no difference.
 
 - ``egu_bank_admit`` of revision 1, drawn by ``--seed 2``, the count of three free entries taken
   as zero after entries 0 to 3 have been counted. The reserve then misses three free entries only
@@ -1109,18 +1118,81 @@ These survivors are left, with the reason no run reaches them where one is known
   interface's "Admission reserve"). A SAT proof of the module with and without the change, with
   entries 14 and 15 free, finds no difference.
 
-Both adder proofs run on the adder alone for six cycles of free operands from zeros, which covers
-every input of its three-stage pipeline, and each finds a difference when given a change that
-matters (bit 87 of the operand, or the same count bit for the two sum bits above). The proof of
-the admission logic runs for six cycles from zeros as well, and finds a difference once entries
-14 and 15 may be in use. ``make proofs`` runs the six (``tests/proofs/proofs.tcl``, about 70
-seconds, most of it the count proof) and fails when a proof or a difference is not decided within
-120 seconds.
+The operand proof and the admission proof are SAT proofs over six cycles of free inputs from
+zeros, which covers every input of the adder's three-stage pipeline and of the admission logic,
+whose change is combinational. The count proof and the proofs of sequential changes below are
+unbounded. Yosys writes the two copies with their clock gates turned into logic as one circuit,
+and ABC's register correspondence and property-directed reachability show that no sequence of
+inputs from zeros makes their outputs differ. Where the bank's other modules keep a rule that the
+proof needs, the rule is stated and a sequence that breaks it is excluded. Every proof has a
+control change that matters, which the same method must find to differ: bit 87 of the operand,
+the same count bit for the two sum bits above, entries 14 and 15 in use for the admission, and
+the controls given below. ``make proofs`` runs the fourteen (``tests/proofs/proofs.tcl``, about
+85 seconds on a loaded machine) and fails when a proof or a difference is not decided, within 120
+seconds for a SAT proof and 60 seconds for a reachability check.
 
-The draw of ``--seed 2`` on revision 1's bank, with the ``starvation`` run left out, caught 24
-of 30 mutants and 17 of 20 in control logic. Its other five survivors of the 30, in
-``egu_bank_queue``, ``egu_fp_add`` and ``egu_row_table``, and the three of the 20, all in
-``egu_row_table``, have not been answered yet.
+Revision 1's bank is drawn with ``--seed 2`` on the revision's copy (``make eco-rev1-source``),
+with ``+test=starvation`` taken out of the copy's ``designs/egu_bank.json`` because that run
+fails (its row in the copy's ``signoff/pending``) and a failing run stops the check. From the
+copy's root the command is ``signoff run eco/rev1/signoff/egu_bank.toml --only mutants --seed 2
+-j 3``. On the tests of the admission proof's commit it caught 24 of 30 mutants and 17 of 20 in
+control logic. The survivors were answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - Change
+     - Answer
+   * - ``egu_fp_add.sv`` line 41, lane 3 (all)
+     - ``b_normal`` stuck at 1 in bit 1 of the mask of a subnormal gradient, which then adds
+       2\ :sup:`−148` instead of flushing to zero
+     - caught by ``fp_specials``: subnormal gradients added to sums of ±2\ :sup:`−126`
+   * - ``egu_row_table.sv`` line 240, slot 12 (control)
+     - the written mask of slot 12 set by every pick, so a new row's beat in slot 12 adds to the
+       slot's older sum instead of −0.0
+     - caught by ``table_full``: new rows opened slowly beside a stream into the previous row
+   * - ``egu_row_table.sv`` line 175, port 4 (all)
+     - ``allocated_equal[4]`` inverted in the window, which holds the local port's first beat
+       back for a cycle after every allocation of another row
+     - caught by ``malformed``: ``local_beside_new_cycles`` 225 against 211 and a limit of 213
+   * - ``egu_bank_queue.sv`` line 87, port queue 0 (all)
+     - bit 3 of ``~allocating`` stuck at 1, so a queued match keeps entry 3 as it is allocated
+     - proved equal (``kept_match_allocating``). A queued match names only entries in use, and an
+       allocation takes a free entry, so the bit is already clear. The proof assumes that a new
+       row takes a free entry, that the engine frees only an entry in use, and that an arriving
+       beat's match names the entry being allocated or entries in use and not being freed. Bit 3
+       of ``~freeing`` stuck at 1 differs.
+   * - ``egu_row_table.sv`` line 243, slot 14 (all)
+     - bit 1 of slot 14's start count zeroed at each start
+     - proved equal (``start_count_slot14``) with slot 14 never picked, since the reserve never
+       allocates it. The same change in slot 13 differs.
+   * - ``egu_row_table.sv`` line 252, slot 11 (control)
+     - slot 11 kept in DRAIN when the drain reports it, instead of moving to UPDATE
+     - proved equal (``drained_slot11``). Both states hold the entry in use and not open, and
+       nothing else reads the state. The proof assumes that a new row takes a free entry and that
+       the drain reports only the entry it drained. Slot 11 kept in UPDATE when the engine frees
+       it differs.
+   * - ``egu_row_table.sv`` line 229, slot 10 (control)
+     - slot 10's start count reset to 32 instead of 0
+     - proved equal (``start_reset_slot10``). An allocation loads the count before an open
+       entry reads it. Bit 5 of the count loaded at allocation differs.
+   * - ``egu_bank_admit.sv`` line 30 (all)
+     - the count of three free entries zeroed after entries 0 to 3
+     - proved equal, as above
+   * - ``egu_row_table.sv`` line 146, port 1 (all)
+     - ``allocated_equal[1]`` stuck at 0 in the allocation bypass of port 1's match
+     - open, see below
+
+The bypass survivor is of the same kind as the base's port 0 survivor above. A first beat of
+the row being allocated finds its address in R, because the allocating beat is beat 0 of the
+same slot, so the window's own allocation term holds the head back in that cycle and the bypass
+is never used. No proof was reached. Reachability on the row table, the admission logic and the
+accumulate pipeline together, with the adders cut out, was undecided after 300 seconds, so the
+survivor stays listed with this reason.
+
+After the three tests the same command caught 26 of 30 mutants and 18 of 20 in control logic,
+and the mutant check passed. Its six survivors are the five proved above and the bypass of port 1.
 
 The analysis of the leading-zero count survivor found that counts of 24 and 25 reached the banks' adders
 without being seen. Random weights absorbed the small sums, and a row holding a sum whose square
