@@ -509,9 +509,10 @@ def table_full(case):
         entries = case.contribute(instance, LOCAL, random_values(case.rng, 16))
         if slot == 0:
             entries[0].waits.append((table[halves[1][-1]].row.index, 1))
-    written_mask(case, [(instance.row, 2) for instance in again[-2:]], WINDOW)
+    last = written_mask(case, [(instance.row, 2) for instance in again[-2:]], WINDOW)
+    beyond_count(case, last, WINDOW)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(watchdog=12000)
+    case.config.update(watchdog=16000)
 
 
 def written_mask(case, after, entries):
@@ -535,6 +536,32 @@ def written_mask(case, after, entries):
         if index == 0:
             sent[0].waits.extend((row.index, k) for row, k in after)
             sent[0].delay = start + 16 * entries + 100
+    return [(instance.row, 1) for instance in rows[-2:]]
+
+
+def beyond_count(case, after, entries):
+    """A start beyond the count waits until its row's entry is freed, in every slot."""
+    # every row is open with one of its two contributions; in slot order, each row's second
+    # contribution comes slowly on link1 while a contribution of its next instance, with the same
+    # parity, waits on local from the cycle after that start, and must not join the open instance
+    rows = [case.row(16, bank=0) for _ in range(entries)]
+    opened = [case.instance(row) for row in rows]
+    for index, instance in enumerate(opened):
+        sent = case.contribute(instance, LINK0, exact_values(case.rng, 16), window=False)
+        if index == 0:
+            sent[0].waits.extend((row.index, k) for row, k in after)
+            sent[0].delay = 100
+    extras = [case.instance(row, parity=0) for row in rows]
+    for index, (instance, extra) in enumerate(zip(opened, extras)):
+        sent = case.contribute(instance, LINK1, exact_values(case.rng, 16), window=False, beat_gap=8)
+        waiting = case.contribute(extra, LOCAL, exact_values(case.rng, 16), window=False)
+        if index == 0:
+            sent[0].waits.extend((row.index, k) for row, k in after)
+            sent[0].delay = 100 + 4 * entries + 40
+        else:
+            sent[0].waits.append((rows[index - 1].index, 2))
+        waiting[0].waits.extend(sent[0].waits)
+        waiting[0].delay = sent[0].delay + 12
 
 
 def parity(case):

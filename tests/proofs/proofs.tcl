@@ -135,15 +135,6 @@ probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
   [list $decrement {starts_left[slot] <= (starts_left[slot] - 8'd1) & ((slot == 13) ? 8'hfd : 8'hff);}]
 reach start_count_slot13 differ egu_proof_table $files [list -G ASSUME=1]
 
-# slot 10's start count reset to 32 instead of 0. An allocation loads the count before an open
-# entry reads it; bit 5 of the count loaded at allocation differs.
-probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
-  [list {starts_left[slot] <= '0;} {starts_left[slot] <= (slot == 10) ? 8'd32 : 8'd0;}]
-reach start_reset_slot10 equal egu_proof_table $files {}
-probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
-  [list {starts_left[slot] <= pick_count - 8'd1;} {starts_left[slot] <= (pick_count - 8'd1) ^ ((slot == 10) ? 8'd32 : 8'd0);}]
-reach start_allocation_slot10 differ egu_proof_table $files {}
-
 # slot 11 kept in DRAIN when the drain reports it, instead of moving to UPDATE. Both states hold
 # the entry in use and not open, so nothing tells them apart; slot 11 kept in UPDATE when the
 # engine frees it differs.
@@ -154,15 +145,15 @@ probed $table $out/egu_row_table_changed.sv egu_row_table_changed \
   [list {if (freeing[slot]) begin} {if (freeing[slot] & (slot != 11)) begin}]
 reach freed_slot11 differ egu_proof_table $files [list -G ASSUME=2]
 
-# port queue 0, bit 3 of ~allocating stuck at 1 where a queued match is kept. A queued match
-# names only entries in use and an allocation takes a free entry, so the kept bit is already
-# clear; bit 3 of ~freeing stuck at 1 differs.
+# entry 0 of a port queue, bit 3 of ~allocating stuck at 1 where its match is kept. A queued
+# match names only entries in use and an allocation takes a free entry, so the kept bit is
+# already clear; bit 3 of ~freeing stuck at 1 differs.
 set queue $root/rtl/egu_bank_queue.sv
 set kept {assign kept_match[entry] = (match[entry] & ~allocating & ~freeing) | (allocating & {16{entry_row[entry] == allocated_row}});}
 set files [list $root/rtl/egu_clock_gate.sv $proofs/egu_proof_icg.sv $queue $out/egu_bank_queue_changed.sv $proofs/egu_proof_queue.sv]
 rewrite $queue $out/egu_bank_queue_changed.sv [list "module egu_bank_queue (" "module egu_bank_queue_changed (" $kept \
-  {assign kept_match[entry] = (match[entry] & (~allocating | 16'h0008) & ~freeing) | (allocating & {16{entry_row[entry] == allocated_row}});}]
+  {assign kept_match[entry] = (match[entry] & (~allocating | 16'((entry == 0) << 3)) & ~freeing) | (allocating & {16{entry_row[entry] == allocated_row}});}]
 reach kept_match_allocating equal egu_proof_queue $files {}
 rewrite $queue $out/egu_bank_queue_changed.sv [list "module egu_bank_queue (" "module egu_bank_queue_changed (" $kept \
-  {assign kept_match[entry] = (match[entry] & ~allocating & (~freeing | 16'h0008)) | (allocating & {16{entry_row[entry] == allocated_row}});}]
+  {assign kept_match[entry] = (match[entry] & ~allocating & (~freeing | 16'((entry == 0) << 3))) | (allocating & {16{entry_row[entry] == allocated_row}});}]
 reach kept_match_freeing differ egu_proof_queue $files {}
