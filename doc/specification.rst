@@ -843,10 +843,12 @@ and rounding is checked with rows from one port. Its twelve runs take under 40 s
        32 cycles after a request and broadcast credits back 4 cycles after each flit. It prints
        ``FIGURE row_cycles N`` (at most 64) and gives the activity for power.
    * - ``table_full``
-     - 17 rows at one bank under sender rule 3, in both revisions, and then a new row in every
-       slot opened a beat every 4 cycles while another port streams into the row opened before
+     - 17 rows at one bank under sender rule 3, in both revisions. Then a new row in every
+       slot is opened a beat every 4 cycles while another port streams into the row opened before
        it, so that the new row's first beats at each address add to −0.0 after other slots'
-       beats at that address
+       beats at that address. Last, in every slot, a contribution of a row's next instance with
+       the same parity arrives once the open instance has started its count, against sender rule
+       2, and must wait until the entry is freed.
    * - ``parity``
      - contributions of two consecutive instances of one row interleaved beat by beat
    * - ``write_before_read``
@@ -1127,8 +1129,8 @@ inputs from zeros makes their outputs differ. Where the bank's other modules kee
 proof needs, the rule is stated and a sequence that breaks it is excluded. Every proof has a
 control change that matters, which the same method must find to differ: bit 87 of the operand,
 the same count bit for the two sum bits above, entries 14 and 15 in use for the admission, and
-the controls given below. ``make proofs`` runs the fourteen (``tests/proofs/proofs.tcl``, about
-85 seconds on a loaded machine) and fails when a proof or a difference is not decided, within 120
+the controls given below. ``make proofs`` runs the twelve (``tests/proofs/proofs.tcl``, about 50
+seconds on a loaded machine) and fails when a proof or a difference is not decided, within 120
 seconds for a SAT proof and 60 seconds for a reachability check.
 
 Revision 1's bank is drawn with ``--seed 2`` on the revision's copy (``make eco-rev1-source``),
@@ -1157,7 +1159,8 @@ control logic. The survivors were answered as follows.
        back for a cycle after every allocation of another row
      - caught by ``malformed``: ``local_beside_new_cycles`` 225 against 211 and a limit of 213
    * - ``egu_bank_queue.sv`` line 87, port queue 0 (all)
-     - bit 3 of ``~allocating`` stuck at 1, so a queued match keeps entry 3 as it is allocated
+     - bit 3 of ``~allocating`` stuck at 1 for queue entry 0, so its match keeps table entry 3 as
+       that entry is allocated
      - proved equal (``kept_match_allocating``). A queued match names only entries in use, and an
        allocation takes a free entry, so the bit is already clear. The proof assumes that a new
        row takes a free entry, that the engine frees only an entry in use, and that an arriving
@@ -1174,9 +1177,9 @@ control logic. The survivors were answered as follows.
        the drain reports only the entry it drained. Slot 11 kept in UPDATE when the engine frees
        it differs.
    * - ``egu_row_table.sv`` line 229, slot 10 (control)
-     - slot 10's start count reset to 32 instead of 0
-     - proved equal (``start_reset_slot10``). An allocation loads the count before an open
-       entry reads it. Bit 5 of the count loaded at allocation differs.
+     - bit 5 of slot 10's start count inverted at every edge out of reset, so a count that has
+       reached zero reads 32 in every second cycle
+     - caught by ``table_full``: a start beyond the count waiting in every slot
    * - ``egu_bank_admit.sv`` line 30 (all)
      - the count of three free entries zeroed after entries 0 to 3
      - proved equal, as above
@@ -1191,8 +1194,11 @@ is never used. No proof was reached. Reachability on the row table, the admissio
 accumulate pipeline together, with the adders cut out, was undecided after 300 seconds, so the
 survivor stays listed with this reason.
 
-After the three tests the same command caught 26 of 30 mutants and 18 of 20 in control logic,
-and the mutant check passed. Its six survivors are the five proved above and the bypass of port 1.
+After the four tests the same command caught 26 of 30 mutants and 19 of 20 in control logic,
+and the mutant check passed. Its five survivors are the four proved above and the bypass of port
+1. The base bank's own draw (``signoff run signoff/egu_bank.toml --only mutants``) on the tests
+before the last one still caught 29 of 30 and 20 of 20, and both levels' testbenches pass all
+twelve runs with the new cases.
 
 The analysis of the leading-zero count survivor found that counts of 24 and 25 reached the banks' adders
 without being seen. Random weights absorbed the small sums, and a row holding a sum whose square
