@@ -523,8 +523,8 @@ def written_mask(case, after, entries):
     # beats must still add to -0.0
     rows = [case.instance(case.row(16, bank=0)) for _ in range(entries)]
     start = 300
-    for port, contributions, gap, beat_gap, delay in ((LINK0, rows, 3, 3, start), (LINK1, rows, 12, 0, start + 17)):
-        for index, instance in enumerate(contributions):
+    for port, gap, beat_gap, delay in ((LINK0, 3, 3, start), (LINK1, 12, 0, start + 17)):
+        for index, instance in enumerate(rows):
             sent = case.contribute(instance, port, exact_values(case.rng, 16), window=False, gap=gap,
                                    beat_gap=beat_gap)
             if index == 0:
