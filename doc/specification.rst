@@ -1191,8 +1191,9 @@ The bypass survivor is of the same kind as the base's port 0 survivor above. A f
 the row being allocated finds its address in R, because the allocating beat is beat 0 of the
 same slot, so the window's own allocation term holds the head back in that cycle and the bypass
 is never used. No proof was reached. Reachability on the row table, the admission logic and the
-accumulate pipeline together, with the adders cut out, was undecided after 300 seconds, so the
-survivor stays listed with this reason.
+accumulate pipeline together, with the adders cut out, was undecided after 300 seconds, and again
+when the property also required that a new row's pick leaves a valid beat 0 in R and that at most
+one port was picked last. The survivor stays listed with this reason.
 
 After the four tests the same command caught 26 of 30 mutants and 19 of 20 in control logic,
 and the mutant check passed. Its five survivors are the four proved above and the bypass of port
