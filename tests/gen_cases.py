@@ -509,8 +509,59 @@ def table_full(case):
         entries = case.contribute(instance, LOCAL, random_values(case.rng, 16))
         if slot == 0:
             entries[0].waits.append((table[halves[1][-1]].row.index, 1))
+    last = written_mask(case, [(instance.row, 2) for instance in again[-2:]], WINDOW)
+    beyond_count(case, last, WINDOW)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(watchdog=12000)
+    case.config.update(watchdog=16000)
+
+
+def written_mask(case, after, entries):
+    """New rows opened slowly while another port streams into the rows opened before them."""
+    # link0 sends each new row's beats 4 cycles apart and link1 starts the previous row's second
+    # contribution one cycle after the new row's first beat, so beats 1 to 3 of other slots are
+    # picked ahead of the new row's own; every slot then holds an older sum, and the new row's
+    # beats must still add to -0.0
+    rows = [case.instance(case.row(16, bank=0)) for _ in range(entries)]
+    start = 300
+    for port, gap, beat_gap, delay in ((LINK0, 3, 3, start), (LINK1, 12, 0, start + 17)):
+        for index, instance in enumerate(rows):
+            sent = case.contribute(instance, port, exact_values(case.rng, 16), window=False, gap=gap,
+                                   beat_gap=beat_gap)
+            if index == 0:
+                sent[0].waits.extend((row.index, k) for row, k in after)
+                sent[0].delay = delay
+    # the third contributions close the rows once all are open
+    for index, instance in enumerate(rows):
+        sent = case.contribute(instance, LINK2, exact_values(case.rng, 16), window=False)
+        if index == 0:
+            sent[0].waits.extend((row.index, k) for row, k in after)
+            sent[0].delay = start + 16 * entries + 100
+    return [(instance.row, 1) for instance in rows[-2:]]
+
+
+def beyond_count(case, after, entries):
+    """A start beyond the count waits until its row's entry is freed, in every slot."""
+    # every row is open with one of its two contributions; in slot order, each row's second
+    # contribution comes slowly on link1 while a contribution of its next instance, with the same
+    # parity, waits on local from the cycle after that start, and must not join the open instance
+    rows = [case.row(16, bank=0) for _ in range(entries)]
+    opened = [case.instance(row) for row in rows]
+    for index, instance in enumerate(opened):
+        sent = case.contribute(instance, LINK0, exact_values(case.rng, 16), window=False)
+        if index == 0:
+            sent[0].waits.extend((row.index, k) for row, k in after)
+            sent[0].delay = 100
+    extras = [case.instance(row, parity=0) for row in rows]
+    for index, (instance, extra) in enumerate(zip(opened, extras)):
+        sent = case.contribute(instance, LINK1, exact_values(case.rng, 16), window=False, beat_gap=8)
+        waiting = case.contribute(extra, LOCAL, exact_values(case.rng, 16), window=False)
+        if index == 0:
+            sent[0].waits.extend((row.index, k) for row, k in after)
+            sent[0].delay = 100 + 4 * entries + 40
+        else:
+            sent[0].waits.append((rows[index - 1].index, 2))
+        waiting[0].waits.extend(sent[0].waits)
+        waiting[0].delay = sent[0].delay + 12
 
 
 def parity(case):
@@ -731,6 +782,10 @@ def ring_reset(case):
     case.config.update(watchdog=20000)
 
 
+# contributions of the local port's row in each stream of the malformed run
+LOCAL_CONTRIBUTIONS = 40
+
+
 def malformed(case):
     rng = case.rng
 
@@ -813,6 +868,25 @@ def malformed(case):
     extra.flags |= FLIT_FORCE
     case.ports[LINK0].insert(len(case.ports[LINK0]) - 4, case.ports[LINK0].pop())
     case.config.update(bcast_hold_row=held.index, bcast_hold_cycles=600)
+
+    # the local port streams one row into bank 0 while link0 sends a row every 17 cycles, first to
+    # rows already open and then new rows; an allocation holds back no head of another row, so
+    # both streams take the same time
+    streams = []
+    for start, new in ((2600, False), (3600, True)):
+        stream = case.instance(case.row(16, bank=0))
+        for index in range(LOCAL_CONTRIBUTIONS):
+            case.contribute(stream, LOCAL, exact_values(rng, 16), window=False, at=start if index == 0 else 0)
+        beside = [case.instance(case.row(16, bank=0)) for _ in range(12)]
+        if not new:
+            for index, instance in enumerate(beside):
+                case.contribute(instance, LINK2, exact_values(rng, 16), window=False, at=start - 300 if index == 0 else 0)
+        for index, instance in enumerate(beside):
+            case.contribute(instance, LINK0, exact_values(rng, 16), window=False, gap=4, beat_gap=3,
+                            at=start + 3 if index == 0 else 0)
+        streams.append(stream.row)
+    case.measure(streams[0], 5)
+    case.measure(streams[1], 6, limit=2, relative=1)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=30, errors=case.malformed)
     case.config.update(watchdog=8000)
 
@@ -983,6 +1057,15 @@ def scalar_corners(case, done):
                 for half in range(2):
                     case.contribute(instance, ports[(start // 16 + bank) % 5],
                                     [pair[half] for pair in group[start:start + 16]], ring_seen=seen)
+
+    # subnormal gradients added to sums of 2^-126 are flushed first and change no sum; a zero
+    # accumulator and zero weights make w' = -(lr / eps) g, which shows the sum's last bit
+    firsts = (0x80800000, 0x00800000, 0x80800000, 0x00800000)
+    seconds = (0x00000002, 0x00000002, 0x007FFFFF, 0x807FFFFF)
+    for bank in range(4):
+        instance = case.instance(case.row(16, bank=bank, accumulator=0, weights=[0] * 16))
+        for values in (firsts, seconds):
+            case.contribute(instance, ports[bank], [value for value in values for _ in range(4)], ring_seen=seen)
     done = len(case.instances)
 
     # a NaN epsilon with a single payload bit
