@@ -97,6 +97,16 @@ default), so that they repeat exactly.
        passes; cells of failing hold paths to the next slower threshold voltage (SLVT to LVT,
        LVT to RVT), up to 10 passes. A swap for slew or setup keeps 20 ps of hold slack at the
        cell's output, a swap for hold 25 ps of setup slack
+   * - ECO routing
+     - ``eco_route.tcl``, ``reroute.tcl``
+     - ``15_eco_route.odb``
+     - what the swaps leave, on parasitics extracted in a session of its own: every net with a
+       pin over 288 ps of slew at SS (case on ``scan_en`` lifted, clock nets aside) gets its
+       loads split into groups of at most 12 behind buffers, a net of fewer loads one buffer
+       and its driver one size up; setup repair at SS and hold repair at SS and FF, each with
+       5 ps of margin; the new and resized cells legalised with every other cell locked, and
+       the nets they touch routed again incrementally (``reports/eco_route.txt``); fails if a
+       router marker is left
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``
@@ -410,8 +420,10 @@ detailed placer runs. The nets whose pins, cells or places changed lose their wi
 routed by the incremental global route and the detailed router, with M5 closed along the macro
 pin edges as in the detailed-routing stage. The resizer runs before the router's incremental
 window opens (inside it, it stopped on GRT-0703), so each changed net has one pin taken off and
-put back inside the window. If the router stops (DRT-1231, or DRT-0206 as in one trial on the
-bank), every signal net is routed again on its guides.
+put back inside the window. If the router stops on pins without an access point (DRT-1231),
+the nets of those pins lose their wires too and the router runs again. On any other stop
+(DRT-0206 in one trial on the bank), or a second one, every signal net is routed again on its
+guides. The ECO routing stage of the flow routes its changes in the same way (``flow/reroute.tcl``).
 
 .. list-table:: The bank after each revision (revision 1 from a final database of the bank, revision 2 from revision 1's result)
    :header-rows: 1

@@ -33,7 +33,7 @@ eco-rev$(1)-$(2)-synth: eco-rev$(1)-source platform
 eco-rev$(1)-$(2): eco-rev$(1)-$(2)-synth $(call eco_base_target,$(1),$(2)) \
   $(if $(filter egu,$(2)),$(foreach p,$(PARTITIONS),$(call eco_view_target,$(1),$(p))))
 	@$(STAGE) $(call eco_build,$(1),$(2))/eco.stamp $(call eco_build,$(1),$(2))/final.gds -- \
-	  eco/physical.tcl eco/netlist.tcl $(call flow_inputs,$(2)) $(call eco_base,$(1),$(2))/$(if $(filter 1,$(1)),final,eco).stamp \
+	  eco/physical.tcl eco/netlist.tcl flow/reroute.tcl flow/extract.tcl $(call flow_inputs,$(2)) $(call eco_base,$(1),$(2))/$(if $(filter 1,$(1)),final,eco).stamp \
 	  $(call eco_build,$(1),$(2))/1_synth.stamp \
 	  $(if $(filter egu,$(2)),$(foreach p,$(PARTITIONS),$(call eco_view,$(1),$(p))/abstract.stamp)) -- \
 	  env LEVEL=$(2) REVISION=$(1) START=$(call eco_base,$(1),$(2))/final.odb BUILD_DIR=$(call eco_build,$(1),$(2)) \

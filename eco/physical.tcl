@@ -1,5 +1,6 @@
 source flow/common.tcl
 source eco/netlist.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 interp recursionlimit {} 20000
 
@@ -48,18 +49,7 @@ set db [ord::get_db]
 
 # each net's pins and each cell's master and place before the change: the nets whose pins changed,
 # or whose cells moved or changed size, are routed again
-proc net_pins {net} {
-  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+set pins_before [pin_snapshot]
 set masters_before [dict create]
 set cells_before 0
 foreach inst [$block getInsts] {
@@ -834,93 +824,15 @@ set full_route 0
 set markers 0
 set route_report $out/reports/route_drc.rpt
 if {$changes} {
-  # routing: the wires of every net whose pins changed or moved go, and the router takes them anew;
-  # M5 is closed along the macros' pin edges as in the detailed routing stage (flow/detail_route.tcl)
-  # The edits were made before the router's incremental window opened, so each changed net has one
-  # pin taken off and put back inside it, which tells the router to route that net again.
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      dict set touched_nets $name 1
-    }
+  # routing: the wires of every net whose pins changed or moved go, and the router takes them
+  # anew (flow/reroute.tcl)
+  foreach name [changed_nets $pins_before $masters_before $locations] {
+    dict set touched_nets $name 1
   }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set touched_nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  global_route -start_incremental
-  set destroyed 0
-  foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
-
-
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set depth [expr {round(0.4 * $dbu)}]
-  set strips {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set edges {}
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-      set pin [$iterm getBBox]
-      set gaps [list [expr {[$pin xMin] - [$box xMin]}] [expr {[$box xMax] - [$pin xMax]}] \
-        [expr {[$pin yMin] - [$box yMin]}] [expr {[$box yMax] - [$pin yMax]}]]
-      lappend edges [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-    }
-    foreach edge [lsort -unique $edges] {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      switch $edge {
-        0 { set x1 [expr {$x0 + $depth}] }
-        1 { set x0 [expr {$x1 - $depth}] }
-        2 { set y1 [expr {$y0 + $depth}] }
-        3 { set y0 [expr {$y1 - $depth}] }
-      }
-      lappend strips [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
-    }
-  }
-
-  # the router can stop on a pin without an access point (DRT-1231) on nets that the change did not
-  # touch: every signal net then loses its wires, the guides staying, and the router starts again
-  set route_report $out/reports/route_drc.rpt
-  set full_route 0
-  if {[catch {detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1} message]} {
-    utl::warn FLW 128 "detailed routing stopped ($message); every signal net is routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-    }
-    set full_route 1
-    detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1
-  }
-  foreach strip $strips {
-    odb::dbObstruction_destroy $strip
-  }
-  set markers 0
-  if {[file exists $route_report]} {
-    set handle [open $route_report]
-    set markers [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-  }
+  set routing [route_again [dict keys $touched_nets] $route_report $out/reports/congestion.rpt]
+  set destroyed [dict get $routing destroyed]
+  set full_route [dict get $routing full_route]
+  set markers [dict get $routing markers]
 
   # fill and supplies as in the finish stage
   set fillers {}

@@ -5,7 +5,7 @@
 ROUTE_THREADS ?= 4
 run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
 
-.PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route $(level)-route_fix $(level)-eco \
+.PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route $(level)-route_fix $(level)-eco $(level)-eco_route \
   $(level)-route $(level)-final $(level)-image) $(foreach level,$(PARTITIONS),$(level)-abstract)
 
 define backend_rules
@@ -34,9 +34,16 @@ $(1)-eco: $(1)-route_fix
 	  $(call flow_inputs,$(1)) build/$(1)/13_route_fix.stamp -- $(call run_openroad,$(1)) flow/eco.tcl
 	@cat build/$(1)/reports/eco.txt
 
-$(1)-final: $(1)-eco
+# buffers and sizes for the slew, setup and hold misses that swaps leave, on the extracted routed
+# database, with the touched nets routed again (flow/eco_route.tcl)
+$(1)-eco_route: $(1)-eco
+	@$(STAGE) build/$(1)/15_eco_route.stamp build/$(1)/15_eco_route.odb -- flow/eco_route.tcl flow/reroute.tcl flow/extract.tcl \
+	  $(call flow_inputs,$(1)) build/$(1)/14_eco.stamp -- $(call run_router,$(1)) flow/eco_route.tcl
+	@cat build/$(1)/reports/eco_route.txt
+
+$(1)-final: $(1)-eco_route
 	@$(STAGE) build/$(1)/final.stamp build/$(1)/final.gds -- flow/finish.tcl \
-	  $(call flow_inputs,$(1)) build/$(1)/14_eco.stamp -- $(call run_openroad,$(1)) flow/finish.tcl
+	  $(call flow_inputs,$(1)) build/$(1)/15_eco_route.stamp -- $(call run_openroad,$(1)) flow/finish.tcl
 	@cat build/$(1)/reports/final_summary.txt
 
 # layout picture for the run records

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 14_eco
+load_stage 15_eco_route
 
 # fill every row, then tie the new supply pins; the filler placer matches each gap's
 # threshold-voltage implant (DPL-0050 with LVT fillers alone), so every flavour is offered

@@ -1,0 +1,319 @@
+source flow/common.tcl
+source flow/reroute.tcl
+set ::clock_tree_built 1
+
+# cells inserted and sized on the routed database, then the nets they touch routed again. The
+# resizer and the explicit edits all run before the global router's incremental window opens
+# and with the parasitics of the placement as the source for what they change: on this database
+# the resizer's swaps went through the global router's callbacks and stopped a run (signal 11 in
+# grt::GlobalRouter::addDirtyNet, flow/eco.tcl), and a buffer-and-reroute trial that let the
+# router take every net anew (run 25) was stopped.
+extract_spef $build/14_eco.odb $build/eco_route.spef
+load_stage 14_eco
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the extracted parasitics on every net, then the placement's estimate for each net that an edit
+# makes or changes: estimate first, so that the estimate is the resizer's source, then the SPEF
+# over it, each corner on its own
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_route.spef
+}
+
+# margins against sign-off's own extraction and 5% OCV: 10% below the kit's 320 ps slew limit,
+# 5 ps of setup at SS and of hold at SS and FF
+set slew_limit 320.0
+set slew_target 288.0
+set setup_margin 5.0
+set hold_margin 5.0
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+
+# pins over a slew limit at SS as {pin slew}, worst first; the limit is set on the design, which
+# also covers the partitions' pins at the top, whose views carry none
+proc slew_pins {limit} {
+  set_max_transition $limit [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -scenes ss
+  set text [utl::redirectStringEnd]
+  set_max_transition $::slew_limit [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
+      lappend pins [list $name $slew]
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+      utl::error FLW 140 "slew report: unparsed line: $line"
+    }
+  }
+  return [lsort -real -decreasing -index 1 $pins]
+}
+
+# setup at SS and hold at SS and FF in mode func; slew at SS with the case on scan_en lifted, as
+# sign-off's electrical check sees the test enables
+proc figures {} {
+  global ss ff slew_limit
+  set pins [slew_pins $slew_limit]
+  set_case_analysis 0 [get_ports scan_en]
+  set result [dict create \
+    setup [expr {1e12 * [sta::worst_slack_scene $ss max]}] \
+    setup_total [expr {1e9 * [sta::total_negative_slack_scene_cmd $ss max]}] \
+    hold_ss [expr {1e12 * [sta::worst_slack_scene $ss min]}] \
+    hold_ff [expr {1e12 * [sta::worst_slack_scene $ff min]}] \
+    hold_total [expr {1e9 * [sta::total_negative_slack_scene_cmd $ff min]}] \
+    slew_pins [llength $pins] \
+    slew_worst [expr {[llength $pins] ? [lindex $pins 0 1] : 0.0}]]
+  unset_case_analysis [get_ports scan_en]
+  return $result
+}
+proc figures_line {values} {
+  return [format "setup %.1f ps (TNS %.2f ns) at SS, hold %.1f ps at SS and %.1f ps (TNS %.2f ns) at FF, %d pins over the slew limit at SS (worst %.1f ps)" \
+    {*}[lmap key {setup setup_total hold_ss hold_ff hold_total slew_pins slew_worst} {dict get $values $key}]]
+}
+
+unset_case_analysis [get_ports scan_en]
+set before [figures]
+utl::info FLW 141 "before: [figures_line $before]"
+
+# what the edits are measured against
+set pins_before [pin_snapshot]
+set masters_before [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+# slew: each net with a pin over the target, clock nets aside, gets its loads split into groups
+# of at most group_size by halving the longer side of their bounding box, each group behind a
+# buffer at its centre. A net of fewer loads, whose wire is what is slow, gets one buffer for all
+# of them, halfway between the driver and the loads where they lie beyond reach, and its driver
+# one size up where the family has one.
+set group_size 12
+set reach [expr {30.0 * $dbu}]
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 $half-1] $size] [load_groups [lrange $sorted $half end] $size]]
+}
+proc buffer_for {count} {
+  if {$count <= 4} {
+    return BUFx2_ASAP7_75t_L
+  } elseif {$count <= 8} {
+    return BUFx4f_ASAP7_75t_L
+  }
+  return BUFx6f_ASAP7_75t_L
+}
+# the next larger cell of the same function and threshold voltage, by area, among the cells
+# that mapping may use
+proc larger_cell {master} {
+  global dont_use_cells
+  if {![regexp {^(.+?)(xp\d+|x\d+(p\d+)?f?)_ASAP7_75t_(L|R|SL)$} $master -> stem size fraction vt]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${stem}(xp\\d+|x\\d+(p\\d+)?f?)_ASAP7_75t_${vt}\$" $name]} continue
+    if {[lsearch -exact [lmap pattern $dont_use_cells {string match $pattern $name}] 1] >= 0} continue
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+
+set slew_nets [dict create]
+foreach entry [slew_pins $slew_target] {
+  set name [lindex $entry 0]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    utl::error FLW 142 "slew report names $name, neither a pin nor a port"
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  dict set slew_nets [$net getName] $net
+}
+set slew_buffers 0
+set slew_sizes 0
+set slew_skipped 0
+set buffer_count 0
+dict for {name net} $slew_nets {
+  set driver [$net getFirstOutput]
+  set loads {}
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+    lappend loads [list $iterm {*}[iterm_centre $iterm]]
+  }
+  if {$driver eq "NULL" || $clocked || ![llength $loads]} {
+    incr slew_skipped
+    continue
+  }
+  lassign [iterm_centre $driver] driver_x driver_y
+  foreach group [load_groups $loads $group_size] {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {[llength $loads] <= $group_size && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set load_pins {}
+    foreach load $group {
+      set iterm [lindex $load 0]
+      lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    incr buffer_count
+    insert_buffer -buffer_cell [buffer_for [llength $group]] -load_pins $load_pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_route_slew$buffer_count -net_name eco_route_slew_net$buffer_count
+    incr slew_buffers
+  }
+  if {[llength $loads] <= $group_size} {
+    set inst [$driver getInst]
+    set larger [larger_cell [[$inst getMaster] getName]]
+    if {$larger ne "" && ![string match ICG* $larger]} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+      incr slew_sizes
+    }
+  }
+}
+utl::info FLW 143 "slew: [dict size $slew_nets] nets over $slew_target ps, $slew_buffers buffers, $slew_sizes drivers one size up, $slew_skipped nets left (clock pins or no driver)"
+
+# setup at SS: sizes, threshold voltages and buffers on the failing paths. Buffer removal would
+# take the hold buffers away again.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal \
+  -max_utilization 80
+
+# hold at SS and FF, keeping the setup margin; what the repair leaves (RSZ-0064) gets one
+# buffer at the endpoint where setup allows it, at most 200 endpoints a pass and three passes
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 80} message]} {
+  utl::warn FLW 144 "hold repair stopped: $message"
+}
+set hold_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    dict set endpoints [get_full_name $pin] $pin
+  }
+  set count 0
+  dict for {name pin} $endpoints {
+    if {$count >= 200 || [get_property $pin slack_max] < $setup_margin + 20.0} continue
+    incr hold_buffers
+    incr count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_route_hold$hold_buffers -net_name eco_route_hold_net$hold_buffers
+  }
+  utl::info FLW 145 "hold pass $pass: [dict size $endpoints] endpoints under the margin, $count buffers"
+  if {$count == 0} break
+}
+unset_case_analysis [get_ports scan_en]
+
+# legalisation of the new and resized cells alone: every other cell is LOCKED meanwhile
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]
+      && [vt_family [dict get $masters_before $name]] ne [vt_family [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+dict for {name location} $locations {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+
+# routing of the nets whose pins changed or whose cells moved or changed footprint
+set nets [changed_nets $pins_before $masters_before $locations 1]
+set route_report $build/reports/eco_route_drc.rpt
+set routing [route_again $nets $route_report $build/reports/eco_route_congestion.rpt]
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+save_stage 15_eco_route
+
+# the figures after the change, extracted again from the saved database
+extract_spef $build/15_eco_route.odb $build/eco_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_route.spef
+}
+set after [figures]
+utl::info FLW 146 "after: [figures_line $after]"
+file delete $build/eco_route.spef
+
+set added_masters [dict create]
+foreach inst $added {
+  dict incr added_masters [[$inst getMaster] getName]
+}
+set report [open $build/reports/eco_route.txt w]
+puts $report [format "%-34s %8d" "nets over $slew_target ps slew" [dict size $slew_nets]]
+puts $report [format "%-34s %8d" "slew buffers" $slew_buffers]
+puts $report [format "%-34s %8d" "slew drivers one size up" $slew_sizes]
+puts $report [format "%-34s %8d" "hold buffers at endpoints" $hold_buffers]
+puts $report [format "%-34s %8d" "cells added" [llength $added]]
+puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
+puts $report [format "%-34s %8d" "cells moved" $moved]
+puts $report [format "%-34s %8d" "nets rerouted" [llength $nets]]
+puts $report [format "%-34s %8d" "nets with wires removed" [dict get $routing destroyed]]
+puts $report [format "%-34s %8d" "nets added after DRT-1231" [dict get $routing added]]
+puts $report [format "%-34s %8d%s" "router markers" [dict get $routing markers] \
+  [expr {[dict get $routing full_route] ? " (every net routed again)" : ""}]]
+puts $report "before: [figures_line $before]"
+puts $report "after:  [figures_line $after]"
+puts $report "margins: slew $slew_target ps, setup $setup_margin ps, hold $hold_margin ps"
+puts $report "\ncells added by master"
+dict for {master count} $added_masters {
+  puts $report [format "  %-28s %4d" $master $count]
+}
+close $report
+
+if {[dict get $routing markers] > 0} {
+  utl::error FLW 147 "[dict get $routing markers] routing markers left; see $route_report"
+}

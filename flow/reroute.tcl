@@ -1,0 +1,192 @@
+# changes on a routed database: extraction, the nets that changed, incremental routing
+
+# extraction drops the router's patches from the database in memory, so it runs in a session of
+# its own that writes the SPEF and nothing else (run 35's first ECO on the bank lost 7 M2 patches
+# from a database saved after it)
+proc extract_spef {odb spef} {
+  exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit -threads $::env(NUM_THREADS) \
+    flow/extract.tcl >@ stdout 2>@ stderr
+}
+
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# every signal net's pins by name
+proc pin_snapshot {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [net_pins $net]
+  }
+  return $pins
+}
+
+# a master without its threshold-voltage suffix: cells of one family share footprint and pins
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
+  return $family
+}
+
+# signal nets whose pins changed since pins_before, and the nets of every cell that moved or
+# changed master since masters_before and locations; a swap within the same footprint in place
+# keeps its wires when vt_swaps_stay is set
+proc changed_nets {pins_before masters_before locations {vt_swaps_stay 0}} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set names $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+      set before [dict get $masters_before $name]
+      if {$before eq $master} continue
+      if {$vt_swaps_stay && [vt_family $before] eq [vt_family $master]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set names [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# M5 closed 0.4 um deep along each macro edge with signal pins, as in the detailed routing stage
+# (flow/detail_route.tcl); returns the obstructions
+proc macro_pin_strips {} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set depth [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set gaps [list [expr {[$pin xMin] - [$box xMin]}] [expr {[$box xMax] - [$pin xMax]}] \
+        [expr {[$pin yMin] - [$box yMin]}] [expr {[$box yMax] - [$pin yMax]}]]
+      lappend edges [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    }
+    foreach edge [lsort -unique $edges] {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      switch $edge {
+        0 { set x1 [expr {$x0 + $depth}] }
+        1 { set x0 [expr {$x1 - $depth}] }
+        2 { set y1 [expr {$y0 + $depth}] }
+        3 { set y0 [expr {$y1 - $depth}] }
+      }
+      lappend strips [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
+    }
+  }
+  return $strips
+}
+
+proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set handle [open $path]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $markers
+}
+
+# signal nets of the pins that the router's DRT-1231 lines name (a pin without an access point)
+proc access_point_nets {log} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
+    foreach token [regexp -all -inline {[^\s(),']+} $line] {
+      set net "NULL"
+      if {[regexp {^(.+)/([^/]+)$} $token -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "NULL"} {
+        set net [$block findNet $token]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# the named nets lose their wires and are routed again, globally inside the router's incremental
+# window and then in detail. The edits were made before the window opened, so each net has one
+# pin taken off and put back inside it, which tells the global router to route that net again.
+# When the detailed router stops on a pin without an access point (DRT-1231) on nets that were
+# not touched, those nets lose their wires too and the router runs again; on any other stop, or a
+# second one, every signal net loses its wires, keeping its guides.
+# Returns a dict: destroyed (nets whose wires went), added (nets taken on after a stop),
+# full_route (every net routed again), markers.
+proc route_again {names route_report congestion_report} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $congestion_report
+
+  set strips [macro_pin_strips]
+  set added 0
+  set full_route 0
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$full_route} {
+      utl::error FLW 130 "detailed routing stopped again after every net was routed anew: $message"
+    }
+    set stranded [access_point_nets $log]
+    if {$attempt == 1 && [llength $stranded]} {
+      utl::warn FLW 131 "detailed routing stopped ($message); [llength $stranded] nets named by DRT-1231 lose their wires as well"
+      foreach net $stranded {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr added
+        }
+      }
+    } else {
+      utl::warn FLW 128 "detailed routing stopped ($message); every signal net is routed again"
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+      }
+      set full_route 1
+    }
+  }
+  foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+  }
+  return [dict create destroyed $destroyed added $added full_route $full_route \
+    markers [count_markers $route_report]]
+}
