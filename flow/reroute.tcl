@@ -110,6 +110,7 @@ proc access_point_nets {log} {
   set nets [dict create]
   foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
     foreach token [regexp -all -inline {[^\s(),']+} $line] {
+      set token [string trimright $token .:]
       set net "NULL"
       if {[regexp {^(.+)/([^/]+)$} $token -> inst_name pin]} {
         set inst [$block findInst $inst_name]
