@@ -30,8 +30,11 @@ set hold_margin 5.0
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 
-# pins over a slew limit at SS as {pin slew}, worst first; the limit is set on the design, which
-# also covers the partitions' pins at the top, whose views carry none
+# pins over a slew limit at SS as {pin slew}, worst first, clock nets aside; the limit is set on
+# the design, which also covers the partitions' pins at the top, whose views carry none. With the
+# case on scan_en lifted the clock gates pass their test enables' slew on to their clock outputs
+# (1,335.7 ps on the bank's leaves), which sign-off does not see, so pins of clock nets are left
+# out of the count.
 proc slew_pins {limit} {
   set_max_transition $limit [current_design]
   utl::redirectStringBegin
@@ -41,6 +44,15 @@ proc slew_pins {limit} {
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        utl::error FLW 142 "slew report names $name, neither a pin nor a port"
+      }
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
       lappend pins [list $name $slew]
     } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
       utl::error FLW 140 "slew report: unparsed line: $line"
@@ -67,7 +79,7 @@ proc figures {} {
   return $result
 }
 proc figures_line {values} {
-  return [format "setup %.1f ps (TNS %.2f ns) at SS, hold %.1f ps at SS and %.1f ps (TNS %.2f ns) at FF, %d pins over the slew limit at SS (worst %.1f ps)" \
+  return [format "setup %.1f ps (TNS %.2f ns) at SS, hold %.1f ps at SS and %.1f ps (TNS %.2f ns) at FF, %d pins of signal nets over the slew limit at SS (worst %.1f ps)" \
     {*}[lmap key {setup setup_total hold_ss hold_ff hold_total slew_pins slew_worst} {dict get $values $key}]]
 }
 
@@ -139,17 +151,14 @@ proc larger_cell {master} {
 
 set slew_nets [dict create]
 foreach entry [slew_pins $slew_target] {
-  set name [lindex $entry 0]
-  set pin [get_pins -quiet $name]
+  set pin [get_pins -quiet [lindex $entry 0]]
   if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    utl::error FLW 142 "slew report names $name, neither a pin nor a port"
+    set pin [get_ports [lindex $entry 0]]
   }
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  dict set slew_nets [$net getName] $net
+  if {$net ne "NULL"} {
+    dict set slew_nets [$net getName] $net
+  }
 }
 set slew_buffers 0
 set slew_sizes 0
