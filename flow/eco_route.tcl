@@ -30,6 +30,20 @@ set hold_margin 5.0
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 
+# the database net of a pin or port that a report names: the database keeps the brackets of
+# net names escaped, so a net is found from its pin, never by its name
+proc named_net {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [[sta::sta_to_db_pin $pin] getNet]
+  }
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    utl::error FLW 142 "slew report names $name, neither a pin nor a port"
+  }
+  return [[sta::sta_to_db_port $port] getNet]
+}
+
 # pins over a slew limit at SS as {pin slew}, worst first, clock nets aside; the limit is set on
 # the design, which also covers the partitions' pins at the top, whose views carry none. With the
 # case on scan_en lifted the clock gates pass their test enables' slew on to their clock outputs
@@ -44,14 +58,7 @@ proc slew_pins {limit} {
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-      }
-      if {$pin eq ""} {
-        utl::error FLW 142 "slew report names $name, neither a pin nor a port"
-      }
-      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      set net [named_net $name]
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
       lappend pins [list $name $slew]
     } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
@@ -151,11 +158,7 @@ proc larger_cell {master} {
 
 set slew_nets [dict create]
 foreach entry [slew_pins $slew_target] {
-  set pin [get_pins -quiet [lindex $entry 0]]
-  if {$pin eq ""} {
-    set pin [get_ports [lindex $entry 0]]
-  }
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set net [named_net [lindex $entry 0]]
   if {$net ne "NULL"} {
     dict set slew_nets [$net getName] $net
   }
