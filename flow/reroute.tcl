@@ -135,18 +135,32 @@ proc access_point_nets {log} {
 # When the detailed router stops on a pin without an access point (DRT-1231) on nets that were
 # not touched, those nets lose their wires too and the router runs again; on any other stop, or a
 # second one, every signal net loses its wires, keeping its guides.
-# Returns a dict: destroyed (nets whose wires went), added (nets taken on after a stop),
-# full_route (every net routed again), markers.
+# Returns a dict: destroyed (nets whose wires went), remade (new nets made again inside the
+# window), added (nets taken on after a stop), full_route (every net routed again), markers.
 proc route_again {names route_report congestion_report} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set destroyed 0
+  set remade 0
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
+    }
+    # a net made before the window opened has no guides, and the global router leaves it out
+    # (the engine's 135 new nets stayed open in the first trial): its pins move to a net made
+    # inside the window, which then takes its name
+    if {![llength [$net getGuides]] && ![llength [$net getBTerms]] && [llength [$net getITerms]] > 1} {
+      set fresh [odb::dbNet_create $block "eco_remade_net[incr remade]"]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+      }
+      odb::dbNet_destroy $net
+      $fresh rename $name
+      continue
     }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
@@ -188,6 +202,6 @@ proc route_again {names route_report congestion_report} {
   foreach strip $strips {
     odb::dbObstruction_destroy $strip
   }
-  return [dict create destroyed $destroyed added $added full_route $full_route \
+  return [dict create destroyed $destroyed remade $remade added $added full_route $full_route \
     markers [count_markers $route_report]]
 }
