@@ -44,11 +44,9 @@ proc named_net {name} {
   return [[sta::sta_to_db_port $port] getNet]
 }
 
-# pins over a slew limit at SS as {pin slew}, worst first, clock nets aside; the limit is set on
-# the design, which also covers the partitions' pins at the top, whose views carry none. With the
-# case on scan_en lifted the clock gates pass their test enables' slew on to their clock outputs
-# (1,335.7 ps on the bank's leaves), which sign-off does not see, so pins of clock nets are left
-# out of the count.
+# pins over a slew limit at SS as {pin slew}, worst first, clock nets aside as in the repair; the
+# limit is set on the design, which also covers the partitions' pins at the top, whose views
+# carry none
 proc slew_pins {limit} {
   set_max_transition $limit [current_design]
   utl::redirectStringBegin
