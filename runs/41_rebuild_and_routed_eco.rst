@@ -1,0 +1,131 @@
+================================================================
+Run 41: every level rebuilt, and an ECO stage with routing
+================================================================
+
+The build folder was lost with the machine, so every level was built again from the RTL with
+the committed scripts: the partitions at 5 threads side by side, the top at 8. Run 40, the top's
+first build with the register tree balanced by delay (``top_leaves_balance`` in
+``flow/clock_top.tcl``) and the denser M6 and M7 grid, was cut off in its global route by the
+same loss; its clock-tree figures are given with the top below.
+
+The partitions
+==============
+
+The bank's stages repeated run 39c to the figure: 1,928 hold buffers after the tree, 62 at the
+global route (setup -10.4 ps, hold +2.8 ps), no router marker after 5 iterations, and the
+ECO's swaps took setup from -74.6 ps to -6.8 ps and hold from -5.0 ps to -0.2 ps with 20 slew
+pins left. Detailed routing took 63 minutes beside the engine's (run 39c: 28 minutes alone).
+
+The engine's constraints changed after run 39b, when its memory inputs took the measured
+budget of 320 ps, so its build differs from run 39b from synthesis on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at SS, hold at FF)
+     - Run 39b
+     - Run 41
+   * - clock tree, after repair
+     - not recorded
+     - setup +0.1 ps, hold +4.7 ps, 2,862 hold buffers
+   * - global route, after repair
+     - 1,064 hold buffers
+     - 1,024 hold buffers; hold +10.0 ps after its repair, -50.2 ps after the last full route
+   * - ECO swaps
+     - setup -41.5 to -14.5 ps, hold -6.5 to +0.2 ps
+     - setup -52.6 to +2.9 ps, hold -40.7 to -32.8 ps (TNS -0.45 ns), 25 to 6 slew pins
+   * - own tree at SS
+     - 317.8 to 466.9 ps
+     - 320.0 to 490.0 ps
+
+The engine's hold misses lie between flops of the input and parking queues, flop to flop. On
+the worst path (``u_in/u_queue/u_entries/g_entry[0].value[29]`` to ``u_in/u_queue/head_data[29]``,
+-32.8 ps at FF) the capturing flop is clocked 101 ps after the launching one, and 90 ps of that is
+the wire from ``clkbuf_4_9__f_clk`` to the leaf buffer ``clkbuf_leaf_59_clk`` (48 fF on the
+parent net). The leaf regrouping moved that leaf away from its parent, as it did at the top
+before run 39; the partitions' flow does not move parents after it.
+
+The ECO stage
+=============
+
+``15_eco_route`` (``flow/eco_route.tcl``) runs on the extracted routed database after the
+swaps. With the case on ``scan_en`` lifted, each signal net with a pin over 288 ps at SS (10%
+under the kit's limit) gets its loads split into groups of at most 12 behind buffers, or one
+buffer and a larger driver where the wire is what is slow. Then ``repair_timing`` repairs setup
+with 5 ps of margin and hold with 5 ps at SS and FF. Only new and resized cells are legalized,
+and only the nets whose pins changed are routed again. Its trials on copies of the ``14_eco``
+databases found three faults before the committed version:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - script replaced while its run was going
+     - the run read the rest of the new file from the old offset and stopped on a broken line;
+       a stage script is only replaced whole while a run uses it
+   * - nets looked up by STA's name
+     - the database keeps the brackets of net names escaped, so every bus bit was missed and
+       the engine's write-data nets stayed at 396.7 ps; nets are now found from their pins
+   * - new nets made before the router's incremental window
+     - 0 markers, but sign-off's lvs found the engine's 135 new nets open, since the global
+       router leaves out nets it did not see made and the detailed router had no guides for
+       them; each new net is now made again inside the window
+
+The committed stage on run 41's partitions (5 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, extracted)
+     - ``egu_bank`` before
+     - ``egu_bank`` after
+     - ``egu_engine`` before
+     - ``egu_engine`` after
+   * - setup at SS
+     - -6.8 ps
+     - -2.7 ps
+     - +2.9 ps
+     - ENGINE_SETUP
+   * - hold at SS, FF
+     - +4.6 ps, -0.2 ps
+     - +9.0 ps, +3.9 ps
+     - +0.3 ps, -32.8 ps
+     - ENGINE_HOLD
+   * - signal-net pins over 320 ps at SS, case on ``scan_en`` lifted
+     - 84 (worst 1,335.7 ps)
+     - 0
+     - 6 (worst 396.7 ps)
+     - ENGINE_SLEW
+   * - nets over 288 ps, slew buffers, drivers sized up
+     - 22, 57, 10
+     -
+     - 20, 34, 6
+     -
+   * - hold buffers
+     - 217
+     -
+     - ENGINE_HOLDBUF
+     -
+   * - cells added, resized, moved
+     - 274, 16, 5
+     -
+     - ENGINE_CELLS
+     -
+   * - nets routed again, markers
+     - 528, 0 after 17 iterations
+     -
+     - ENGINE_NETS
+     -
+   * - placed cells
+     - 49,054
+     - 49,328
+     - 51,937
+     - ENGINE_PLACED
+
+The bank's count before the stage (84 pins) includes pins that sign-off's electrical check does
+not report (run 39c: 20 pins, worst 344.5 ps); which pins make the difference was not looked
+into. The engine's incremental detailed route stopped twice with DRT-1231, on the test enables
+``u_in/park_address[2]`` and then ``u_mem/weight_row_q[29]`` of scan flops whose nets the stage
+had not touched. After the first stop the named net lost its wires as well; after the second
+every signal net was routed again, as the stage does on a second stop.
