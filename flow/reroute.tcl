@@ -133,8 +133,10 @@ proc access_point_nets {log} {
 # window and then in detail. The edits were made before the window opened, so each net has one
 # pin taken off and put back inside it, which tells the global router to route that net again.
 # When the detailed router stops on a pin without an access point (DRT-1231) on nets that were
-# not touched, those nets lose their wires too and the router runs again; on any other stop, or a
-# second one, every signal net loses its wires, keeping its guides.
+# not touched, those nets lose their wires too and the router runs again, up to eight times; on
+# any other stop every signal net loses its wires, keeping its guides. The engine stopped twice
+# in run 41, and after the full route that a second stop then brought it was left at 149 markers
+# after 30 iterations.
 # Returns a dict: destroyed (nets whose wires went), remade (new nets made again inside the
 # window), added (nets taken on after a stop), full_route (every net routed again), markers.
 proc route_again {names route_report congestion_report} {
@@ -182,7 +184,7 @@ proc route_again {names route_report congestion_report} {
       utl::error FLW 130 "detailed routing stopped again after every net was routed anew: $message"
     }
     set stranded [access_point_nets $log]
-    if {$attempt == 1 && [llength $stranded]} {
+    if {$attempt <= 8 && [llength $stranded]} {
       utl::warn FLW 131 "detailed routing stopped ($message); [llength $stranded] nets named by DRT-1231 lose their wires as well"
       foreach net $stranded {
         if {[$net getWire] ne "NULL"} {
