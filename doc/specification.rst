@@ -466,14 +466,14 @@ the copies as ordinary sinks and each copy drives a short net (``flow/clock_leav
      - Earliest
      - Latest
      - Spread
-   * - ``egu_bank``, own tree (run 39c)
+   * - ``egu_bank``, own tree (runs 39c and 41)
      - 326.5 ps
      - 423.6 ps
      - 97.1 ps (run 39a: 96.6 ps, run 38: 123 ps)
-   * - ``egu_engine``, own tree (run 39a)
-     - 317.8 ps
-     - 466.9 ps
-     - 149.1 ps (run 38: 162 ps)
+   * - ``egu_engine``, own tree (run 41)
+     - 320.0 ps
+     - 490.0 ps
+     - 170.0 ps (run 39a: 149.1 ps, run 38: 162 ps)
 
 Neither partition meets 350 ps at its latest flop. The top's own flops, with its clock gates
 cloned as well, reach about 690 ps on the placement's estimate, and the trunk delays the
@@ -482,6 +482,15 @@ partitions' flops are brought to 682 ps, so the insertion over all levels is 795
 latest sink, 196 ps over the 600 ps target, with 224.8 ps of skew (run 39, flat). Without the
 top's gate copies its flops were at 606 ps on the placement's estimate, but its hold repair
 stopped at the buffer limit (7,024 buffers, -92 ps) against 474 buffers and +4.8 ps with them.
+
+From run 41 the top's register tree is balanced by delay once the tree stands. Walking down from
+``clk``, each node gets as many BUFx4f delay buffers (about 21 ps each) ahead of its clock input
+as the gap between the 90% quantile of the flops' arrivals and the latest flop below it allows
+(``top_leaves_balance`` in ``flow/clock_top.tcl``). On the placement's estimate this took the
+top's flops from 608.1 to 824.0 ps to 714.0 to 823.8 ps with 353 buffers, 80% of them within
+19 ps, and hold repair after the tree needed 521 buffers. The partitions' flops are delayed to
+the top's mean by the trunk (12 buffers). The latest sink is not moved, so insertion over all
+levels stays above 800 ps.
 
 Power plan
 ==========
