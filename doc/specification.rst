@@ -487,7 +487,7 @@ From run 41 the top's register tree is balanced by delay once the tree stands. W
 ``clk``, each node gets as many BUFx4f delay buffers (about 21 ps each) ahead of its clock input
 as the gap between the 90% quantile of the flops' arrivals and the latest flop below it allows
 (``top_leaves_balance`` in ``flow/clock_top.tcl``). On the placement's estimate this took the
-top's flops from 608.1 to 824.0 ps to 714.0 to 823.8 ps with 353 buffers, 80% of them within
+top's flops from 608.1 to 824.0 ps to 714.0 to 823.8 ps with 353 buffers, the middle 80% within
 19 ps, and hold repair after the tree needed 521 buffers. The partitions' flops are delayed to
 the top's mean by the trunk (12 buffers). The latest sink is not moved, so insertion over all
 levels stays above 800 ps.
