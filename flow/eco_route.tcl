@@ -323,8 +323,17 @@ puts $report "\ncells added by master"
 dict for {master count} $added_masters {
   puts $report [format "  %-28s %4d" $master $count]
 }
-close $report
 
+# a route left with markers is withdrawn, and the swaps' database goes on to the finish stage
+# unchanged, so the level keeps the misses that the stage found. The engine's route ended at 149
+# markers around its new slew buffers in run 41, the same count after a full route and after
+# three incremental ones.
 if {[dict get $routing markers] > 0} {
-  utl::error FLW 147 "[dict get $routing markers] routing markers left; see $route_report"
+  puts $report "\nwithdrawn: [dict get $routing markers] routing markers left (see $route_report);\
+    15_eco_route is the 14_eco database unchanged"
+  close $report
+  file copy -force $build/14_eco.odb $build/15_eco_route.odb
+  utl::warn FLW 147 "[dict get $routing markers] routing markers left; the stage's changes are withdrawn"
+} else {
+  close $report
 }

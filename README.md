@@ -45,21 +45,15 @@ says so; the top has not had a full sign-off run since run 38.
 
 The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a later RTL change needs
 a reason from a report, a review finding or a failing test, and the specification lists each
-one (the top's scan chain links, commit `7c4b13e`). The design is **not signed off**.
+one (the top's scan chain links, commit `7c4b13e`). The design as a whole is **not signed off**.
 
-Run 39 rebuilt every level from the RTL on a new machine. Synthesis now keeps each flop's RTL
-name, and the bank's rtl check partners every register and SRAM input. Clock gates are cloned by
-location, one copy a cluster of about 12 sinks, which keeps every clock pin of the engine within
-the 60 ps slew limit. The engine's sign-off run ends **SIGNOFF OPEN** with 26 checks passed,
-open on 6 slew pins; its setup miss behind `mem_wr_ready` (-15.0 ps) was against a budget of
-750 ps, and with the 320 ps measured in run 39's flat timing (the specification's "Measured
-budgets") a run limited to slack reads setup met. The bank's run ends
-**SIGNOFF FAIL** with 26 checks passed: setup -1.9 ps at one input into a gate copy's enable,
-hold -1.7 ps at one input and 20 slew pins, nearly all gate copies' test enables. The top was
-routed with no marker on the rebuilt partitions, with its own clock gates cloned as well; its
-tree spreads its flops from 529 to 834 ps, and the flow's final report reads setup -62.2 ps and
-hold -27.2 ps. Its full sign-off run has not been repeated since run 38 (SIGNOFF FAIL). Open
-items with their figures are listed in `signoff/pending`.
+Run 41 rebuilt every level from the RTL with the committed scripts, and added an ECO stage on
+the routed database (`flow/eco_route.tcl`): with the case on `scan_en` lifted it buffers the
+nets over 288 ps of slew, repairs setup and hold with 5 ps of margin on the extracted
+parasitics, legalizes only the new cells and routes only the nets it touched. The bank came
+out of it with setup +2.2 ps and hold +4.5 ps in sign-off and no pin over the slew limit, and
+**`egu_bank` is signed off: SIGNOFF PASS with 28 checks passed** (commit `a723952`, run 41).
+ENGINE_STATUS TOP_STATUS Open items with their figures are listed in `signoff/pending`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Neither
