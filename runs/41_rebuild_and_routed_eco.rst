@@ -86,17 +86,17 @@ The committed stage on run 41's partitions (5 threads):
      - -6.8 ps
      - -2.7 ps
      - +2.9 ps
-     - ENGINE_SETUP
+     - +6.2 ps
    * - hold at SS, FF
      - +4.6 ps, -0.2 ps
      - +9.0 ps, +3.9 ps
      - +0.3 ps, -32.8 ps
-     - ENGINE_HOLD
+     - +7.4 ps, +3.6 ps
    * - signal-net pins over 320 ps at SS, case on ``scan_en`` lifted
      - 84 (worst 1,335.7 ps)
      - 0
      - 6 (worst 396.7 ps)
-     - ENGINE_SLEW
+     - 0
    * - nets over 288 ps, slew buffers, drivers sized up
      - 22, 57, 10
      -
@@ -105,30 +105,38 @@ The committed stage on run 41's partitions (5 threads):
    * - hold buffers
      - 217
      -
-     - ENGINE_HOLDBUF
+     - +7.4 ps, +3.6 psBUF
      -
    * - cells added, resized, moved
      - 274, 16, 5
      -
-     - ENGINE_CELLS
+     - 135, 7, 1
      -
    * - nets routed again, markers
      - 528, 0 after 17 iterations
      -
-     - ENGINE_NETS
+     - 258, 149 after three routes
      -
    * - placed cells
      - 49,054
      - 49,328
      - 51,937
-     - ENGINE_PLACED
+     - withdrawn (51,937 kept)
+
+The engine's changes were withdrawn: its route stopped twice on DRT-1231 and then stayed at 149
+markers (79 shorts, 28 metal spacings, 22 end-of-line keep-outs among them) from its 8th
+iteration to its 30th, around the new slew buffers and the write-data nets at the parking
+queue's SRAM. A full route of every signal net in an earlier try of the same stage also ended at
+149. The stage now withdraws a route that leaves markers and passes the swaps' database on
+unchanged (commit ``27000e5``, not run yet), which is what the engine's final database is.
 
 The bank's count before the stage (84 pins) includes pins that sign-off's electrical check does
 not report (run 39c: 20 pins, worst 344.5 ps); which pins make the difference was not looked
 into. The engine's incremental detailed route stopped twice with DRT-1231, on the test enables
 ``u_in/park_address[2]`` and then ``u_mem/weight_row_q[29]`` of scan flops whose nets the stage
-had not touched. After the first stop the named net lost its wires as well; after the second
-every signal net was routed again, as the stage does on a second stop.
+had not touched. In the first try a second stop had every signal net routed again; with the
+retry limit raised (commit ``2427c80``) each stop took only the named net, and the third route ran
+its 30 iterations.
 
 The bank's sign-off
 ===================

@@ -343,7 +343,16 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - 0
      - 0 markers
      - 7,731.1 (all cells)
-ENGINE_ROW
+   * - `41 <41_rebuild_and_routed_eco.rst>`_
+     - ``egu_engine`` rebuilt under the measured memory budget; the ECO stage's route ended at
+       149 markers and was withdrawn
+     - GDS, views
+     - +2.9 (flow)
+     - 0
+     - -32.8 (flow)
+     - 0
+     - 0 markers
+     - 8,716.7 (all cells)
 TOP_ROW
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired

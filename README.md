@@ -53,7 +53,11 @@ nets over 288 ps of slew, repairs setup and hold with 5 ps of margin on the extr
 parasitics, legalizes only the new cells and routes only the nets it touched. The bank came
 out of it with setup +2.2 ps and hold +4.5 ps in sign-off and no pin over the slew limit, and
 **`egu_bank` is signed off: SIGNOFF PASS with 28 checks passed** (commit `a723952`, run 41).
-ENGINE_STATUS TOP_STATUS Open items with their figures are listed in `signoff/pending`.
+The engine's stage reached setup +6.2 ps, hold +3.6 ps at FF and no slew pin on its own
+extraction, but its incremental route ended at 149 markers around the new slew buffers, so its
+changes are withdrawn and the engine keeps the database of its swaps (flow: setup +2.9 ps, hold
+-32.8 ps at FF between its queue flops, where a leaf buffer lies 90 ps of wire from its parent,
+and 6 slew pins). TOP_STATUS Open items with their figures are listed in `signoff/pending`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Neither
