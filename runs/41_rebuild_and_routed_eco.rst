@@ -200,3 +200,58 @@ repair took 918 buffers and about 95 minutes to reach +10.0 ps (run 39: 63 buffe
 After the slew repair (99 buffers) and the last route, the stage ended at setup -140.5 ps (TNS
 -3.78 ns), hold -19.9 ps and 203 overflow (M4 112, M2 45, M6 34; run 39: 147, M4 85, M6 39,
 M2 21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, later stages
+     - Run 39
+     - Run 41
+   * - detailed route
+     - 0 markers after 7 iterations (33 min at 6 threads)
+     - 0 markers after 4 iterations (85 min at 8 threads beside the partitions' runs)
+   * - ECO swaps (flow's figures)
+     - setup -201.3 to -62.2 ps, hold -35.1 to -27.2 ps, 7 slew pins
+     - setup -104.5 to -49.2 ps (TNS -0.19 ns), hold -16.7 to -13.0 ps (TNS -0.62 ns), 9 slew
+       pins (worst 331.2 ps, 8 of them test enables of receiver 1's entry gates)
+   * - final
+     - 36,970 cells, 6,762.7 um²
+     - 40,102 cells, 7,017.1 um²
+   * - top's flops at SS, extracted
+     - 529 to 834 ps
+     - 542.9 to 851.6 ps (308.6 ps)
+
+The balance holds on the placement's estimate only. After routing the top's flops spread almost
+as widely as in run 39, and hold repair on the routed estimate needed 918 buffers where the
+tree stage had needed 521. Which clock nets the routed estimate slows was not analysed. The top
+ran the flow's chain as it stood when it started, without the ECO stage with routing, which was
+committed while it ran. Its sign-off reads the bank's views after that stage.
+
+Sign-off of the engine and the top
+==================================
+
+``signoff run signoff/egu_engine.toml --record -j 4`` on the engine's final database (its swaps,
+the ECO stage withdrawn): setup passes at every corner; slack fails on hold, -32.8 ps at FF at 21
+of 23,025 endpoints and -12.0 ps at TT at 14, the queue paths above, which had no row (added);
+electrical fails on 6 pins at SS (worst 396.7 ps at ``u_out/u_write_port/_1801_/B``) and 4 at TT
+and FF, whose rows named SS only (widened). lvs, equiv, crossings, power and the rest that had
+ended by this landing passed.
+
+``signoff run signoff/egu.toml --only slack,clocks,electrical,ir -j 6`` on the top's final
+database with the bank's views after the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 39
+     - Run 41
+   * - setup at SS
+     - -62.2 ps at 27 endpoints
+     - -49.2 ps at 11 (0.19 ns in all), the same send-gate enables of port 3
+   * - hold at FF
+     - -31.8 ps at 385 endpoints
+     - -9.0 ps at 12 (52 ps in all), scan links in the ring registers; TT -3.7 ps at 3
+   * - signal slew
+     - 7 pins, worst 623.7 ps
+     - 1 pin at SS (331.2 ps), 8 at FF (325.6 ps, receiver 1's entry gates' test enables)

@@ -353,7 +353,15 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - 0
      - 0 markers
      - 8,716.7 (all cells)
-TOP_ROW
+   * - `41 <41_rebuild_and_routed_eco.rst>`_
+     - ``egu`` on run 41's partition views, register tree balanced by delay
+     - GDS (sign-off run limited to slack, clocks, electrical and ir)
+     - -49.2
+     - -0.19
+     - -9.0
+     - 203
+     - 0 markers
+     - 7,017.1 (all cells)
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output

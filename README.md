@@ -21,15 +21,15 @@ The routed top level (493.248 x 244.88 um, run 39, M8 and M9 left out), written 
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). The bank, engine and top figures are
-from run 39 (every level rebuilt from the RTL with flop names kept and clock gates cloned by
-location; the bank from run 39c, the engine from run 39b) and their sign-off runs where the row
-says so; the top has not had a full sign-off run since run 38.
+Figures name the run that made them (records in `runs/`). Timing figures are from run 41 (every
+level rebuilt from the RTL with the committed scripts, the bank through the ECO stage with
+routing) and its sign-off runs: full runs for the bank and the engine, and for the top a run
+limited to slack, clocks, electrical and ir. Other rows name their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | engine met with the memory inputs' measured budget of 320 ps (-15.0 ps at 87 endpoints against the former 750 ps); bank -1.9 ps at 1 endpoint (an input into a clock gate copy's enable); top -62.2 ps in the flow's final report (run 38's sign-off: -40.5 ps) | sign-off of runs 39b and 39c; top flow of run 39 |
-| hold at FF, uncertainty 8 ps | engine met; bank -1.7 ps at SS at 1 endpoint (an input against its earliest budget); top -27.2 ps at FF in the flow's final report (run 38's sign-off: -111.3 ps at 1,113 endpoints) | sign-off of runs 39b and 39c; top flow of run 39 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met (+2.2 ps, run 41, SIGNOFF PASS); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -49.2 ps at 11 endpoints (sign-off limited to slack, clocks, electrical and ir) | sign-off runs of run 41 |
+| hold at FF, uncertainty 8 ps | bank met (+4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops; top -9.0 ps at FF at 12 endpoints (scan links) | sign-off runs of run 41 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,054 bank, 51,952 engine, 36,970 top (10,593 of them hold buffers), 285,138 over all levels | run 39 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -57,7 +57,11 @@ The engine's stage reached setup +6.2 ps, hold +3.6 ps at FF and no slew pin on 
 extraction, but its incremental route ended at 149 markers around the new slew buffers, so its
 changes are withdrawn and the engine keeps the database of its swaps (flow: setup +2.9 ps, hold
 -32.8 ps at FF between its queue flops, where a leaf buffer lies 90 ps of wire from its parent,
-and 6 slew pins). TOP_STATUS Open items with their figures are listed in `signoff/pending`.
+and 6 slew pins). The top was rebuilt on the partitions' views before that stage, with its register
+tree balanced by delay after the tree builder; routed with no marker, its sign-off run limited to
+slack, clocks, electrical and ir reads setup -49.2 ps at 11 endpoints and hold -9.0 ps at FF at
+12 (run 39: -62.2 ps and -31.8 ps at 385), and its full sign-off run has not been repeated since
+run 38. Open items with their figures are listed in `signoff/pending`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Neither
