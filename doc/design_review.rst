@@ -203,6 +203,16 @@ request port into the top's memory request skid (finding 15; run 38: 485 endpoin
 After the top's clock tree its own flops spread from 529 to 834 ps at SS, so the boundary
 registers are not yet within 20 ps of each other.
 
+Run 41 closes finding 9 for the top's own grid and leaves findings 10 and 15 open. With the M7
+straps every 5.4 um, the M6 straps 0.416 um wide and the bump array aligned on the engine's
+centre, the top's sign-off IR check, again in a run limited to slack, clocks, electrical and ir,
+read 1.62% on VSS and 0.93% on VDD against 2%; the sum of the engine's and the top's drops, which
+reads both full sign-off reports, did not run. The top's global route ended at 203 overflow (M4
+112, M2 45, M6 34) with no marker after detailed routing. The flat-timing script at FF found no
+endpoint across a partition port short of hold (+11.1 ps, setup +7.8 ps), but after routing the
+top's flops spread from 543 to 852 ps at SS, so the boundary registers are still not within 20
+ps of each other.
+
 Second review
 =============
 
