@@ -14,8 +14,8 @@ and the engine partition `egu_engine`, with 18 SRAMs in all.
 
 ![Routed top level, egu, with the four banks and the engine as hardened partitions](runs/egu_routed.png)
 
-The routed top level (493.248 x 244.88 um, run 39, M8 and M9 left out), written by
-`make egu-image`; the routed engine and bank (runs 39b and 39c) are in `runs/egu_engine_routed.png` and
+The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written by
+`make egu-image`; the routed engine (run 39b) and bank (run 41) are in `runs/egu_engine_routed.png` and
 `runs/egu_bank_routed.png`, the placed top level of an earlier run in `runs/egu_placed.png`
 (`make picture`).
 
@@ -31,14 +31,14 @@ limited to slack, clocks, electrical and ir. Other rows name their run.
 | 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met (+2.2 ps, run 41, SIGNOFF PASS); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -49.2 ps at 11 endpoints (sign-off limited to slack, clocks, electrical and ir) | sign-off runs of run 41 |
 | hold at FF, uncertainty 8 ps | bank met (+4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops; top -9.0 ps at FF at 12 endpoints (scan links) | sign-off runs of run 41 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,054 bank, 51,952 engine, 36,970 top (10,593 of them hold buffers), 285,138 over all levels | run 39 |
+| about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,328 bank, 51,937 engine, 40,102 top, 289,351 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 41 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | 4.69% over all levels by copies (`scripts/checks/slvt_share.py`; run 38: 5.62%) | run 39 |
+| SLVT at most 32% of cells | 4.43% over all levels by copies (`scripts/checks/slvt_share.py`; run 39: 4.69%) | run 41 |
 | outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 38 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included; `scripts/checks/start_utilization.py`) | run 36 |
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 38 |
-| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps (run 39c), engine 317.8 to 466.9 ps (run 39a); the top's flops 529 to 834 ps after its tree, the partitions delayed to 682 ps to meet them; over all levels flat: clk 795.9 ps and 224.8 ps of skew (`scripts/checks/clock_tree.py`; run 38: 789.3 ps and 264.1 ps) | run 39 |
-| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 39); sign-off ir: bank and engine pass (runs 39b, 39c); top VSS 2.70% at the engine's centre against its 2% (run 39's limited sign-off run; run 38: 2.53%, VDD 1.75%); summed VSS 3.37% for the engine and the top against 3% (run 38; not run on run 39, as it reads the top's full sign-off report) | runs 38, 39 |
+| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 320.0 to 490.0 ps; the top's flops 542.9 to 851.6 ps after routing, with its tree balanced by delay on the placement's estimate; over all levels flat: clk 851.6 ps and 235.7 ps of skew (`scripts/checks/clock_tree.py`; run 39: 795.9 ps and 224.8 ps, run 38: 789.3 ps and 264.1 ps) | run 41 |
+| partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 41); sign-off ir: bank and engine pass (run 41); top VSS 1.62% and VDD 0.93% against its 2% (run 41's limited sign-off run; run 39: 2.70%); the sum for the engine and the top was not run on run 41, as it reads the top's full sign-off report (run 38: 3.37% against 3%) | run 41 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
 ## Status
@@ -111,7 +111,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the CI checks (`scripts/ci.sh`); ends with `ci: N passed, N failed` |
 | `make egu_bank-place`, `make egu_engine-place`, `make egu-place` | synthesis to timing repair after placement for one level |
-| `make egu_bank-final`, `make egu_engine-final`, `make egu-final` | clock tree, routing, the SLVT-swap ECO, fill, extraction and GDS of a level; the top first writes the partitions' abstracts |
+| `make egu_bank-final`, `make egu_engine-final`, `make egu-final` | clock tree, routing, the SLVT-swap ECO, the ECO with routing (buffers and repair on the extracted routed database), fill, extraction and GDS of a level; the top first writes the partitions' abstracts |
 | `make signoff` | every level to GDS, `signoff run` on each, the own scripts and the scan shift simulations |
 | `make signoff-checks` | the own scripts alone, on what is built |
 | `make views`, `make LEVEL-views` | the hand-off views of the levels into `build/views/LEVEL/` (the integration notes, "Hand-off views") |
