@@ -255,3 +255,15 @@ database with the bank's views after the ECO stage:
    * - signal slew
      - 7 pins, worst 623.7 ps
      - 1 pin at SS (331.2 ps), 8 at FF (325.6 ps, receiver 1's entry gates' test enables)
+   * - port-register skew at SS
+     - 123.2 ps at 254 registers
+     - 67.0 ps at 216 (against 55.5 ps)
+   * - clock-pin slew at TT
+     - 100.7 ps at 2 pins
+     - 97.3 ps at 2
+   * - IR
+     - VSS 2.70%
+     - VSS 1.62%, VDD 0.93% (pass)
+
+The run ends SIGNOFF FAIL only on ir, whose VSS row matched nothing (removed), and open on the
+rest. The top's full sign-off run, and with it levels and the summed IR, did not run.
