@@ -234,8 +234,8 @@ Sign-off of the engine and the top
 the ECO stage withdrawn): setup passes at every corner; slack fails on hold, -32.8 ps at FF at 21
 of 23,025 endpoints and -12.0 ps at TT at 14, the queue paths above, which had no row (added);
 electrical fails on 6 pins at SS (worst 396.7 ps at ``u_out/u_write_port/_1801_/B``) and 4 at TT
-and FF, whose rows named SS only (widened). lvs, equiv, crossings, power and the rest that had
-ended by this landing passed.
+and FF, whose rows named SS only (widened). It ends **SIGNOFF FAIL** with 26 checks passed, lvs,
+drc, equiv, gatesim, mutants, coverage, crossings, power (26.27 mW) and ir among them.
 
 ``signoff run signoff/egu.toml --only slack,clocks,electrical,ir -j 6`` on the top's final
 database with the bank's views after the ECO stage:

@@ -346,7 +346,7 @@ Area is the cell area of the level's own cells, taps included, without macros or
    * - `41 <41_rebuild_and_routed_eco.rst>`_
      - ``egu_engine`` rebuilt under the measured memory budget; the ECO stage's route ended at
        149 markers and was withdrawn
-     - GDS, views
+     - GDS, views, full sign-off run: SIGNOFF FAIL
      - +2.9 (flow)
      - 0
      - -32.8 (flow)
@@ -368,5 +368,5 @@ after the tree. Runs 20 to 23 started from the placements of run 07, before the 
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the sign-off runs of run 41 for the bank, of run 39 for the engine and of run 38 for the top; the top's run 34 wrote no figures (its run was
+has the sign-off runs of run 41 for the bank and the engine and of run 38 for the top; the top's run 34 wrote no figures (its run was
 cut off).

@@ -41,18 +41,20 @@ egu_bank,wire_length_um,552089
 egu_engine,bench_aligned2_cycles,34
 egu_engine,bench_aligned_cycles,76
 egu_engine,bench_drain_stream_cycles,23
+egu_engine,bench_local_beside_new_cycles,211
+egu_engine,bench_local_beside_open_cycles,211
 egu_engine,bench_row_cycles,64
 egu_engine,bench_state_to_write,99
 egu_engine,bench_stream_idle_cycles,23
-egu_engine,cell_area_um2,8639.69
+egu_engine,cell_area_um2,8634.22
 egu_engine,core_area_um2,17942
 egu_engine,die_area_um2,18571
 egu_engine,excepted_endpoints,0
 egu_engine,exceptions,2
-egu_engine,hold_slack_ns,0.000235
+egu_engine,hold_slack_ns,-0.032829
 egu_engine,period_ns,1.111
-egu_engine,power_mw,26.3208
-egu_engine,setup_slack_ns,-0.015007
+egu_engine,power_mw,26.2658
+egu_engine,setup_slack_ns,0.002909
 egu_engine,synth_cells,41266
 egu_engine,timed_endpoints,46858
-egu_engine,wire_length_um,429670
+egu_engine,wire_length_um,429973
