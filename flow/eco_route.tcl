@@ -44,13 +44,14 @@ proc named_net {name} {
   return [[sta::sta_to_db_port $port] getNet]
 }
 
-# pins over a slew limit at SS as {pin slew}, worst first, clock nets aside as in the repair; the
-# limit is set on the design, which also covers the partitions' pins at the top, whose views
-# carry none
+# pins over a slew limit at the worst corner as {pin slew}, worst first, clock nets aside as in
+# the repair; the limit is set on the design, which also covers the partitions' pins at the top,
+# whose views carry none. Every corner counts: the top's run 41 had 8 test enables over the limit
+# at FF alone.
 proc slew_pins {limit} {
   set_max_transition $limit [current_design]
   utl::redirectStringBegin
-  report_check_types -max_slew -violators -scenes ss
+  report_check_types -max_slew -violators
   set text [utl::redirectStringEnd]
   set_max_transition $::slew_limit [current_design]
   set pins {}
@@ -66,8 +67,8 @@ proc slew_pins {limit} {
   return [lsort -real -decreasing -index 1 $pins]
 }
 
-# setup at SS and hold at SS and FF in mode func; slew at SS with the case on scan_en lifted, as
-# sign-off's electrical check sees the test enables
+# setup at SS and hold at SS and FF in mode func; slew at every corner with the case on scan_en
+# lifted, as sign-off's electrical check sees the test enables
 proc figures {} {
   global ss ff slew_limit
   set pins [slew_pins $slew_limit]
@@ -84,7 +85,7 @@ proc figures {} {
   return $result
 }
 proc figures_line {values} {
-  return [format "setup %.1f ps (TNS %.2f ns) at SS, hold %.1f ps at SS and %.1f ps (TNS %.2f ns) at FF, %d pins of signal nets over the slew limit at SS (worst %.1f ps)" \
+  return [format "setup %.1f ps (TNS %.2f ns) at SS, hold %.1f ps at SS and %.1f ps (TNS %.2f ns) at FF, %d pins of signal nets over the slew limit (worst %.1f ps)" \
     {*}[lmap key {setup setup_total hold_ss hold_ff hold_total slew_pins slew_worst} {dict get $values $key}]]
 }
 
@@ -266,12 +267,27 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
-set_placement_padding -global -left 0 -right 0
+# The new cells take the placement's padding of one site on each side (flow/detail_place.tcl)
+# and stay out of a band 4 um wide beside each macro edge with signal pins, whose pins the router
+# reaches on M4 from outside. Legalised with no padding and no band in run 41, the engine's new
+# cells filled the one-site gaps between its cells, its slew buffers lay 1.2 um from its parking
+# SRAMs' pins, and its route stayed at 149 markers around them.
+set pin_band 4.0
+set bands [macro_pin_bands $pin_band]
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach band $bands {
+  odb::dbBlockage_destroy $band
+}
+set_placement_padding -global -left 0 -right 0
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set banded [llength [in_pin_bands $added $pin_band]]
+if {$banded} {
+  utl::warn FLW 148 "$banded new cells lie in the ${pin_band} um band beside a macro's pins"
+}
 set moved 0
 dict for {name location} $locations {
   set inst [$block findInst $name]
@@ -310,6 +326,7 @@ puts $report [format "%-34s %8d" "hold buffers at endpoints" $hold_buffers]
 puts $report [format "%-34s %8d" "cells added" [llength $added]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-34s %8d" "cells moved" $moved]
+puts $report [format "%-34s %8d" "new cells in macro pin bands" $banded]
 puts $report [format "%-34s %8d" "nets rerouted" [llength $nets]]
 puts $report [format "%-34s %8d" "nets with wires removed" [dict get $routing destroyed]]
 puts $report [format "%-34s %8d" "new nets made again for the router" [dict get $routing remade]]

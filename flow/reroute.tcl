@@ -62,6 +62,40 @@ proc changed_nets {pins_before masters_before locations {vt_swaps_stay 0}} {
   return [dict keys $names]
 }
 
+# each macro edge that carries signal pins, as {xMin yMin xMax yMax edge} with the macro's box
+# and the edge 0 west, 1 east, 2 south, 3 north
+proc macro_pin_edges {} {
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set sides {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set gaps [list [expr {[$pin xMin] - [$box xMin]}] [expr {[$box xMax] - [$pin xMax]}] \
+        [expr {[$pin yMin] - [$box yMin]}] [expr {[$box yMax] - [$pin yMax]}]]
+      lappend sides [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    }
+    foreach side [lsort -unique $sides] {
+      lappend edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $side]
+    }
+  }
+  return $edges
+}
+
+# the box depth (database units) deep along an edge of macro_pin_edges, inside the macro where
+# depth is positive and outside it where negative
+proc edge_box {edge depth} {
+  lassign $edge x0 y0 x1 y1 side
+  switch $side {
+    0 { return [list [expr {min($x0, $x0 + $depth)}] $y0 [expr {max($x0, $x0 + $depth)}] $y1] }
+    1 { return [list [expr {min($x1, $x1 - $depth)}] $y0 [expr {max($x1, $x1 - $depth)}] $y1] }
+    2 { return [list $x0 [expr {min($y0, $y0 + $depth)}] $x1 [expr {max($y0, $y0 + $depth)}]] }
+    3 { return [list $x0 [expr {min($y1, $y1 - $depth)}] $x1 [expr {max($y1, $y1 - $depth)}]] }
+  }
+}
+
 # M5 closed 0.4 um deep along each macro edge with signal pins, as in the detailed routing stage
 # (flow/detail_route.tcl); returns the obstructions
 proc macro_pin_strips {} {
@@ -69,29 +103,40 @@ proc macro_pin_strips {} {
   set m5 [[ord::get_db_tech] findLayer M5]
   set depth [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
   set strips {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set edges {}
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-      set pin [$iterm getBBox]
-      set gaps [list [expr {[$pin xMin] - [$box xMin]}] [expr {[$box xMax] - [$pin xMax]}] \
-        [expr {[$pin yMin] - [$box yMin]}] [expr {[$box yMax] - [$pin yMax]}]]
-      lappend edges [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-    }
-    foreach edge [lsort -unique $edges] {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      switch $edge {
-        0 { set x1 [expr {$x0 + $depth}] }
-        1 { set x0 [expr {$x1 - $depth}] }
-        2 { set y1 [expr {$y0 + $depth}] }
-        3 { set y0 [expr {$y1 - $depth}] }
-      }
-      lappend strips [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
-    }
+  foreach edge [macro_pin_edges] {
+    lappend strips [odb::dbObstruction_create $block $m5 {*}[edge_box $edge $depth]]
   }
   return $strips
+}
+
+# hard placement blockages width um wide outside each macro edge with signal pins, for a
+# legalisation of new cells; returns the blockages
+proc macro_pin_bands {width} {
+  set block [ord::get_db_block]
+  set depth [expr {-round($width * [$block getDbUnitsPerMicron])}]
+  set bands {}
+  foreach edge [macro_pin_edges] {
+    lappend bands [odb::dbBlockage_create $block {*}[edge_box $edge $depth]]
+  }
+  return $bands
+}
+
+# the instances of a list whose box reaches into a band of macro_pin_bands
+proc in_pin_bands {insts width} {
+  set depth [expr {-round($width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set boxes [lmap edge [macro_pin_edges] {edge_box $edge $depth}]
+  set inside {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach band $boxes {
+      lassign $band x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend inside $inst
+        break
+      }
+    }
+  }
+  return $inside
 }
 
 proc count_markers {path} {
