@@ -720,8 +720,15 @@ if {$changes} {
       $inst setPlacementStatus LOCKED
     }
   }
-  set_placement_padding -global -left 0 -right 0
+  # with the placement's one-site padding and out of the bands beside macro pins, as in the ECO
+  # stage with routing (flow/eco_route.tcl)
+  set bands [macro_pin_bands 4.0]
+  set_placement_padding -global -left 1 -right 1
   detailed_placement
+  foreach band $bands {
+    odb::dbBlockage_destroy $band
+  }
+  set_placement_padding -global -left 0 -right 0
   foreach inst $statuses {
     $inst setPlacementStatus PLACED
   }
