@@ -91,12 +91,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the admission reserve changes gates of the admission logic only, and ports, pins, outline and the clock tree stay as routed"
 
 # the late changes' bounds: at most 150 cells added over the bank and the top of a revision
-# (their sum is scripts/checks/eco_cells.py's), and at most 1% of the 48,039 cells of the
-# bank's final database (run 38) moved
+# (their sum is scripts/checks/eco_cells.py's), and at most 1% of the 49,328 cells of the
+# bank's final database (run 41) moved
 [[goal]]
 figure = "cells_added"
 max = 150
 
 [[goal]]
 figure = "cells_moved"
-max = 480
+max = 493

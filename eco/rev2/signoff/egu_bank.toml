@@ -91,12 +91,12 @@ except = ["overflow*"]
 reason = "the overflow flag adds gates at the adders' outputs and one flop, overflow, which joins an existing clock leaf as a new sink of the clock tree"
 
 # the late changes' bounds: at most 150 cells added over the bank and the top of a revision
-# (their sum is scripts/checks/eco_cells.py's), and at most 1% of the 48,039 cells of the
-# bank's final database (run 38) moved
+# (their sum is scripts/checks/eco_cells.py's), and at most 1% of the 49,328 cells of the
+# bank's final database (run 41) moved
 [[goal]]
 figure = "cells_added"
 max = 150
 
 [[goal]]
 figure = "cells_moved"
-max = 480
+max = 493
