@@ -259,7 +259,7 @@ Every instance of every row completes when the senders keep these rules:
    t+1, and send their contributions in that order. A sender starts a contribution to a row only
    while that row is among the first W rows of its owner bank, in that order and over all steps,
    whose broadcast has not been received, with W = 16 in this revision (the table size less the
-   admission reserve, 14 in revision 1).
+   admission reserve, 14 in revisions 1 and 2).
 
 The plan's weaker form of rule 2 (step t+2 only after the broadcast of step t) is not enough.
 When port 0 alone contributes to a row in step t and both ports in step t+1, port 1 can open the
@@ -302,7 +302,7 @@ A queue head is admissible when both hold:
 
 - Its row is OPEN in the table with the same parity and either the beat is not 0 or fewer than
   count contributions have started; or its row is not in the table, the beat is 0 and more than
-  ``RESERVE`` entries are free (``RESERVE`` = 0 in this revision, 2 in revision 1).
+  ``RESERVE`` entries are free (``RESERVE`` = 0 in this revision, 2 in revisions 1 and 2).
 - Its address {slot, beat} matches no beat in stages R, A1 or A2, whose sums do not exist yet.
 
 Among admissible heads the pick is round robin over the ports, starting after the port picked
