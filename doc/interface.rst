@@ -666,8 +666,10 @@ ring or a core reset. The drain, the forwards in R and the hold do not change it
    * - ``spare_in[3:1]``
      - ignored
 
-A sum that sets the flag at the edge at which ``spare_in[0]`` would clear it leaves the flag
-set. The engine's spare ports are unchanged.
+A sum written at the edge at which ``spare_in[0]`` clears the flag leaves the flag set, so a set
+and a clear in the same cycle give a set flag. A set at any earlier edge is cleared with the flag,
+also one that no read of ``FLAG`` has shown yet, so such a set can go unseen. The engine's spare
+ports are unchanged.
 
 Overflow registers
 ------------------
@@ -682,47 +684,54 @@ Revision 2 uses the two addresses that the `Register map`_ reserves.
      - Bits
      - Field
      - Access
+     - Reset
      - Meaning
    * - 0x04
      - ``OVERFLOW``
      - 3:0
      - ``FLAG``
      - read
+     - 0 after a core reset, unchanged by a ring reset
      - bit k is the overflow flag of bank k, as seen in the ring domain
    * -
      -
      - 4
      - ``CLEAR_BUSY``
      - read
+     - 0 after a ring reset
      - a clear is in progress
    * -
      -
      - 31:5
      -
      - read
+     - 0
      - zero
    * - 0x05
      - ``OVERFLOW_CLEAR``
      - 3:0
      - ``MASK``
      - write
+     - none
      - a write with bit k set clears the flag of bank k
    * -
      -
      - 31:4
      -
      - write
+     - none
      - ignored
 
 Writes to ``OVERFLOW`` are ignored, and reads of ``OVERFLOW_CLEAR`` return zero. A write to
 ``OVERFLOW_CLEAR`` while ``CLEAR_BUSY`` is set is ignored. A write with a zero mask runs a clear
-that changes no flag. ``FLAG`` has no reset value of its own, because it follows the banks'
-flags through both resets, and ``CLEAR_BUSY`` is zero after both domains have been reset.
+that changes no flag. ``FLAG`` has no reset of its own but follows the banks' flags, and the
+resets of both bits are given under `Resets in revision 2`_. At power-up neither bit is defined
+until both domains have been reset.
 
-Each flag crosses into the ring domain as a level, through a two-flop synchronizer of its own
-that has no reset. The four bits cross independently, so a read can show one bank's change before
-another's. A read executed 3 ``ring_clk`` cycles or more after a flag changes returns the new
-value, and an earlier read can return either value.
+Each flag crosses from its bank's ``spare_out[0]`` into the ring domain as a level, through a
+two-flop synchronizer of its own that has no reset. The four bits cross independently, so a read
+can show one bank's change before another's. A read executed 3 ``ring_clk`` cycles or more
+after a flag changes returns the new value, and an earlier read can return either value.
 
 Clearing a flag
 ---------------
@@ -760,8 +769,9 @@ The core side's part of each phase takes at most four ``clk`` cycles, well withi
    * - ``CLEAR_BUSY`` reads 0, and a write starts the next clear
      - in frames executed at E+6 and later
 
-A flag that a sum sets at the edge of its clear stays set, and a flag set after its clear is set
-again. Either shows in ``FLAG`` 3 ``ring_clk`` cycles after the set at the latest.
+A sum written at the third ``clk`` edge after E or earlier is therefore cleared with the flag, and
+one written at the fifth edge or later leaves it set. One written at the fourth edge can do
+either, because the flag is cleared at the fourth or the fifth edge.
 
 Resets in revision 2
 --------------------
@@ -800,6 +810,9 @@ Where requests meet in the revisions
    * - 2
      - a sum that sets a flag and the clear pulse of that flag in one cycle
      - the flag stays set
+   * - 2
+     - a sum that sets a flag in an earlier cycle than the clear pulse of that flag
+     - the flag is cleared, also when no read has shown the set
    * - 2
      - a write to ``OVERFLOW_CLEAR`` while ``CLEAR_BUSY`` is set
      - ignored
