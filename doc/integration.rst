@@ -348,10 +348,12 @@ Writes to ``OVERFLOW`` are ignored and ``OVERFLOW_CLEAR`` reads zero. A write to
 ``OVERFLOW_CLEAR`` while ``CLEAR_BUSY`` is set is ignored, so software reads ``OVERFLOW`` until
 ``CLEAR_BUSY`` is clear before it writes the next mask. A read returns a flag's new value 3
 ``ring_clk`` cycles after the flag changed. A cleared flag reads clear from 3 ``ring_clk`` cycles
-after the write was executed, and ``CLEAR_BUSY`` reads zero from 6 cycles after it. A core reset
-clears every flag, and a ring reset leaves them as they are. The timing of a clear is given in
-the *Arawana-EGU interface*, section "Clearing a flag". The register layout awaits the
-customer's approval of the register map.
+after the write was executed unless a sum has set it again, and ``CLEAR_BUSY`` reads zero from 6
+cycles after it. A sum that sets the flag at the clear's own ``clk`` edge leaves it set, but one
+that sets it at an earlier edge is cleared with it and is lost, also when no read has shown it
+yet. A core reset clears every flag, and a ring reset leaves them as they are. The timing of a
+clear is given in the *Arawana-EGU interface*, section "Clearing a flag". The register layout
+awaits the customer's approval of the register map.
 
 Known limits
 ============
