@@ -281,7 +281,7 @@ Admission reserve
 -----------------
 
 In revision 1 a bank admits a new row only while three or more of its 16 entries are free, so at
-most 14 rows are open in a bank. For the link team two things change.
+most 14 of them are in use. For the link team two things change.
 
 - Credits can be withheld. A new row's first beat that finds two or fewer entries free waits at
   the head of its port's queue at that bank, and the credit of that beat and of every beat of the
