@@ -102,6 +102,113 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# clock leaves far from their parent
+# A leaf buffer whose input arrives more than 30 ps after its parent's output at SS moves to the
+# parent of the same level that reaches it soonest, counted as that parent's arrival and 0.8 ps
+# an um of distance, where that is 15 ps sooner and within 25 um. The engine's tree hung leaves
+# 72 and 42 ps of wire behind one parent across its parking SRAMs, so that the input queue's
+# head was clocked 101 ps late and missed hold by 32.8 ps at FF (run 41), which took 101 hold
+# buffers in the crowded corner above the SRAMs.
+proc clock_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# the clock port above a buffer through buffers alone, or "" where a gate or no port is above it
+proc buffer_root {inst} {
+  while {1} {
+    set input [buffer_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+}
+
+# leaves: clock buffers that drive no clock buffer, under ungated buffers alone; parents: the
+# buffers that drive them
+set leaves {}
+set parents [dict create]
+foreach inst [$block getInsts] {
+  if {![clock_buffer $inst]} continue
+  set drives_buffer 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [clock_buffer [$iterm getInst]]} {
+      set drives_buffer 1
+      break
+    }
+  }
+  if {$drives_buffer} continue
+  set input [buffer_input $inst]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} continue
+  set root [buffer_root [$driver getInst]]
+  if {$root eq ""} continue
+  lappend leaves [list $inst $input $driver $root]
+  dict set parents $driver $root
+}
+set leaves_moved 0
+foreach leaf $leaves {
+  lassign $leaf inst input driver root
+  set late [expr {[pin_arrival $input] - [pin_arrival $driver]}]
+  if {$late <= 30.0} continue
+  lassign [iterm_centre $input] x y
+  set best ""
+  set best_arrival [expr {[pin_arrival $input] - 15.0}]
+  dict for {output output_root} $parents {
+    if {$output eq $driver || $output_root ne $root} continue
+    lassign [iterm_centre $output] px py
+    set distance [expr {(abs($px - $x) + abs($py - $y)) / $dbu}]
+    if {$distance > 25.0} continue
+    set arrival [expr {[pin_arrival $output] + 0.8 * $distance}]
+    if {$arrival < $best_arrival} {
+      set best $output
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} continue
+  utl::info FLW 149 "clock leaf [$inst getName] moves from [[$driver getInst] getName] ([format %.1f $late] ps of wire at SS) to [[$best getInst] getName]"
+  $input disconnect
+  $input connect [$best getNet]
+  incr leaves_moved
+}
+
+# the estimator refuses nets changed behind its back (EST-0104), so the estimate and the
+# extracted parasitics are read again over the moved leaves' nets
+if {$leaves_moved} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco_route.spef
+  }
+}
+
 # slew: each net with a pin over the target, clock nets aside, gets its loads split into groups
 # of at most group_size by halving the longer side of their bounding box, each group behind a
 # buffer at its centre. A net of fewer loads, whose wire is what is slow, gets one buffer for all
@@ -109,10 +216,6 @@ foreach inst [$block getInsts] {
 # one size up where the family has one.
 set group_size 12
 set reach [expr {30.0 * $dbu}]
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
 proc load_groups {loads size} {
   if {[llength $loads] <= $size} {
     return [list $loads]
@@ -177,7 +280,10 @@ dict for {name net} $slew_nets {
     }
     lappend loads [list $iterm {*}[iterm_centre $iterm]]
   }
-  if {$driver eq "NULL" || $clocked || ![llength $loads]} {
+  # a tie cell's net holds a constant, and a buffer on it only brings its slow edge to a pin that
+  # sign-off times (the top's spare inputs in run 42)
+  if {$driver eq "NULL" || $clocked || ![llength $loads]
+      || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
     incr slew_skipped
     continue
   }
@@ -211,7 +317,7 @@ dict for {name net} $slew_nets {
     }
   }
 }
-utl::info FLW 143 "slew: [dict size $slew_nets] nets over $slew_target ps, $slew_buffers buffers, $slew_sizes drivers one size up, $slew_skipped nets left (clock pins or no driver)"
+utl::info FLW 143 "slew: [dict size $slew_nets] nets over $slew_target ps, $slew_buffers buffers, $slew_sizes drivers one size up, $slew_skipped nets left (clock pins, tie cells or no driver)"
 
 # setup at SS: sizes, threshold voltages and buffers on the failing paths. Buffer removal would
 # take the hold buffers away again.
@@ -320,6 +426,7 @@ foreach inst $added {
 }
 set report [open $build/reports/eco_route.txt w]
 puts $report [format "%-34s %8d" "nets over $slew_target ps slew" [dict size $slew_nets]]
+puts $report [format "%-34s %8d" "clock leaves moved to a nearer parent" $leaves_moved]
 puts $report [format "%-34s %8d" "slew buffers" $slew_buffers]
 puts $report [format "%-34s %8d" "slew drivers one size up" $slew_sizes]
 puts $report [format "%-34s %8d" "hold buffers at endpoints" $hold_buffers]
