@@ -152,8 +152,21 @@ proc buffer_root {inst} {
   }
 }
 
+# a buffer that clocks no register, gate or partition itself
+proc tree_node {inst} {
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # leaves: clock buffers that drive no clock buffer, under ungated buffers alone; parents: the
-# buffers that drive them
+# tree nodes that drive them. Only tree nodes take a leaf, so that no partition's trunk or
+# register leaf gets more load (the top's first trial moved leaves onto the engine's trunk).
 set leaves {}
 set parents [dict create]
 foreach inst [$block getInsts] {
@@ -172,7 +185,9 @@ foreach inst [$block getInsts] {
   set root [buffer_root [$driver getInst]]
   if {$root eq ""} continue
   lappend leaves [list $inst $input $driver $root]
-  dict set parents $driver $root
+  if {[tree_node [$driver getInst]]} {
+    dict set parents $driver $root
+  }
 }
 set leaves_moved 0
 foreach leaf $leaves {
