@@ -109,8 +109,10 @@ proc iterm_centre {iterm} {
 
 # clock leaves far from their parent
 # A leaf buffer whose input arrives more than 30 ps after its parent's output at SS moves to the
-# parent of the same level that reaches it soonest, counted as that parent's arrival and 0.8 ps
-# an um of distance, where that is 15 ps sooner and within 25 um. The engine's tree hung leaves
+# tree node within 25 um that reaches it nearest to 10 ps after its parent's output, counted as
+# that node's arrival and 0.8 ps an um of distance, within 15 ps earlier than that and at least
+# 15 ps sooner than now. A node far earlier in the tree, such as a partition's trunk, would
+# clock the leaf ahead of its neighbours. The engine's tree hung leaves
 # 72 and 42 ps of wire behind one parent across its parking SRAMs, so that the input queue's
 # head was clocked 101 ps late and missed hold by 32.8 ps at FF (run 41), which took 101 hold
 # buffers in the crowded corner above the SRAMs.
@@ -195,17 +197,20 @@ foreach leaf $leaves {
   set late [expr {[pin_arrival $input] - [pin_arrival $driver]}]
   if {$late <= 30.0} continue
   lassign [iterm_centre $input] x y
+  set target [expr {[pin_arrival $driver] + 10.0}]
+  set latest [expr {[pin_arrival $input] - 15.0}]
   set best ""
-  set best_arrival [expr {[pin_arrival $input] - 15.0}]
+  set best_error 1e9
   dict for {output output_root} $parents {
     if {$output eq $driver || $output_root ne $root} continue
     lassign [iterm_centre $output] px py
     set distance [expr {(abs($px - $x) + abs($py - $y)) / $dbu}]
     if {$distance > 25.0} continue
     set arrival [expr {[pin_arrival $output] + 0.8 * $distance}]
-    if {$arrival < $best_arrival} {
+    if {$arrival > $latest || $arrival < $target - 15.0} continue
+    if {abs($arrival - $target) < $best_error} {
       set best $output
-      set best_arrival $arrival
+      set best_error [expr {abs($arrival - $target)}]
     }
   }
   if {$best eq ""} continue
