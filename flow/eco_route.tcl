@@ -458,6 +458,8 @@ puts $report [format "%-34s %8d" "nets rerouted" [llength $nets]]
 puts $report [format "%-34s %8d" "nets with wires removed" [dict get $routing destroyed]]
 puts $report [format "%-34s %8d" "new nets made again for the router" [dict get $routing remade]]
 puts $report [format "%-34s %8d" "nets added after DRT-1231" [dict get $routing added]]
+puts $report [format "%-34s %8d" "nets of markers routed again" [dict get $routing marked]]
+puts $report [format "%-34s %8d" "rounds on markers" [dict get $routing rounds]]
 puts $report [format "%-34s %8d%s" "router markers" [dict get $routing markers] \
   [expr {[dict get $routing full_route] ? " (every net routed again)" : ""}]]
 puts $report "before: [figures_line $before]"

@@ -174,6 +174,27 @@ proc access_point_nets {log} {
   return [dict values $nets]
 }
 
+# signal nets that the markers of a router's report name
+proc marker_nets {path} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $path]} {
+    return {}
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # the named nets lose their wires and are routed again, globally inside the router's incremental
 # window and then in detail. The edits were made before the window opened, so each net has one
 # pin taken off and put back inside it, which tells the global router to route that net again.
@@ -220,11 +241,28 @@ proc route_again {names route_report congestion_report} {
   set strips [macro_pin_strips]
   set added 0
   set full_route 0
+  set rounds 0
+  set marked 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
+    if {!$failed} {
+      # markers that the router's iterations no longer move: the nets they name lose their wires
+      # and it runs again, twice at most (the engine stayed at 51 markers from its 8th iteration
+      # to its 30th in run 42)
+      set stuck [marker_nets $route_report]
+      if {$rounds >= 2 || $full_route || ![llength $stuck]} break
+      incr rounds
+      utl::warn FLW 132 "[count_markers $route_report] routing markers left; the [llength $stuck] signal nets they name lose their wires (round $rounds)"
+      foreach net $stuck {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr marked
+        }
+      }
+      continue
+    }
     if {$full_route} {
       utl::error FLW 130 "detailed routing stopped again after every net was routed anew: $message"
     }
@@ -250,5 +288,5 @@ proc route_again {names route_report congestion_report} {
     odb::dbObstruction_destroy $strip
   }
   return [dict create destroyed $destroyed remade $remade added $added full_route $full_route \
-    markers [count_markers $route_report]]
+    rounds $rounds marked $marked markers [count_markers $route_report]]
 }
