@@ -4,7 +4,7 @@ Runs
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
 runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37, 8 for it in run
-38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in run 41, 5 for the partitions and 8 for the top). Slack is at the SS corner for
+38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 and 42, 5 for the partitions and 8 for the top). Slack is at the SS corner for
 setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
@@ -362,6 +362,24 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - 203
      - 0 markers
      - 7,017.1 (all cells)
+   * - `42 <42_eco_route_clock_leaves.rst>`_
+     - ``egu`` from run 41's swaps database, the ECO stage with routing, 19 clock leaves moved
+     - GDS (sign-off run limited to slack, clocks and electrical)
+     - -5.2
+     - -0.01
+     - -21.2
+     - 203 (run 41's route)
+     - 0 markers
+     - 7,051.8 (all cells)
+   * - `42 <42_eco_route_clock_leaves.rst>`_
+     - ``egu_bank`` revision 1 on the signed-off bank (129 cells added, 166 moved)
+     - GDS, sign-off run in the revision's copy: SIGNOFF FAIL
+     - -235.0
+     - -36.9
+     - +4.5 (flow)
+     - not measured
+     - 0 markers
+     - 7,679.9 (all cells)
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output

@@ -21,15 +21,16 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Timing figures are from run 41 (every
-level rebuilt from the RTL with the committed scripts, the bank through the ECO stage with
-routing) and its sign-off runs: full runs for the bank and the engine, and for the top a run
-limited to slack, clocks, electrical and ir. Other rows name their run.
+Figures name the run that made them (records in `runs/`). Timing figures of the bank and the
+engine are from run 41 (every level rebuilt from the RTL with the committed scripts, the bank
+through the ECO stage with routing) and its full sign-off runs; the top's are from run 42 (its ECO
+stage with routing on run 41's databases) and a sign-off run limited to slack, clocks and
+electrical. Other rows name their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met (+2.2 ps, run 41, SIGNOFF PASS); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -49.2 ps at 11 endpoints (sign-off limited to slack, clocks, electrical and ir) | sign-off runs of run 41 |
-| hold at FF, uncertainty 8 ps | bank met (+4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops; top -9.0 ps at FF at 12 endpoints (scan links) | sign-off runs of run 41 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met (+2.2 ps, run 41, SIGNOFF PASS); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -5.2 ps at 3 endpoints inside receiver 4 (run 42, limited sign-off; run 41: -49.2 ps at 11) | sign-off runs of runs 41 and 42 |
+| hold at FF, uncertainty 8 ps | bank met (+4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops (run 41); top -21.2 ps at FF at 3 endpoints, a scan link in receiver 4 (run 42; run 41: -9.0 ps at 12) | sign-off runs of runs 41 and 42 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,328 bank, 51,937 engine, 40,102 top, 289,351 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 41 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -52,20 +53,27 @@ the routed database (`flow/eco_route.tcl`): with the case on `scan_en` lifted it
 nets over 288 ps of slew, repairs setup and hold with 5 ps of margin on the extracted
 parasitics, legalizes only the new cells and routes only the nets it touched. The bank came
 out of it with setup +2.2 ps and hold +4.5 ps in sign-off and no pin over the slew limit, and
-**`egu_bank` is signed off: SIGNOFF PASS with 28 checks passed** (commit `a723952`, run 41).
-The engine's stage reached setup +6.2 ps, hold +3.6 ps at FF and no slew pin on its own
-extraction, but its incremental route ended at 149 markers around the new slew buffers, so its
-changes are withdrawn and the engine keeps the database of its swaps (flow: setup +2.9 ps, hold
--32.8 ps at FF between its queue flops, where a leaf buffer lies 90 ps of wire from its parent,
-and 6 slew pins). The top was rebuilt on the partitions' views before that stage, with its register
-tree balanced by delay after the tree builder; routed with no marker, its sign-off run limited to
-slack, clocks, electrical and ir reads setup -49.2 ps at 11 endpoints and hold -9.0 ps at FF at
-12 (run 39: -62.2 ps and -31.8 ps at 385), and its full sign-off run has not been repeated since
-run 38. Open items with their figures are listed in `signoff/pending`.
+**`egu_bank` is signed off: SIGNOFF PASS with 28 checks passed** (commit `a723952`, run 41). The
+stage has changed since (run 42), so a `make` runs the bank's stage again.
+
+Run 42 ran the stage again on the engine and the top. It now legalizes new cells with the
+placement's padding and out of a band beside macro pins, moves a clock leaf that hangs far
+behind its parent to a nearer tree node, and sends the nets of markers that the router leaves back
+to it. On the top it routed with no marker and took setup from -49.2 ps to -5.2 ps and the slew
+pins to none, with hold -21.2 ps at FF at 3 endpoints left. On the engine the leaf across the
+parking SRAMs moved and the hold repair halved, but each route ended at markers around the new
+slew buffers at the SRAMs' corners (184, then 51), so its changes are withdrawn and the engine
+keeps the database of its swaps (hold -32.8 ps at FF, 6 slew pins, SIGNOFF FAIL in run 41). The
+top's port-register skew (67 ps against 55.5 ps at SS) and two slow clock pins need its tree
+rebuilt, and its full sign-off run has not been repeated since run 38. Open items with their
+figures are listed in `signoff/pending`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
-`eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Neither
-revision has been built on a routed database through sign-off, and release 1.0 is not tagged.
+`eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision 1
+was applied to the signed-off bank in run 42 (129 cells added, 166 moved, no clock buffer, no
+router marker) and its sign-off run fails: setup misses by 235 ps on the reserve's count of free
+entries, which synthesis keeps a dozen gates deep. Revision 2 and the revisions' top were not
+run, and release 1.0 is not tagged.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
 builds. `make signoff` rebuilds every level to GDS from a clean checkout, runs `signoff run` on
