@@ -100,13 +100,17 @@ default), so that they repeat exactly.
    * - ECO routing
      - ``eco_route.tcl``, ``reroute.tcl``
      - ``15_eco_route.odb``
-     - what the swaps leave, on parasitics extracted in a session of its own: every net with a
-       pin over 288 ps of slew at SS (case on ``scan_en`` lifted, clock nets aside) gets its
-       loads split into groups of at most 12 behind buffers, a net of fewer loads one buffer
-       and its driver one size up; setup repair at SS and hold repair at SS and FF, each with
-       5 ps of margin; the new and resized cells legalised with every other cell locked, and
-       the nets they touch routed again incrementally (``reports/eco_route.txt``); fails if a
-       router marker is left
+     - what the swaps leave, on parasitics extracted in a session of its own. A clock leaf
+       more than 30 ps of wire behind its parent at SS moves to the tree node within 25 um
+       that brings it nearest to 10 ps after its parent. Every net with a pin over 288 ps of
+       slew at any corner (case on ``scan_en`` lifted, clock and tie nets aside) gets its loads
+       split into groups of at most 12 behind buffers, a net of fewer loads one buffer and its
+       driver one size up. Setup is repaired at SS and hold at SS and FF, each with 5 ps of
+       margin. The new and resized cells are legalised with every other cell locked, with a
+       padding of one site and out of a 4 um band beside each macro edge with pins, and the
+       nets they touch are routed again incrementally; markers that the router leaves send
+       their nets back to it twice at most (``reports/eco_route.txt``). A route that still
+       leaves markers is withdrawn, and the swaps' database goes on unchanged
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``
