@@ -192,6 +192,37 @@ built on, so both would run again.
 Revision 2 was not run: its make target first remade revision 1 after ``flow/reroute.tcl``
 changed, and was stopped.
 
+Own checks
+==========
+
+``scripts/checks/run.sh checks`` (``NUM_THREADS=8``) on the final databases after run 42: 8 passed,
+4 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 41
+     - Run 42
+   * - flat timing, setup at SS and hold at FF
+     - -49.2 ps (top), -32.8 ps (engine)
+     - -5.2 ps (top), -32.8 ps (engine)
+   * - flat timing across a partition port
+     - +7.8 ps, +11.1 ps
+     - +7.7 ps, +11.1 ps
+   * - clock tree, clk insertion and skew
+     - 851.6 ps, 235.7 ps
+     - 851.9 ps, 236.1 ps
+   * - placed cells, top
+     - 40,102 (miss)
+     - 40,561 (miss)
+   * - SLVT share, outline and pins, start utilization, channels, scan shifts
+     - pass
+     - pass
+   * - summed IR drop
+     - cannot run
+     - cannot run (no engine report in ``build/signoff``)
+
 Not run
 =======
 

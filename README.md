@@ -32,13 +32,13 @@ electrical. Other rows name their run.
 | 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met (+2.2 ps, run 41, SIGNOFF PASS); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -5.2 ps at 3 endpoints inside receiver 4 (run 42, limited sign-off; run 41: -49.2 ps at 11) | sign-off runs of runs 41 and 42 |
 | hold at FF, uncertainty 8 ps | bank met (+4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops (run 41); top -21.2 ps at FF at 3 endpoints, a scan link in receiver 4 (run 42; run 41: -9.0 ps at 12) | sign-off runs of runs 41 and 42 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,328 bank, 51,937 engine, 40,102 top, 289,351 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 41 |
+| about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,328 bank, 51,937 engine, 40,561 top, 289,810 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 42 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | 4.43% over all levels by copies (`scripts/checks/slvt_share.py`; run 39: 4.69%) | run 41 |
+| SLVT at most 32% of cells | 4.43% over all levels by copies (`scripts/checks/slvt_share.py`; run 39: 4.69%) | runs 41 and 42 |
 | outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 38 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included; `scripts/checks/start_utilization.py`) | run 36 |
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 38 |
-| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 320.0 to 490.0 ps; the top's flops 542.9 to 851.6 ps after routing, with its tree balanced by delay on the placement's estimate; over all levels flat: clk 851.6 ps and 235.7 ps of skew (`scripts/checks/clock_tree.py`; run 39: 795.9 ps and 224.8 ps, run 38: 789.3 ps and 264.1 ps) | run 41 |
+| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 320.0 to 490.0 ps; the top's flops 542.9 to 851.6 ps after routing, with its tree balanced by delay on the placement's estimate; over all levels flat: clk 851.9 ps and 236.1 ps of skew (`scripts/checks/clock_tree.py`, run 42; run 41: 851.6 ps and 235.7 ps, run 39: 795.9 ps and 224.8 ps) | runs 41 and 42 |
 | partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 41); sign-off ir: bank and engine pass (run 41); top VSS 1.62% and VDD 0.93% against its 2% (run 41's limited sign-off run; run 39: 2.70%); the sum for the engine and the top was not run on run 41, as it reads the top's full sign-off report (run 38: 3.37% against 3%) | run 41 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
