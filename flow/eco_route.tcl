@@ -229,6 +229,11 @@ if {$leaves_moved} {
   }
 }
 
+# the level's own clock edits, where it has them
+if {[file exists flow/${level}_eco_route.tcl]} {
+  source flow/${level}_eco_route.tcl
+}
+
 # slew: each net with a pin over the target, clock nets aside, gets its loads split into groups
 # of at most group_size by halving the longer side of their bounding box, each group behind a
 # buffer at its centre. A net of fewer loads, whose wire is what is slow, gets one buffer for all
@@ -293,12 +298,16 @@ dict for {name net} $slew_nets {
   set driver [$net getFirstOutput]
   set loads {}
   set clocked 0
+  set macro_load 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
       set clocked 1
     }
     lappend loads [list $iterm {*}[iterm_centre $iterm]]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_load 1
+    }
   }
   # a tie cell's net holds a constant, and a buffer on it only brings its slow edge to a pin that
   # sign-off times (the top's spare inputs in run 42)
@@ -313,7 +322,10 @@ dict for {name net} $slew_nets {
     set ys [lmap load $group {lindex $load 2}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    if {[llength $loads] <= $group_size && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+    # a buffer beside a macro's pins was legalised at the end of the pin band, and its route to
+    # the pins stayed at markers round the macro's corners (run 42's engine), so a net with a
+    # macro load is buffered halfway from its driver as well
+    if {[llength $loads] <= $group_size && ($macro_load || abs($x - $driver_x) + abs($y - $driver_y) > $reach)} {
       set x [expr {($x + $driver_x) / 2}]
       set y [expr {($y + $driver_y) / 2}]
     }
@@ -351,76 +363,63 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
   utl::warn FLW 144 "hold repair stopped: $message"
 }
 set hold_buffers 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set endpoints [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input"} continue
-    dict set endpoints [get_full_name $pin] $pin
+proc hold_endpoint_buffers {margin} {
+  global hold_buffers setup_margin
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set endpoints [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input"} continue
+      dict set endpoints [get_full_name $pin] $pin
+    }
+    set count 0
+    dict for {name pin} $endpoints {
+      if {$count >= 200 || [get_property $pin slack_max] < $setup_margin + 20.0} continue
+      incr hold_buffers
+      incr count
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_route_hold$hold_buffers -net_name eco_route_hold_net$hold_buffers
+    }
+    utl::info FLW 145 "hold pass $pass: [dict size $endpoints] endpoints under the margin, $count buffers"
+    if {$count == 0} break
   }
-  set count 0
-  dict for {name pin} $endpoints {
-    if {$count >= 200 || [get_property $pin slack_max] < $setup_margin + 20.0} continue
-    incr hold_buffers
-    incr count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-      -buffer_name eco_route_hold$hold_buffers -net_name eco_route_hold_net$hold_buffers
-  }
-  utl::info FLW 145 "hold pass $pass: [dict size $endpoints] endpoints under the margin, $count buffers"
-  if {$count == 0} break
 }
+hold_endpoint_buffers $hold_margin
 unset_case_analysis [get_ports scan_en]
 
 # legalisation of the new and resized cells alone: every other cell is LOCKED meanwhile
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    lappend added $inst
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
-  }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} continue
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]
-      && [vt_family [dict get $masters_before $name]] ne [vt_family [[$inst getMaster] getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
 # The new cells take the placement's padding of one site on each side (flow/detail_place.tcl)
 # and stay out of a band 4 um wide beside each macro edge with signal pins, whose pins the router
 # reaches on M4 from outside. Legalised with no padding and no band in run 41, the engine's new
 # cells filled the one-site gaps between its cells, its slew buffers lay 1.2 um from its parking
 # SRAMs' pins, and its route stayed at 149 markers around them.
 set pin_band 4.0
-set bands [macro_pin_bands $pin_band]
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach band $bands {
-  odb::dbBlockage_destroy $band
-}
-set_placement_padding -global -left 0 -right 0
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set banded [llength [in_pin_bands $added $pin_band]]
-if {$banded} {
-  utl::warn FLW 148 "$banded new cells lie in the ${pin_band} um band beside a macro's pins"
-}
-set moved 0
-dict for {name location} $locations {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
-    incr moved
+proc legalise_changes {masters_before} {
+  global pin_band
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]
+        && [vt_family [dict get $masters_before $name]] ne [vt_family [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
+  set bands [macro_pin_bands $pin_band]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach band $bands {
+    odb::dbBlockage_destroy $band
+  }
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
+legalise_changes $masters_before
 
 # routing of the nets whose pins changed or whose cells moved or changed footprint
 set nets [changed_nets $pins_before $masters_before $locations 1]
@@ -438,7 +437,66 @@ foreach corner $corners {
 }
 set after [figures]
 utl::info FLW 146 "after: [figures_line $after]"
+
+# hold that the routed wires leave under zero gets endpoint buffers on the extraction, and their
+# nets are routed again, once. Repaired on the estimate alone, the top's moved leaves clocked
+# three scan links' launching flops earlier once routed (-21.2 ps at FF, run 42).
+set routed_hold_buffers 0
+if {[dict get $routing markers] == 0 && min([dict get $after hold_ss], [dict get $after hold_ff]) < 0.0} {
+  set pins_routed [pin_snapshot]
+  set masters_routed [dict create]
+  set locations_routed [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_routed [$inst getName] [[$inst getMaster] getName]
+    dict set locations_routed [$inst getName] [$inst getLocation]
+  }
+  set first_round $hold_buffers
+  set_case_analysis 0 [get_ports scan_en]
+  hold_endpoint_buffers $hold_margin
+  unset_case_analysis [get_ports scan_en]
+  set routed_hold_buffers [expr {$hold_buffers - $first_round}]
+  if {$routed_hold_buffers} {
+    legalise_changes $masters_routed
+    set late_nets [changed_nets $pins_routed $masters_routed $locations_routed 1]
+    set late_routing [route_again $late_nets $route_report $build/reports/eco_route_congestion.rpt]
+    dict set routing markers [dict get $late_routing markers]
+    dict incr routing rounds [dict get $late_routing rounds]
+    dict incr routing marked [dict get $late_routing marked]
+    set nets [lsort -unique [concat $nets $late_nets]]
+    global_connect
+    save_stage 15_eco_route
+    extract_spef $build/15_eco_route.odb $build/eco_route.spef
+    foreach corner $corners {
+      read_spef -corner $corner $build/eco_route.spef
+    }
+    set after [figures]
+    utl::info FLW 146 "after the routed hold round: [figures_line $after]"
+  }
+}
 file delete $build/eco_route.spef
+
+# cells added, resized and moved by the stage, both rounds
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+set banded [llength [in_pin_bands $added $pin_band]]
+if {$banded} {
+  utl::warn FLW 148 "$banded new cells lie in the ${pin_band} um band beside a macro's pins"
+}
+set moved 0
+dict for {name location} $locations {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+    incr moved
+  }
+}
 
 set added_masters [dict create]
 foreach inst $added {
@@ -450,6 +508,7 @@ puts $report [format "%-34s %8d" "clock leaves moved to a nearer parent" $leaves
 puts $report [format "%-34s %8d" "slew buffers" $slew_buffers]
 puts $report [format "%-34s %8d" "slew drivers one size up" $slew_sizes]
 puts $report [format "%-34s %8d" "hold buffers at endpoints" $hold_buffers]
+puts $report [format "%-34s %8d" "of them after routing" $routed_hold_buffers]
 puts $report [format "%-34s %8d" "cells added" [llength $added]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-34s %8d" "cells moved" $moved]

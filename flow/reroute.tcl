@@ -195,6 +195,40 @@ proc marker_nets {path} {
   return [dict values $nets]
 }
 
+# signal nets of the cells within margin um of each marker of a router's report, clock nets aside
+proc marker_area_nets {path margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  if {![file exists $path]} {
+    return {}
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+      expr {round($value * $dbu)}
+    }]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  return [dict values $nets]
+}
+
 # the named nets lose their wires and are routed again, globally inside the router's incremental
 # window and then in detail. The edits were made before the window opened, so each net has one
 # pin taken off and put back inside it, which tells the global router to route that net again.
@@ -249,12 +283,20 @@ proc route_again {names route_report congestion_report} {
     set log [utl::teeStringEnd]
     if {!$failed} {
       # markers that the router's iterations no longer move: the nets they name lose their wires
-      # and it runs again, twice at most (the engine stayed at 51 markers from its 8th iteration
-      # to its 30th in run 42)
+      # and it runs again, then also the nets of every cell within 2 um and 4 um of a marker.
+      # Routed again alone, the named nets of run 42's engine met the same fixed neighbours and
+      # stayed at 51 markers through two rounds.
       set stuck [marker_nets $route_report]
-      if {$rounds >= 2 || $full_route || ![llength $stuck]} break
+      if {$rounds >= 3 || $full_route || ![llength $stuck]} break
       incr rounds
-      utl::warn FLW 132 "[count_markers $route_report] routing markers left; the [llength $stuck] signal nets they name lose their wires (round $rounds)"
+      if {$rounds > 1} {
+        set named [dict create]
+        foreach net [concat $stuck [marker_area_nets $route_report [expr {2.0 * ($rounds - 1)}]]] {
+          dict set named [$net getName] $net
+        }
+        set stuck [dict values $named]
+      }
+      utl::warn FLW 132 "[count_markers $route_report] routing markers left; [llength $stuck] signal nets at them lose their wires (round $rounds)"
       foreach net $stuck {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
