@@ -64,20 +64,20 @@ change $adder egu_fp_add $merge \
   {count[k][g] = empty[k - 1][2 * g] ? (count[k - 1][2 * g + 1] | 5'(1 << (k - 1))) : (count[k - 1][2 * g] ^ 5'(k == 2 && g == 6));} \
   $out/egu_fp_add_count_high.sv
 
-# revision 1's admission, the count of three free entries taken as zero after entries 0 to 3.
-# It differs only when entries 14 and 15 are in use, which the reserve never allows, so the
-# proof holds them free and the control does not.
+# revision 1's count of free entries, a balanced tree, against the serial thermometer of the
+# frozen module at the same reserve; the serial form with a reserve of 3 differs
 set admit $root/build/eco/rev1/rtl/egu_bank_admit.sv
 if {![file exists $admit]} {
   error "proofs: $admit is missing (make eco-rev1-source)"
 }
-change $admit egu_bank_admit \
-  {at_least[j] = at_least[j] | (at_least[j - 1] & free_entries[k]);} \
-  {at_least[j] = (k == 3 && j == 3) ? 1'b0 : (at_least[j] | (at_least[j - 1] & free_entries[k]));} \
-  $out/egu_bank_admit_reserve.sv
-set files [list $admit $out/egu_bank_admit_reserve.sv $proofs/egu_proof_reserve.sv]
-check reserve_entries_14_15_free equal egu_proof_reserve $files {} [list -set {free_entries[15:14]} 2'b11]
-check reserve_any_entries differ egu_proof_reserve $files {} {}
+set serial $root/rtl/egu_bank_admit.sv
+set files [list $admit $out/egu_bank_admit_serial.sv $proofs/egu_proof_reserve.sv]
+rewrite $serial $out/egu_bank_admit_serial.sv [list "module egu_bank_admit (" "module egu_bank_admit_changed (" \
+  "localparam int RESERVE = 0;" "localparam int RESERVE = 2;"]
+check reserve_tree_serial equal egu_proof_reserve $files {} {}
+rewrite $serial $out/egu_bank_admit_serial.sv [list "module egu_bank_admit (" "module egu_bank_admit_changed (" \
+  "localparam int RESERVE = 0;" "localparam int RESERVE = 3;"]
+check reserve_tree_serial_3 differ egu_proof_reserve $files {} {}
 
 # unbounded proofs of sequential changes: the miter's output bad is checked from zeros by ABC's
 # property-directed reachability after its register correspondence, with clk2fflogic turning the

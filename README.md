@@ -128,7 +128,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 | `make model RESERVE=2` | the protocol models with the admission reserve of the first late change |
 | `make model-selftest` | the reference model's self-test, for revisions 0, 1 and 2 |
 | `make fp-test` | the floating-point unit tests |
-| `make proofs` | the proofs that six surviving mutants (two in the adder, revision 1's admission, two in the row table and one in a port queue) change no output, each beside a change that must show (`tests/proofs/`, SAT and reachability, about 50 s) |
+| `make proofs` | the proofs that five surviving mutants (two in the adder, two in the row table and one in a port queue) change no output and that revision 1's count of free entries equals the frozen serial count, each beside a change that must show (`tests/proofs/`, SAT and reachability, about 50 s) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases |
 | `signoff run signoff/egu_bank.toml --only lock,design,bench` | sign-off checks on one level |
 
