@@ -552,7 +552,12 @@ sign-off configuration with the same limits.
    starvation of case 1 in the *Protocol models*, section "Cases for the testbench". With rule 3
    dropped, the message model with the reserve still deadlocks on that case's script, and the
    bank then holds as many open rows as the reserve leaves usable, 14 at the design's size, with
-   two entries free (``make model RESERVE=2``, target ``model-starve-case``).
+   two entries free (``make model RESERVE=2``, target ``model-starve-case``). The patch also
+   counts the free entries with a balanced tree, because the frozen RTL's serial count, with the
+   reserve of 2, was about a dozen gates deep and failed setup by 235 ps at SS on the routed bank
+   (run 42). Synthesized alone at SS, the tree takes the module's path from ``free_entries`` to its
+   flops from 14 cells and 658 ps to 12 cells and 494 ps (estimate: ``flow/synth.tcl`` on the
+   module alone, timed by OpenSTA without wires or derating).
 2. Overflow flag. Each bank sets a sticky flag when a partial sum leaving its adders is infinite
    or NaN. The flag reaches the ring on ``spare_out[0]`` and its clear comes back on
    ``spare_in[0]``. The register map gives ``OVERFLOW`` (0x04), which reads the four flags
@@ -1122,22 +1127,24 @@ These survivors are left, with the reason no run reaches them where one is known
   2\ :sup:`24` units. The largest count reached is 25 (2.0 added to 0xBFFFFFFF). A proof of the
   adder with and without the change finds no difference.
 
-- ``egu_bank_admit`` of revision 1, drawn by ``--seed 2``, the count of three free entries taken
-  as zero after entries 0 to 3 have been counted. The reserve then misses three free entries only
-  when every free entry is among entries 0 to 3, so entries 14 and 15 are in use. A new row takes
-  the lowest free entry and only while three are free, so these two are never allocated (the
-  interface's "Admission reserve"). A SAT proof of the module with and without the change, with
-  entries 14 and 15 free, finds no difference.
+Revision 1's patch counts the free entries in ``egu_bank_admit`` with a balanced tree of four
+levels. Each node of the tree records whether the entries below it hold at least one, two or three
+free ones, and two nodes merge in one and-or level. It replaces the frozen RTL's serial
+thermometer over the 16 entries, for the timing given in `Late changes`_. A SAT proof of the
+patched module against the frozen module with ``RESERVE`` of 2 finds no difference at ``grant``,
+``picking`` or ``in_credit``, and the frozen module with ``RESERVE`` of 3 differs. The proof was
+also seen to fail on a copy of the tree whose root dropped the term for one free entry in the
+lower half and two in the upper half (``free_entries`` 0x0504 in its first cycle).
 
-The operand proof and the admission proof are SAT proofs over six cycles of free inputs from
-zeros, which covers every input of the adder's three-stage pipeline and of the admission logic,
-whose change is combinational. The count proof and the proofs of sequential changes below are
-unbounded. Yosys writes the two copies with their clock gates turned into logic as one circuit,
-and ABC's register correspondence and property-directed reachability show that no sequence of
-inputs from zeros makes their outputs differ. Where the bank's other modules keep a rule that the
-proof needs, the rule is stated and a sequence that breaks it is excluded. Every proof has a
-control change that matters, which the same method must find to differ: bit 87 of the operand,
-the same count bit for the two sum bits above, entries 14 and 15 in use for the admission, and
+The operand proof and the proof of revision 1's count are SAT proofs over six cycles of free
+inputs from zeros, which covers every input of the adder's three-stage pipeline and of the
+admission logic, whose count is combinational. The count proof and the proofs of sequential
+changes below are unbounded. Yosys writes the two copies with their clock gates turned into logic
+as one circuit, and ABC's register correspondence and property-directed reachability show that no
+sequence of inputs from zeros makes their outputs differ. Where the bank's other modules keep a
+rule that the proof needs, the rule is stated and a sequence that breaks it is excluded. Every
+proof has a control change that matters, which the same method must find to differ: bit 87 of the
+operand, the same count bit for the two sum bits above, a reserve of 3 for revision 1's count, and
 the controls given below. ``make proofs`` runs the twelve (``tests/proofs/proofs.tcl``, about 50
 seconds on a loaded machine) and fails when a proof or a difference is not decided, within 120
 seconds for a SAT proof and 60 seconds for a reachability check.
@@ -1190,8 +1197,9 @@ control logic. The survivors were answered as follows.
        reached zero reads 32 in every second cycle
      - caught by ``table_full``: a start beyond the count waiting in every slot
    * - ``egu_bank_admit.sv`` line 30 (all)
-     - the count of three free entries zeroed after entries 0 to 3
-     - proved equal, as above
+     - the count of three free entries zeroed after entries 0 to 3, in the serial count
+     - proved equal with entries 14 and 15 free, which the reserve never allocates; the tree
+       replaced the serial count, and the proof with it
    * - ``egu_row_table.sv`` line 146, port 1 (all)
      - ``allocated_equal[1]`` stuck at 0 in the allocation bypass of port 1's match
      - open, see below
@@ -1209,6 +1217,24 @@ and the mutant check passed. Its five survivors are the four proved above and th
 1. The base bank's own draw (``signoff run signoff/egu_bank.toml --only mutants``) on the tests
 before the last one still caught 29 of 30 and 20 of 20, and both levels' testbenches pass all
 twelve runs with the new cases.
+
+The tree changes the draw in ``egu_bank_admit``. On the tree the same command caught 27 of 30
+mutants and 19 of 20 in control logic, and the check passed. Its mutants in the tree
+(``at_least`` of two or more free among entries 0 to 3 stuck at 1) and in the round robin were
+caught. The four survivors are those of ``egu_bank_queue.sv`` line 87, ``egu_row_table.sv`` lines
+243 and 252, proved above, and the open bypass of port 1. The revision's draw with the default
+seed caught 29 of 30 and 19 of 20, with the bypass of port 0 (line 146) and ``egu_row_table.sv``
+line 246 as survivors, as it did on the serial count.
+
+The tree's new mutant points also move the top's draw of revision 1 (``signoff run
+eco/rev1/signoff/egu.toml --only mutants``), which then drew bank 2's admission with port 4's
+window hit ignored (``egu_bank_admit.sv`` line 49, bit 4 of ``~head_busy`` stuck at 1). No run
+sent a local beat to bank 2 while a beat of the same address from another port was in R, A1 or A2,
+so it survived with 27 of 30 and 17 of 20 caught. Revision 1's ``hazards`` run now ends with rows
+that each port sends 1, 2 and 3 cycles behind the next port at every bank, and with that mutant it
+fails on a wrong sum written for one of those rows. The top's draw then caught 28 of 30 and 17 of
+20, with the survivors of the serial count's draw, and the bank's draws gave the figures above on
+those cases.
 
 The analysis of the leading-zero count survivor found that counts of 24 and 25 reached the banks' adders
 without being seen. Random weights absorbed the small sums, and a row holding a sum whose square

@@ -15,7 +15,8 @@ Files
    * - File
      - Contents
    * - ``rev1.patch``
-     - revision 1, the admission reserve: ``RESERVE`` of 2 in ``egu_bank_admit``
+     - revision 1, the admission reserve: ``RESERVE`` of 2 in ``egu_bank_admit``, with its count
+       of free entries as a balanced tree in place of the serial thermometer
    * - ``rev2.patch``
      - revision 2 on top of revision 1, the overflow flag: the flag in ``egu_bank`` on
        ``spare_out[0]`` and its clear on ``spare_in[0]``, the flags' synchronizers and the clear
@@ -111,7 +112,9 @@ the table less the reserve.
        an entry is freed, and the port's next credit pulse must come at most 16 cycles after the
        row that freed it was written and broadcast (10 cycles in simulation). The protocol
        models' starvation case (case 1, sender rule 3 dropped) is the run ``starvation``. The
-       ``parity`` rows run first in ``hazards``.
+       ``parity`` rows run first in ``hazards``, which ends with rows that each port sends 1 to 3
+       cycles behind the next port at every bank, so that every bank's window holds back every
+       port's head.
    * - ``rev2.tests.patch``
      - the run ``overflow``: the flags of all four banks from infinite and NaN sums, finite sums
        that leave them clear, the clear's timing and the writes it ignores, sums at the clear's
