@@ -72,7 +72,10 @@ The two late changes are specified (the interface's "Revisions"), with RTL and t
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision 1
 was applied to the signed-off bank in run 42 (129 cells added, 166 moved, no clock buffer, no
 router marker) and its sign-off run fails: setup misses by 235 ps on the reserve's count of free
-entries, which synthesis keeps a dozen gates deep. Revision 2 and the revisions' top were not
+entries, which synthesis kept a dozen gates deep. The patch now counts them in a balanced tree,
+proved equal to the serial count by `make proofs`. Synthesized alone at SS, the module's path
+from `free_entries` to its flops falls from 658 ps to 494 ps (estimate). The physical ECO has
+not been run on the tree. Revision 2 and the revisions' top were not
 run, and release 1.0 is not tagged.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
