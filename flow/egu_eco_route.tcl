@@ -1,0 +1,205 @@
+# port registers near the mean clock arrival, and no clock pin at the end of a long wire
+# Sign-off holds every register on a port path within 55.5 ps of the mean arrival at SS. In run 42
+# the gated branches of receivers 0 and 1 and the broadcast port's pin clocks reached their flops
+# up to 751 ps and the memory write port's and receivers 2 and 4 down to 602 ps, against a mean of
+# 684 ps. Each clock gate whose port flops lie outside the window takes its clock from another
+# buffer of the ungated tree that brings them back inside it, and a port flop on a register leaf
+# moves to a leaf that does. Arrivals here are the late ones at SS, so the window is scaled by the
+# late mean over the sign-off mean.
+set port_window 55.5
+set port_aim 35.0
+
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# registers on port paths, as sign-off takes them: flops that a path from an input reaches or a path
+# to an output starts from, clock gates aside
+set port_flops [dict create]
+proc add_port_flops {paths} {
+  global port_flops block
+  foreach path $paths {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set iterm [clock_pin_of $inst]
+      if {$iterm ne "NULL" && [register_clock_pin $iterm]} {
+        dict set port_flops [$inst getName] $iterm
+      }
+    }
+  }
+}
+# each search frees the paths of the one before
+add_port_flops [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 -endpoint_path_count 1]
+add_port_flops [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1]
+
+# the late mean over the registers of clk, and the window scaled to it
+set late_sum 0.0
+set late_count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![register_clock_pin $iterm]} continue
+  set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+  incr late_count
+}
+set late_mean [expr {$late_sum / $late_count}]
+set sign_off_mean [mean_clock_arrival clk ss]
+set scale [expr {$late_mean / $sign_off_mean}]
+set window [expr {$port_window * $scale}]
+set aim [expr {$port_aim * $scale}]
+utl::info FLW 150 "port registers: [dict size $port_flops], late mean [format %.1f $late_mean] ps against [format %.1f $sign_off_mean] ps at sign-off, window [format %.1f $window] ps"
+
+# clock buffers of the ungated tree from port clk, as {output x y arrival register_leaf}
+set sources {}
+foreach inst [$block getInsts] {
+  if {![clock_buffer $inst] || [buffer_root $inst] ne "clk"} continue
+  set output [$inst getFirstOutput]
+  lappend sources [list $output {*}[iterm_centre $output] [pin_arrival $output] [expr {![tree_node $inst]}]]
+}
+
+# the source within reach whose arrival and wire come nearest to the wanted arrival at the pin,
+# tree nodes ahead of register leaves; "" where none comes within slack of it
+proc nearest_source {iterm wanted slack reach} {
+  global sources dbu
+  lassign [iterm_centre $iterm] x y
+  set current [[$iterm getNet] getFirstOutput]
+  set best ""
+  set best_cost 1e9
+  foreach source $sources {
+    lassign $source output sx sy arrival register_leaf
+    if {$output eq $current} continue
+    set distance [expr {(abs($sx - $x) + abs($sy - $y)) / $dbu}]
+    if {$distance > $reach} continue
+    set error [expr {abs($arrival + 0.8 * $distance - $wanted)}]
+    if {$error > $slack} continue
+    set cost [expr {$error + ($register_leaf ? 5.0 : 0.0)}]
+    if {$cost < $best_cost} {
+      set best $output
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# a register clocked over a long wire (bank 3's reset synchronizer hung 132 um from its buffer and
+# broke the typical clock slew limit in runs 41 and 42) moves to the nearest leaf of the same
+# arrival, or gets a clock buffer halfway. The buffers go in ahead of any connection made by hand,
+# which the estimator would refuse (EST-0104).
+set far_moves {}
+set clock_repeaters 0
+foreach inst [$block getInsts] {
+  set iterm [clock_pin_of $inst]
+  if {$iterm eq "NULL" || ![register_clock_pin $iterm] || [$iterm getNet] eq "NULL"} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]] || [buffer_root [$driver getInst]] eq ""} continue
+  lassign [iterm_centre $iterm] x y
+  lassign [iterm_centre $driver] dx dy
+  if {(abs($x - $dx) + abs($y - $dy)) / $dbu <= 60.0} continue
+  set best [nearest_source $iterm [expr {[pin_arrival $iterm] - 10.0}] 30.0 25.0]
+  if {$best eq ""} {
+    # no leaf near: a clock buffer halfway splits the wire
+    incr clock_repeaters
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
+      -buffer_name eco_route_clock_repeater$clock_repeaters -net_name eco_route_clock_repeater_net$clock_repeaters
+    [[$iterm getNet] setSigType CLOCK]
+    utl::info FLW 154 "register [$inst getName] clocked over [format %.0f [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}]] um with no leaf within 25 um: a clock buffer halfway"
+    continue
+  }
+  utl::info FLW 155 "register [$inst getName] moves from [[$driver getInst] getName], [format %.0f [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}]] um away, to [[$best getInst] getName]"
+  lappend far_moves $iterm $best
+}
+
+# the port flops behind each clock gate, through its buffers
+proc gated_flops {gate} {
+  global port_flops
+  set flops {}
+  set nets [list [[$gate getFirstOutput] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[clock_buffer $inst]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {[dict exists $port_flops [$inst getName]]} {
+        lappend flops $iterm
+      }
+    }
+  }
+  return $flops
+}
+
+foreach {iterm best} $far_moves {
+  $iterm disconnect
+  $iterm connect [$best getNet]
+}
+set far_pins_moved [expr {[llength $far_moves] / 2}]
+
+set gates_moved 0
+set flops_moved 0
+set low [expr {$late_mean - $window}]
+set high [expr {$late_mean + $window}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [clock_pin_of $inst]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set flops [gated_flops $inst]
+  if {![llength $flops]} continue
+  set arrivals [lmap iterm $flops {pin_arrival $iterm}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  if {$latest > $high} {
+    set shift [expr {$late_mean + $aim - $latest}]
+  } elseif {$earliest < $low} {
+    set shift [expr {$late_mean - $aim - $earliest}]
+  } else {
+    continue
+  }
+  set best [nearest_source $clock [expr {[pin_arrival $clock] + $shift}] 10.0 30.0]
+  if {$best eq ""} {
+    utl::info FLW 151 "clock gate [$inst getName]: port flops at [format %.1f $earliest] to [format %.1f $latest] ps, no buffer within 30 um brings them [format %+.1f $shift] ps"
+    continue
+  }
+  utl::info FLW 152 "clock gate [$inst getName] moves from [[[[$clock getNet] getFirstOutput] getInst] getName] to [[$best getInst] getName] ([format %+.1f $shift] ps wanted for port flops at [format %.1f $earliest] to [format %.1f $latest] ps)"
+  $clock disconnect
+  $clock connect [$best getNet]
+  incr gates_moved
+}
+dict for {name iterm} $port_flops {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]] || [buffer_root [$driver getInst]] ne "clk"} continue
+  set arrival [pin_arrival $iterm]
+  if {$arrival >= $low && $arrival <= $high} continue
+  set best [nearest_source $iterm $late_mean [expr {$aim}] 20.0]
+  if {$best eq ""} {
+    utl::info FLW 153 "port flop $name at [format %.1f $arrival] ps: no leaf within 20 um nearer the mean"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$best getNet]
+  incr flops_moved
+}
+
+utl::info FLW 156 "clock edits: $gates_moved clock gates and $flops_moved port flops moved to other tree buffers, $far_pins_moved registers off long clock wires, $clock_repeaters clock buffers halfway along them"
+
+if {$gates_moved + $flops_moved + $far_pins_moved + $clock_repeaters} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco_route.spef
+  }
+}
