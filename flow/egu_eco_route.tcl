@@ -91,6 +91,10 @@ proc nearest_source {iterm wanted slack reach} {
   return $best
 }
 
+# edits start 8 ps inside the window, for the routed wires to come
+set low [expr {$late_mean - $window + 8.0 * $scale}]
+set high [expr {$late_mean + $window - 8.0 * $scale}]
+
 # a register clocked over a long wire (bank 3's reset synchronizer hung 132 um from its buffer and
 # broke the typical clock slew limit in runs 41 and 42) moves to the nearest leaf of the same
 # arrival, or gets a clock buffer halfway. The buffers go in ahead of any connection made by hand,
@@ -113,7 +117,7 @@ foreach inst [$block getInsts] {
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
       -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
       -buffer_name eco_route_clock_repeater$clock_repeaters -net_name eco_route_clock_repeater_net$clock_repeaters
-    [[$iterm getNet] setSigType CLOCK]
+    [$iterm getNet] setSigType CLOCK
     utl::info FLW 154 "register [$inst getName] clocked over [format %.0f [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}]] um with no leaf within 25 um: a clock buffer halfway"
     continue
   }
@@ -142,16 +146,45 @@ proc gated_flops {gate} {
   return $flops
 }
 
+# a port flop on a register leaf moves to a leaf that brings it nearer the mean; an early one with
+# no such leaf gets one or two clock buffers ahead of its clock pin, about 20 ps each
+set flops_moved 0
+set flop_delays 0
+dict for {name iterm} $port_flops {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]] || [buffer_root [$driver getInst]] ne "clk"} continue
+  set arrival [pin_arrival $iterm]
+  if {$arrival >= $low && $arrival <= $high} continue
+  set best [nearest_source $iterm $late_mean $aim 20.0]
+  if {$best ne ""} {
+    lappend far_moves $iterm $best
+    incr flops_moved
+    continue
+  }
+  if {$arrival > $high} {
+    utl::info FLW 153 "port flop $name at [format %.1f $arrival] ps: no leaf within 20 um nearer the mean"
+    continue
+  }
+  set count [expr {$late_mean - $arrival > 2.0 * $aim ? 2 : 1}]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  for {set index 0} {$index < $count} {incr index} {
+    incr flop_delays
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -buffer_name eco_route_clock_delay$flop_delays -net_name eco_route_clock_delay_net$flop_delays
+    [$iterm getNet] setSigType CLOCK
+  }
+  utl::info FLW 153 "port flop $name at [format %.1f $arrival] ps: $count clock buffers ahead of its clock pin"
+}
+
 foreach {iterm best} $far_moves {
   $iterm disconnect
   $iterm connect [$best getNet]
 }
-set far_pins_moved [expr {[llength $far_moves] / 2}]
+set far_pins_moved [expr {[llength $far_moves] / 2 - $flops_moved}]
 
 set gates_moved 0
-set flops_moved 0
-set low [expr {$late_mean - $window}]
-set high [expr {$late_mean + $window}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock [clock_pin_of $inst]
@@ -178,26 +211,10 @@ foreach inst [$block getInsts] {
   $clock connect [$best getNet]
   incr gates_moved
 }
-dict for {name iterm} $port_flops {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]] || [buffer_root [$driver getInst]] ne "clk"} continue
-  set arrival [pin_arrival $iterm]
-  if {$arrival >= $low && $arrival <= $high} continue
-  set best [nearest_source $iterm $late_mean [expr {$aim}] 20.0]
-  if {$best eq ""} {
-    utl::info FLW 153 "port flop $name at [format %.1f $arrival] ps: no leaf within 20 um nearer the mean"
-    continue
-  }
-  $iterm disconnect
-  $iterm connect [$best getNet]
-  incr flops_moved
-}
 
-utl::info FLW 156 "clock edits: $gates_moved clock gates and $flops_moved port flops moved to other tree buffers, $far_pins_moved registers off long clock wires, $clock_repeaters clock buffers halfway along them"
+utl::info FLW 156 "clock edits: $gates_moved clock gates and $flops_moved port flops moved to other tree buffers, $far_pins_moved registers off long clock wires, $clock_repeaters clock buffers halfway along them, $flop_delays clock buffers ahead of early port flops"
 
-if {$gates_moved + $flops_moved + $far_pins_moved + $clock_repeaters} {
+if {$gates_moved + $flops_moved + $far_pins_moved + $clock_repeaters + $flop_delays} {
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $build/eco_route.spef
