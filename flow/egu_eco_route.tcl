@@ -39,9 +39,12 @@ proc add_port_flops {paths} {
     }
   }
 }
-# each search frees the paths of the one before
+# in mode func, where the scan enable holds at 0 (free, it reaches every flop); each search frees
+# the paths of the one before
+set_case_analysis 0 [get_ports scan_en]
 add_port_flops [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 -endpoint_path_count 1]
 add_port_flops [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1]
+unset_case_analysis [get_ports scan_en]
 
 # the late mean over the registers of clk, and the window scaled to it
 set late_sum 0.0
