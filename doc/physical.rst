@@ -98,19 +98,22 @@ default), so that they repeat exactly.
        LVT to RVT), up to 10 passes. A swap for slew or setup keeps 20 ps of hold slack at the
        cell's output, a swap for hold 25 ps of setup slack
    * - ECO routing
-     - ``eco_route.tcl``, ``reroute.tcl``
+     - ``eco_route.tcl``, ``reroute.tcl``, ``LEVEL_eco_route.tcl`` where the level has one
      - ``15_eco_route.odb``
      - what the swaps leave, on parasitics extracted in a session of its own. A clock leaf
        more than 30 ps of wire behind its parent at SS moves to the tree node within 25 um
-       that brings it nearest to 10 ps after its parent. Every net with a pin over 288 ps of
-       slew at any corner (case on ``scan_en`` lifted, clock and tie nets aside) gets its loads
-       split into groups of at most 12 behind buffers, a net of fewer loads one buffer and its
-       driver one size up. Setup is repaired at SS and hold at SS and FF, each with 5 ps of
-       margin. The new and resized cells are legalised with every other cell locked, with a
-       padding of one site and out of a 4 um band beside each macro edge with pins, and the
-       nets they touch are routed again incrementally; markers that the router leaves send
-       their nets back to it twice at most (``reports/eco_route.txt``). A route that still
-       leaves markers is withdrawn, and the swaps' database goes on unchanged
+       that brings it nearest to 10 ps after its parent. The level's own edits follow (see
+       below). Every net with a pin over 288 ps of slew at any corner (case on ``scan_en``
+       lifted, clock and tie nets aside) gets its loads split into groups of at most 12 behind
+       buffers, a net of fewer loads, or with a macro load, one buffer halfway from its driver
+       and its driver one size up. Setup is repaired at SS and hold at SS and FF, each with
+       5 ps of margin. The new and resized cells are legalised with every other cell locked,
+       with a padding of one site and out of a 4 um band beside each macro edge with pins, and
+       the nets they touch are routed again incrementally. Markers that the router leaves send
+       their nets back to it, then the nets of every cell within 2 um and 4 um of them. Hold
+       that the extraction of the routed result leaves under zero gets endpoint buffers and
+       one more incremental route (``reports/eco_route.txt``). A route that still leaves
+       markers is withdrawn, and the swaps' database goes on unchanged
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``
@@ -120,6 +123,17 @@ default), so that they repeat exactly.
      - ``abstract/``
      - LEF, and Liberty for SS, TT and FF from the routed database and its SPEF, each corner
        in a session of its own, without port drivers
+
+Two levels add edits of their own to the ECO stage with routing, each in a file that only that
+level's stage reads. The bank (``egu_bank_eco_route.tcl``) gives a tie cell's net that is over the
+slew target a tie cell for each group of at most 12 loads in a 20 um square, since a buffer on a
+constant passes on a slow edge. The top (``egu_eco_route.tcl``) takes its port registers (the flops
+that a path from an input reaches or a path to an output starts from, in mode ``func``) into
+sign-off's window of 55.5 ps round the mean clock arrival, with the edits starting 8 ps inside
+it. A clock gate whose port flops lie outside takes its clock from another buffer of the ungated
+tree within 30 um, a port flop on a register leaf moves to a leaf within 20 um, and an early port
+flop with no such leaf gets one or two BUFx2 ahead of its clock pin. A register more than 60 um
+from its clock buffer moves to a leaf within 25 um, or gets a clock buffer halfway along the wire.
 
 ``make egu_bank-place`` (and ``egu_engine-place``, ``egu-place``) runs a level through the
 report, and ``make place`` runs all three. ``make LEVEL-final`` continues to GDS. The top's
