@@ -4,7 +4,7 @@ Runs
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
 runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37, 8 for it in run
-38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 and 42, 5 for the partitions and 8 for the top). Slack is at the SS corner for
+38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 43, 5 for the partitions and 8 for the top). Slack is at the SS corner for
 setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
@@ -380,6 +380,24 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - not measured
      - 0 markers
      - 7,679.9 (all cells)
+   * - `43 <43_eco_route_own_edits.rst>`_
+     - ``egu_bank``, the ECO stage with routing again, tie cells split (271 cells added)
+     - GDS, sign-off run: setup misses (SIGNOFF FAIL)
+     - -1.5
+     - -0.00
+     - met
+     - run 41's route
+     - 0 markers
+     - 7,730.4 (all cells)
+   * - `43 <43_eco_route_own_edits.rst>`_
+     - ``egu_engine``, the ECO stage with routing, marker rounds over 2 um areas
+     - stopped at 1,067 markers; sign-off run on the swaps database: SIGNOFF OPEN
+     - +2.9 (flow)
+     - 0.00
+     - -32.8
+     - run 41's route
+     - 1,067 markers (stage stopped)
+     - not measured
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output

@@ -22,15 +22,16 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Timing figures of the bank and the
-engine are from run 41 (every level rebuilt from the RTL with the committed scripts, the bank
-through the ECO stage with routing) and its full sign-off runs; the top's are from run 42 (its ECO
+engine are from the full sign-off runs of run 43 (the bank's ECO stage with routing run again on
+run 41's databases, the engine's swaps database of run 41, every level rebuilt from the RTL with
+the committed scripts in run 41); the top's are from run 42 (its ECO
 stage with routing on run 41's databases) and a sign-off run limited to slack, clocks and
 electrical. Other rows name their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met (+2.2 ps, run 41, SIGNOFF PASS); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -5.2 ps at 3 endpoints inside receiver 4 (run 42, limited sign-off; run 41: -49.2 ps at 11) | sign-off runs of runs 41 and 42 |
-| hold at FF, uncertainty 8 ps | bank met (+4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops (run 41); top -21.2 ps at FF at 3 endpoints, a scan link in receiver 4 (run 42; run 41: -9.0 ps at 12) | sign-off runs of runs 41 and 42 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank -1.5 ps at 1 endpoint (run 43's sign-off run; run 41: +2.2 ps, SIGNOFF PASS on an earlier ECO stage); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -5.2 ps at 3 endpoints inside receiver 4 (run 42, limited sign-off; run 41: -49.2 ps at 11) | sign-off runs of runs 41 to 43 |
+| hold at FF, uncertainty 8 ps | bank met (run 43; run 41: +4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops (runs 41 and 43); top -21.2 ps at FF at 3 endpoints, a scan link in receiver 4 (run 42; run 41: -9.0 ps at 12) | sign-off runs of runs 41 to 43 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,328 bank, 51,937 engine, 40,561 top, 289,810 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 42 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -51,22 +52,21 @@ one (the top's scan chain links, commit `7c4b13e`). The design as a whole is **n
 Run 41 rebuilt every level from the RTL with the committed scripts, and added an ECO stage on
 the routed database (`flow/eco_route.tcl`): with the case on `scan_en` lifted it buffers the
 nets over 288 ps of slew, repairs setup and hold with 5 ps of margin on the extracted
-parasitics, legalizes only the new cells and routes only the nets it touched. The bank came
-out of it with setup +2.2 ps and hold +4.5 ps in sign-off and no pin over the slew limit, and
-**`egu_bank` is signed off: SIGNOFF PASS with 28 checks passed** (commit `a723952`, run 41). The
-stage has changed since (run 42), so a `make` runs the bank's stage again.
+parasitics, legalizes only the new cells and routes only the nets it touched. Runs 42 and 43
+added clock leaf moves, padded legalization out of the macro pin bands, marker rounds, a hold
+round on the routed extraction, and edits of the bank's and the top's own (tie cells near their
+loads at the bank, port registers into the sign-off window at the top).
 
-Run 42 ran the stage again on the engine and the top. It now legalizes new cells with the
-placement's padding and out of a band beside macro pins, moves a clock leaf that hangs far
-behind its parent to a nearer tree node, and sends the nets of markers that the router leaves back
-to it. On the top it routed with no marker and took setup from -49.2 ps to -5.2 ps and the slew
-pins to none, with hold -21.2 ps at FF at 3 endpoints left. On the engine the leaf across the
-parking SRAMs moved and the hold repair halved, but each route ended at markers around the new
-slew buffers at the SRAMs' corners (184, then 51), so its changes are withdrawn and the engine
-keeps the database of its swaps (hold -32.8 ps at FF, 6 slew pins, SIGNOFF FAIL in run 41). The
-top's port-register skew (67 ps against 55.5 ps at SS) and two slow clock pins need its tree
-rebuilt, and its full sign-off run has not been repeated since run 38. Open items with their
-figures are listed in `signoff/pending`.
+In run 43 the bank's stage ran again with no router marker, no pin over the slew limit and hold
++4.1 ps at FF, but its sign-off run fails setup by 1.5 ps at one input path into a clock gate's
+copy (`in_valid[4]`), which the stage repairs only before routing. Run 41's bank was SIGNOFF PASS
+on the stage as it then stood, and that database is no longer the build's. The engine's
+incremental routes have ended at markers five times (51 to 1,067 in runs 42 and 43), so it keeps
+its swaps database: sign-off (run 43) is **SIGNOFF OPEN**, with hold -32.8 ps at FF and 6 slew
+pins listed. The top's stage of run 43 moved 39 clock gates and 3 port flops onto other tree
+buffers and split the reset synchronizers' long clock wires; its result and sign-off are in the
+run record where they were finished. Open items with their figures are listed in
+`signoff/pending`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision 1
