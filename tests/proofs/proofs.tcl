@@ -115,6 +115,16 @@ proc reach {name expect top files parameters} {
 reach count_low equal egu_proof_count [list $adder $out/egu_fp_add_count_low.sv $proofs/egu_proof_count.sv] {}
 reach count_high differ egu_proof_count [list $adder $out/egu_fp_add_count_high.sv $proofs/egu_proof_count.sv] {}
 
+# revision 1's admission by reachability, since the patch selects last_port's next value with
+# the count's result; last_port loaded from the outcome with new rows allowed differs
+rewrite $serial $out/egu_bank_admit_serial.sv [list "module egu_bank_admit (" "module egu_bank_admit_changed (" \
+  "localparam int RESERVE = 0;" "localparam int RESERVE = 2;"]
+reach reserve_select_serial equal egu_proof_reserve [list $admit $out/egu_bank_admit_serial.sv $proofs/egu_proof_reserve.sv] {}
+rewrite $serial $out/egu_bank_admit_serial.sv [list "localparam int RESERVE = 0;" "localparam int RESERVE = 2;"]
+rewrite $admit $out/egu_bank_admit_select.sv [list "module egu_bank_admit (" "module egu_bank_admit_changed (" \
+  {last_port <= new_allowed ? next_port[1] : next_port[0];} {last_port <= next_port[1];}]
+reach reserve_select_port differ egu_proof_reserve [list $out/egu_bank_admit_serial.sv $out/egu_bank_admit_select.sv $proofs/egu_proof_reserve.sv] {}
+
 # the row table with its entry states as an output, which the proofs' assumptions read
 proc probed {source copy module replacements} {
   rewrite $source $copy [concat [list "module egu_row_table (\n" "module $module (\n  output logic \[15:0\]\[1:0\] probe_state,\n" \
