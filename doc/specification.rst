@@ -552,12 +552,41 @@ sign-off configuration with the same limits.
    starvation of case 1 in the *Protocol models*, section "Cases for the testbench". With rule 3
    dropped, the message model with the reserve still deadlocks on that case's script, and the
    bank then holds as many open rows as the reserve leaves usable, 14 at the design's size, with
-   two entries free (``make model RESERVE=2``, target ``model-starve-case``). The patch also
-   counts the free entries with a balanced tree, because the frozen RTL's serial count, with the
-   reserve of 2, was about a dozen gates deep and failed setup by 235 ps at SS on the routed bank
-   (run 42). Synthesized alone at SS, the tree takes the module's path from ``free_entries`` to its
-   flops from 14 cells and 658 ps to 12 cells and 494 ps (estimate: ``flow/synth.tcl`` on the
-   module alone, timed by OpenSTA without wires or derating).
+   two entries free (``make model RESERVE=2``, target ``model-starve-case``). The frozen RTL's
+   serial count of free entries, with the reserve of 2, was about a dozen gates deep and failed
+   setup by 235 ps at SS on the routed bank (run 42), on a path that went on through the
+   admission rule and the round robin to the port queues' head registers. The patch therefore
+   counts the free entries with a balanced tree. It works out the admission rule, the round
+   robin's grants, ``picking`` and the next value of the last port picked once with new rows held
+   back and once with new rows allowed, and the count's result (``new_allowed``) selects between
+   the two at the end, so that it meets only a multiplexer on its way to ``grant``.
+   Synthesized alone at SS, the module gives the figures below (estimate: ``flow/synth.tcl`` on
+   the module alone, timed by OpenSTA without wires or derating, with input and output delays of
+   zero). The tree alone, from ``free_entries`` to ``new_allowed``, is 5 cells and 241.1 ps.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Form of ``egu_bank_admit``
+        - Cells
+        - ``free_entries`` to the flops
+        - ``free_entries`` to ``grant``
+      * - serial count (frozen RTL, ``RESERVE`` of 2)
+        - 135
+        - 14 cells, 658.4 ps
+        - 12 cells, 602.2 ps
+      * - balanced tree
+        - 117
+        - 12 cells, 494.1 ps
+        - 10 cells, 444.5 ps
+      * - balanced tree, selected last (the patch)
+        - 163
+        - 8 cells, 346.4 ps
+        - 7 cells, 298.7 ps
+
+   The selecting form is 28 cells larger than the serial form, which the physical ECO of run 42
+   added as 129 cells against the bound of 150, so the revision's cell count must be checked again
+   on the physical ECO. The ECO has not been run on the tree or on the selecting form.
 2. Overflow flag. Each bank sets a sticky flag when a partial sum leaving its adders is infinite
    or NaN. The flag reaches the ring on ``spare_out[0]`` and its clear comes back on
    ``spare_in[0]``. The register map gives ``OVERFLOW`` (0x04), which reads the four flags
@@ -1130,24 +1159,33 @@ These survivors are left, with the reason no run reaches them where one is known
 Revision 1's patch counts the free entries in ``egu_bank_admit`` with a balanced tree of four
 levels. Each node of the tree records whether the entries below it hold at least one, two or three
 free ones, and two nodes merge in one and-or level. It replaces the frozen RTL's serial
-thermometer over the 16 entries, for the timing given in `Late changes`_. A SAT proof of the
-patched module against the frozen module with ``RESERVE`` of 2 finds no difference at ``grant``,
-``picking`` or ``in_credit``, and the frozen module with ``RESERVE`` of 3 differs. The proof was
-also seen to fail on a copy of the tree whose root dropped the term for one free entry in the
-lower half and two in the upper half (``free_entries`` 0x0504 in its first cycle).
+thermometer over the 16 entries. The admission and the round robin are worked out for both
+values of the count, which selects between them last, for the timing given in `Late changes`_.
+A SAT proof of the patched module against the frozen module with ``RESERVE`` of 2 finds no
+difference at ``grant``, ``picking`` or ``in_credit``, and the frozen module with ``RESERVE`` of 3
+differs. Because the count's select also gives the next value of the last port picked, the same
+pair is proved equal by reachability, and a copy of the patch that loads that register from the
+outcome with new rows allowed, whatever the count, differs. Both proofs were seen to fail on a
+copy of the patch whose admission with new rows held back ignored ``head_joinable``: the SAT
+proof in the third cycle (port 2's head present but not joinable, ``free_entries`` 0), and
+reachability in the first frame. The SAT proof had also failed on a copy of the tree alone whose
+root dropped the term for one free entry in the lower half and two in the upper half
+(``free_entries`` 0x0504 in its first cycle).
 
-The operand proof and the proof of revision 1's count are SAT proofs over six cycles of free
-inputs from zeros, which covers every input of the adder's three-stage pipeline and of the
-admission logic, whose count is combinational. The count proof and the proofs of sequential
-changes below are unbounded. Yosys writes the two copies with their clock gates turned into logic
-as one circuit, and ABC's register correspondence and property-directed reachability show that no
-sequence of inputs from zeros makes their outputs differ. Where the bank's other modules keep a
-rule that the proof needs, the rule is stated and a sequence that breaks it is excluded. Every
-proof has a control change that matters, which the same method must find to differ: bit 87 of the
-operand, the same count bit for the two sum bits above, a reserve of 3 for revision 1's count, and
-the controls given below. ``make proofs`` runs the twelve (``tests/proofs/proofs.tcl``, about 50
-seconds on a loaded machine) and fails when a proof or a difference is not decided, within 120
-seconds for a SAT proof and 60 seconds for a reachability check.
+The operand proof and the first proof of revision 1's admission are SAT proofs over six cycles of
+free inputs from zeros. That covers every input of the adder's three-stage pipeline, and every state
+of the admission logic, whose last port picked takes each of its values within two cycles. The
+adder's count proof, the reachability proof of revision 1's admission and the proofs of sequential
+changes below are unbounded. Yosys writes the two copies with their clock gates turned into logic as
+one circuit, and ABC's register correspondence and property-directed reachability show that no
+sequence of inputs from zeros makes their outputs differ. Where the bank's other modules keep a rule
+that the proof needs, the rule is stated and a sequence that breaks it is excluded. Every proof has
+a control change that matters, which the same method must find to differ: bit 87 of the operand, the
+same count bit for the two sum bits above, a reserve of 3 and the register loaded from the wrong
+outcome for revision 1's admission, and the controls given below. ``make proofs`` runs the fourteen
+(``tests/proofs/proofs.tcl``, about 50 seconds on a loaded machine) and fails when a proof or a
+difference is not decided, within 120 seconds for a SAT proof and 60 seconds for a reachability
+check.
 
 Revision 1's bank is drawn with ``--seed 2`` on the revision's copy (``make eco-rev1-source``),
 with ``+test=starvation`` taken out of the copy's ``designs/egu_bank.json`` because that run
@@ -1235,6 +1273,44 @@ that each port sends 1, 2 and 3 cycles behind the next port at every bank, and w
 fails on a wrong sum written for one of those rows. The top's draw then caught 28 of 30 and 17 of
 20, with the survivors of the serial count's draw, and the bank's draws gave the figures above on
 those cases.
+
+Selecting with the count last moves the draw in ``egu_bank_admit`` again. The top's draw of
+revision 1 then drew bank 1's grant with new rows held back and port 4's admission inverted in it
+(``egu_bank_admit.sv`` line 71, bit 4 of ``admissible[0]``). Only while two or fewer entries are
+free, it grants the local port when nothing is admissible and withholds that grant while picking.
+No run held bank 1 at the reserve, so it survived with 27 of 30 and 17 of 20 caught. Revision 1's
+``hazards`` run now ends with every bank holding the 14 rows that the reserve leaves room for,
+opened from link 0 and closed from the local port 300 cycles later (18,381 cycles against a
+watchdog of 24,000), and with that mutant it fails on reads and writes of an unknown row.
+Revision 2's top draw drew the same mutant, which the same rows catch (28 of 30 and 18 of 20). The
+draws of revision 1 on these cases, each from the copy's root as above, gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw of revision 1
+     - All modules
+     - Control logic
+     - Survivors
+     - Mutants in ``egu_bank_admit``
+   * - bank, ``--seed 2``
+     - 27 of 30
+     - 19 of 20
+     - ``egu_bank_queue.sv`` line 87 and ``egu_row_table.sv`` lines 243 and 252, proved above,
+       and the open bypass of port 1
+     - a node of the tree stuck at 1 (line 42), caught by ``table_full``
+   * - bank, default seed
+     - 29 of 30
+     - 19 of 20
+     - ``egu_row_table.sv`` lines 146 (port 0) and 246
+     - a node of the tree inverted (line 42) and port 3's bit of ``granted[0]`` stuck at 0 (line
+       71), caught by ``table_full``, and ``picked[0]`` stuck at 0 (line 73), caught by
+       ``fp_specials``
+   * - top, default seed
+     - 28 of 30
+     - 17 of 20
+     - those of the serial count's draw
+     - the grant of line 71 above, caught by ``hazards``
 
 The analysis of the leading-zero count survivor found that counts of 24 and 25 reached the banks' adders
 without being seen. Random weights absorbed the small sums, and a row holding a sum whose square

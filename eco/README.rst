@@ -16,7 +16,8 @@ Files
      - Contents
    * - ``rev1.patch``
      - revision 1, the admission reserve: ``RESERVE`` of 2 in ``egu_bank_admit``, with its count
-       of free entries as a balanced tree in place of the serial thermometer
+       of free entries as a balanced tree in place of the serial thermometer, and the admission
+       and round robin worked out for both results of the count, which selects between them last
    * - ``rev2.patch``
      - revision 2 on top of revision 1, the overflow flag: the flag in ``egu_bank`` on
        ``spare_out[0]`` and its clear on ``spare_in[0]``, the flags' synchronizers and the clear
@@ -114,7 +115,8 @@ the table less the reserve.
        models' starvation case (case 1, sender rule 3 dropped) is the run ``starvation``. The
        ``parity`` rows run first in ``hazards``, which ends with rows that each port sends 1 to 3
        cycles behind the next port at every bank, so that every bank's window holds back every
-       port's head.
+       port's head. Every bank then holds the 14 rows that the reserve leaves room for, and the
+       local port closes them, so that every bank admits with new rows held back.
    * - ``rev2.tests.patch``
      - the run ``overflow``: the flags of all four banks from infinite and NaN sums, finite sums
        that leave them clear, the clear's timing and the writes it ignores, sums at the clear's

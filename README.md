@@ -72,11 +72,13 @@ The two late changes are specified (the interface's "Revisions"), with RTL and t
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision 1
 was applied to the signed-off bank in run 42 (129 cells added, 166 moved, no clock buffer, no
 router marker) and its sign-off run fails: setup misses by 235 ps on the reserve's count of free
-entries, which synthesis kept a dozen gates deep. The patch now counts them in a balanced tree,
-proved equal to the serial count by `make proofs`. Synthesized alone at SS, the module's path
-from `free_entries` to its flops falls from 658 ps to 494 ps (estimate). The physical ECO has
-not been run on the tree. Revision 2 and the revisions' top were not
-run, and release 1.0 is not tagged.
+entries, which synthesis kept a dozen gates deep. The patch now counts them in a balanced tree
+and works out the admission and round robin for both results of the count, which selects between
+them last, and `make proofs` proves it equal to the serial form. Synthesized alone at SS, the
+module's path from `free_entries` to its flops falls from 658 ps to 346 ps, and to `grant` from
+602 ps to 299 ps (estimate, the specification's "Late changes"), while the module grows from 135
+to 163 cells. The physical ECO has not been run on the new form. Revision 2 and the revisions'
+top were not run, and release 1.0 is not tagged.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
 builds. `make signoff` rebuilds every level to GDS from a clean checkout, runs `signoff run` on
@@ -131,7 +133,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 | `make model RESERVE=2` | the protocol models with the admission reserve of the first late change |
 | `make model-selftest` | the reference model's self-test, for revisions 0, 1 and 2 |
 | `make fp-test` | the floating-point unit tests |
-| `make proofs` | the proofs that five surviving mutants (two in the adder, two in the row table and one in a port queue) change no output and that revision 1's count of free entries equals the frozen serial count, each beside a change that must show (`tests/proofs/`, SAT and reachability, about 50 s) |
+| `make proofs` | the proofs that five surviving mutants (two in the adder, two in the row table and one in a port queue) change no output and that revision 1's admission equals the frozen serial form, each beside a change that must show (`tests/proofs/`, SAT and reachability, about 50 s) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases |
 | `signoff run signoff/egu_bank.toml --only lock,design,bench` | sign-off checks on one level |
 
