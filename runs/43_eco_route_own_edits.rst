@@ -104,23 +104,72 @@ second stopped in the router on 20 tree buffers that the moves had left without 
 The moved gates are those of receivers 0 and 1, the broadcast pin clocks, a copy of the router's
 port 1 send gate (all late) and three copies of the memory write port's gate (early). Receiver 2's
 arrival gate and its first copy had no tree buffer within 30 um that would bring their flops
-about 20 ps later. The first route left no marker, and the hold round on its extraction then
-found 159 endpoints to buffer, which were being routed when this record was written; the top's
-result, its sign-off run and the own checks are not part of this record.
+about 20 ps later. The first route left no marker, and the hold round on its extraction buffered 159 endpoints, whose
+nets were routed again with no marker:
+
+.. code-block:: text
+
+   cells added                             661 (637 BUFx2_R, 12 BUFx2_L, 8 BUFx6f, 4 BUFx4f)
+   hold buffers at endpoints               159 (all after routing)
+   nets rerouted                          1286
+   router markers                            0
+   after the routed hold round: setup -4.8 ps (TNS -0.01 ns) at SS, hold 7.3 ps at SS and 5.0 ps at FF
+
+The 30 pins over the slew limit on the stage's own extraction are on the tie cells' nets of the
+partitions' spare inputs, which sign-off does not count (its electrical check passes, as in run
+42). The top has 40,738 cells.
+
+``signoff run signoff/egu.toml --only slack,clocks,electrical -j 4`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 42
+     - Run 43
+   * - setup at SS
+     - -5.2 ps at 3
+     - -4.8 ps at 2 (``g_receive[3].u_link_rx/entry_bank[0]`` to ``used[1]``)
+   * - hold
+     - -21.2 ps at FF at 3
+     - met (+5.0 ps); its pending row matched nothing
+   * - port-register skew at SS
+     - 81.2 ps at 223
+     - 75.2 ps at 21 (``g_receive[3].u_link_rx/arrival_valid`` at 609.7 ps, mean 684.8 ps)
+   * - port-register skew at TT
+     - 61.2 ps at 1
+     - 57.6 ps at 1
+   * - clock-pin slew at TT
+     - 97.3 ps at 2
+     - met; its pending row matched nothing
+   * - electrical
+     - pass
+     - pass
+
+The port registers outside the window fell from 223 (run 42) to 21. Of those,
+``g_receive[3].u_link_rx/arrival_valid`` sits on a register leaf, and the stage's own arrivals did
+not count it early enough to edit; receiver 2's arrival gates found no tree buffer within reach.
+The sign-off verdict of the limited run is FAIL (slack and clocks); the full sign-off run, levels,
+the summed IR and the own checks were not run on it.
 
 Revision 1
 ==========
 
-The patch now counts free entries in a balanced tree, proved equal to the frozen serial count at
-a reserve of 2 (``make proofs``, ``reserve_tree_serial``, with a control that differs). Revision
-1's bench passes but for the listed starvation run, and its mutant draws were run again on the
-tree; the top's draw found a new survivor, answered by new rows in the ``hazards`` run (the
-specification's "Late changes"). Synthesized alone at SS, the module's path from ``free_entries``
-to its flops falls from 658.4 ps to 494.1 ps (estimate, no wires). The revision's physical ECO was
-not run on it.
+The patch now counts free entries in a balanced tree and works out admission, the round robin's
+grants, ``picking`` and ``last_port`` for both results of the count, which selects between them
+last. It is proved equal to the frozen serial count at a reserve of 2 by SAT over six cycles
+(``reserve_tree_serial``) and by reachability (``reserve_select_serial``), each beside a control
+that differs (``make proofs``, 14 of 14). Revision 1's bench passes but for the listed starvation
+run. The mutant draws were run again; the top's draw found a new survivor each time the form
+changed, answered by new rows in the ``hazards`` run (the specification's "Late changes").
+Synthesized alone at SS with no wires, the module's path from ``free_entries`` to its flops is
+658.4 ps serial, 494.1 ps as a tree and 346.4 ps with the select last, for 135, 117 and 163
+cells (estimate). The revision's physical ECO was not run on it, so its routed setup and its
+count of added cells against the limit of 150 are not measured.
 
 Not run
 =======
 
-The own checks (``scripts/checks/run.sh``), revision 2, the revisions' top, the hand-off views and
-``make signoff`` in one go.
+The own checks (``scripts/checks/run.sh``), the top's full sign-off run, revision 1's physical
+ECO on the new patch, revision 2, the revisions' top, the hand-off views and ``make signoff`` in
+one go.

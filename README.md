@@ -24,14 +24,14 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 Figures name the run that made them (records in `runs/`). Timing figures of the bank and the
 engine are from the full sign-off runs of run 43 (the bank's ECO stage with routing run again on
 run 41's databases, the engine's swaps database of run 41, every level rebuilt from the RTL with
-the committed scripts in run 41); the top's are from run 42 (its ECO
+the committed scripts in run 41); the top's are from run 43 (its ECO
 stage with routing on run 41's databases) and a sign-off run limited to slack, clocks and
 electrical. Other rows name their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank -1.5 ps at 1 endpoint (run 43's sign-off run; run 41: +2.2 ps, SIGNOFF PASS on an earlier ECO stage); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -5.2 ps at 3 endpoints inside receiver 4 (run 42, limited sign-off; run 41: -49.2 ps at 11) | sign-off runs of runs 41 to 43 |
-| hold at FF, uncertainty 8 ps | bank met (run 43; run 41: +4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops (runs 41 and 43); top -21.2 ps at FF at 3 endpoints, a scan link in receiver 4 (run 42; run 41: -9.0 ps at 12) | sign-off runs of runs 41 to 43 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank -1.5 ps at 1 endpoint (run 43's sign-off run; run 41: +2.2 ps, SIGNOFF PASS on an earlier ECO stage); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -4.8 ps at 2 endpoints inside receiver 3 (run 43, limited sign-off; run 42: -5.2 ps at 3) | sign-off runs of runs 41 to 43 |
+| hold at FF, uncertainty 8 ps | bank met (run 43; run 41: +4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops (runs 41 and 43); top met, +5.0 ps at FF (run 43, limited sign-off; run 42: -21.2 ps at 3) | sign-off runs of runs 41 to 43 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,328 bank, 51,937 engine, 40,561 top, 289,810 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 42 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -64,8 +64,10 @@ on the stage as it then stood, and that database is no longer the build's. The e
 incremental routes have ended at markers five times (51 to 1,067 in runs 42 and 43), so it keeps
 its swaps database: sign-off (run 43) is **SIGNOFF OPEN**, with hold -32.8 ps at FF and 6 slew
 pins listed. The top's stage of run 43 moved 39 clock gates and 3 port flops onto other tree
-buffers and split the reset synchronizers' long clock wires; its result and sign-off are in the
-run record where they were finished. Open items with their figures are listed in
+buffers, split the reset synchronizers' long clock wires and added a hold round on its routed
+extraction. Its sign-off run, limited to slack, clocks and electrical, meets hold and the clock-pin
+slew, leaves setup at -4.8 ps at 2 endpoints in receiver 3 and port-register skew at 75.2 ps for
+21 of 1,530 registers (223 in run 42), and passes electrical. Open items with their figures are listed in
 `signoff/pending`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
