@@ -110,10 +110,12 @@ default), so that they repeat exactly.
        5 ps of margin. The new and resized cells are legalised with every other cell locked,
        with a padding of one site and out of a 4 um band beside each macro edge with pins, and
        the nets they touch are routed again incrementally. Markers that the router leaves send
-       their nets back to it, then the nets of every cell within 2 um and 4 um of them. Hold
-       that the extraction of the routed result leaves under zero gets endpoint buffers and
-       one more incremental route (``reports/eco_route.txt``). A route that still leaves
-       markers is withdrawn, and the swaps' database goes on unchanged
+       their nets back to it, then the nets of every cell within 2 um and 4 um of them. Then up
+       to two routed rounds on the extraction of the routed result: the level's own clock edits
+       where it has them, setup repaired by sizes and threshold voltages alone where it is under
+       zero, and endpoint buffers where hold is, each round routed again incrementally
+       (``reports/eco_route.txt``). A route that still leaves markers is withdrawn, and the
+       swaps' database goes on unchanged
    * - finish
      - ``finish.tcl``
      - ``final.odb``, ``final.gds``
@@ -129,11 +131,24 @@ level's stage reads. The bank (``egu_bank_eco_route.tcl``) gives a tie cell's ne
 slew target a tie cell for each group of at most 12 loads in a 20 um square, since a buffer on a
 constant passes on a slow edge. The top (``egu_eco_route.tcl``) takes its port registers (the flops
 that a path from an input reaches or a path to an output starts from, in mode ``func``) into
-sign-off's window of 55.5 ps round the mean clock arrival, with the edits starting 8 ps inside
-it. A clock gate whose port flops lie outside takes its clock from another buffer of the ungated
-tree within 30 um, a port flop on a register leaf moves to a leaf within 20 um, and an early port
-flop with no such leaf gets one or two BUFx2 ahead of its clock pin. A register more than 60 um
-from its clock buffer moves to a leaf within 25 um, or gets a clock buffer halfway along the wire.
+sign-off's window of 55.5 ps round the mean clock arrival at SS. A register's arrival is the one
+that the constraints' own clock measure gives, midway between its early and late latency, and the
+edits start 12 ps inside the window. A clock gate whose port flops lie outside takes its clock from
+another buffer of the ungated tree within 30 um, or, where they are early and no buffer brings
+them in, gets BUFx2 clock buffers of about 20 ps each ahead of its clock pin (at most three, to
+20 ps before the mean). A port flop on a register leaf moves to a leaf within 20 um, and an early
+port flop with no such leaf gets the same clock buffers. A register more than 60 um from its clock
+buffer moves to a leaf within 25 um, or gets a clock buffer halfway along the wire. Since the
+estimate over wires that the stage moved by hand is not the routed result, the top measures its
+port registers again in the routed rounds and puts clock buffers ahead of the gate, or of the flop,
+of each port register that is still more than 49.5 ps early.
+
+A level may also bound the wire of one driver before routing: ``max_wire_length`` in
+``flow/LEVEL.tcl`` is passed to every ``repair_design`` of the repair and global-route stages. The
+engine sets 60 um, since its write port's data nets, about 120 um long, read 146 to 174 ps of slew
+on the placement's estimate and 336 to 397 ps on the routed extraction (run 41). The tree stage
+moves a clock leaf more than 30 ps of wire behind its parent to a nearer tree node before hold is
+repaired, with the same rule as the ECO stage (``flow/clock_moves.tcl``).
 
 ``make egu_bank-place`` (and ``egu_engine-place``, ``egu-place``) runs a level through the
 report, and ``make place`` runs all three. ``make LEVEL-final`` continues to GDS. The top's

@@ -10,7 +10,7 @@ run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit
 
 define backend_rules
 $(1)-cts: $(1)-repair
-	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl $(if $(filter egu,$(1)),flow/clock_top.tcl) \
+	@$(STAGE) build/$(1)/10_cts.stamp build/$(1)/10_cts.odb -- flow/cts.tcl flow/clock_moves.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl $(if $(filter egu,$(1)),flow/clock_top.tcl) \
 	  $(call flow_inputs,$(1)) build/$(1)/8_repair.stamp -- $(call run_openroad,$(1)) flow/cts.tcl
 
 $(1)-global_route: $(1)-cts
@@ -37,7 +37,7 @@ $(1)-eco: $(1)-route_fix
 # buffers and sizes for the slew, setup and hold misses that swaps leave, on the extracted routed
 # database, with the touched nets routed again (flow/eco_route.tcl)
 $(1)-eco_route: $(1)-eco
-	@$(STAGE) build/$(1)/15_eco_route.stamp build/$(1)/15_eco_route.odb -- flow/eco_route.tcl flow/reroute.tcl flow/extract.tcl $(wildcard flow/$(1)_eco_route.tcl) \
+	@$(STAGE) build/$(1)/15_eco_route.stamp build/$(1)/15_eco_route.odb -- flow/eco_route.tcl flow/clock_moves.tcl flow/reroute.tcl flow/extract.tcl $(wildcard flow/$(1)_eco_route.tcl) \
 	  $(call flow_inputs,$(1)) build/$(1)/14_eco.stamp -- $(call run_router,$(1)) flow/eco_route.tcl
 	@cat build/$(1)/reports/eco_route.txt
 

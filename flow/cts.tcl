@@ -107,6 +107,15 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# a leaf far behind its parent moves to a nearer tree node before hold is repaired (flow/
+# clock_moves.tcl): left to the ECO stage with routing, the engine's leaf across its parking SRAMs
+# took 101 hold buffers in the corner above them before routing, and its routed ECO rounds ended
+# at markers around them (runs 41 to 43)
+source flow/clock_moves.tcl
+if {[leaves_nearer_parents]} {
+  estimate_parasitics -placement
+}
+
 report_worst_slack -max
 report_worst_slack -min
 

@@ -102,123 +102,8 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-# clock leaves far from their parent
-# A leaf buffer whose input arrives more than 30 ps after its parent's output at SS moves to the
-# tree node within 25 um that reaches it nearest to 10 ps after its parent's output, counted as
-# that node's arrival and 0.8 ps an um of distance, within 15 ps earlier than that and at least
-# 15 ps sooner than now. A node far earlier in the tree, such as a partition's trunk, would
-# clock the leaf ahead of its neighbours. The engine's tree hung leaves
-# 72 and 42 ps of wire behind one parent across its parking SRAMs, so that the input queue's
-# head was clocked 101 ps late and missed hold by 32.8 ps at FF (run 41), which took 101 hold
-# buffers in the crowded corner above the SRAMs.
-proc clock_buffer {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set output [$inst getFirstOutput]
-  return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
-}
-proc buffer_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-proc pin_arrival {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-# the clock port above a buffer through buffers alone, or "" where a gate or no port is above it
-proc buffer_root {inst} {
-  while {1} {
-    set input [buffer_input $inst]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
-      return ""
-    }
-    set inst [$driver getInst]
-  }
-}
-
-# a buffer that clocks no register, gate or partition itself
-proc tree_node {inst} {
-  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# leaves: clock buffers that drive no clock buffer, under ungated buffers alone; parents: the
-# tree nodes that drive them. Only tree nodes take a leaf, so that no partition's trunk or
-# register leaf gets more load (the top's first trial moved leaves onto the engine's trunk).
-set leaves {}
-set parents [dict create]
-foreach inst [$block getInsts] {
-  if {![clock_buffer $inst]} continue
-  set drives_buffer 0
-  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [clock_buffer [$iterm getInst]]} {
-      set drives_buffer 1
-      break
-    }
-  }
-  if {$drives_buffer} continue
-  set input [buffer_input $inst]
-  set driver [[$input getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} continue
-  set root [buffer_root [$driver getInst]]
-  if {$root eq ""} continue
-  lappend leaves [list $inst $input $driver $root]
-  if {[tree_node [$driver getInst]]} {
-    dict set parents $driver $root
-  }
-}
-set leaves_moved 0
-foreach leaf $leaves {
-  lassign $leaf inst input driver root
-  set late [expr {[pin_arrival $input] - [pin_arrival $driver]}]
-  if {$late <= 30.0} continue
-  lassign [iterm_centre $input] x y
-  set target [expr {[pin_arrival $driver] + 10.0}]
-  set latest [expr {[pin_arrival $input] - 15.0}]
-  set best ""
-  set best_error 1e9
-  dict for {output output_root} $parents {
-    if {$output eq $driver || $output_root ne $root} continue
-    lassign [iterm_centre $output] px py
-    set distance [expr {(abs($px - $x) + abs($py - $y)) / $dbu}]
-    if {$distance > 25.0} continue
-    set arrival [expr {[pin_arrival $output] + 0.8 * $distance}]
-    if {$arrival > $latest || $arrival < $target - 15.0} continue
-    if {abs($arrival - $target) < $best_error} {
-      set best $output
-      set best_error [expr {abs($arrival - $target)}]
-    }
-  }
-  if {$best eq ""} continue
-  utl::info FLW 149 "clock leaf [$inst getName] moves from [[$driver getInst] getName] ([format %.1f $late] ps of wire at SS) to [[$best getInst] getName]"
-  $input disconnect
-  $input connect [$best getNet]
-  incr leaves_moved
-}
+source flow/clock_moves.tcl
+set leaves_moved [leaves_nearer_parents]
 
 # the estimator refuses nets changed behind its back (EST-0104), so the estimate and the
 # extracted parasitics are read again over the moved leaves' nets
@@ -438,11 +323,29 @@ foreach corner $corners {
 set after [figures]
 utl::info FLW 146 "after: [figures_line $after]"
 
-# hold that the routed wires leave under zero gets endpoint buffers on the extraction, and their
-# nets are routed again, once. Repaired on the estimate alone, the top's moved leaves clocked
-# three scan links' launching flops earlier once routed (-21.2 ps at FF, run 42).
+# setup and hold that the routed wires leave under zero are repaired on the extraction, and the
+# nets of the changed cells are routed again, at most twice. Repaired on the estimate alone, the
+# top's moved leaves clocked three scan links' launching flops earlier once routed (-21.2 ps at
+# FF, run 42), and the bank's repair before routing met setup on its estimate (+5.4 ps) where the
+# route left -5.9 ps on the stage's extraction and -1.5 ps at sign-off (in_valid[4] into a clock
+# gate copy's enable, run 43). Setup is repaired first by sizes alone, so that no buffer lands in
+# the routed wiring for it; hold then gets endpoint buffers where setup allows them. A level's own
+# file may define routed_clock_edits, which with 0 returns the number of registers it would edit on
+# the routed extraction and with 1 edits them, returning the number of cells it added.
+proc level_routed_edits {apply} {
+  if {[info procs routed_clock_edits] eq ""} {
+    return 0
+  }
+  return [routed_clock_edits $apply]
+}
 set routed_hold_buffers 0
-if {[dict get $routing markers] == 0 && min([dict get $after hold_ss], [dict get $after hold_ff]) < 0.0} {
+set routed_resized 0
+set routed_clock_cells 0
+set routed_rounds 0
+while {$routed_rounds < 2 && [dict get $routing markers] == 0
+       && (min([dict get $after setup], [dict get $after hold_ss], [dict get $after hold_ff]) < 0.0
+           || [level_routed_edits 0] > 0)} {
+  incr routed_rounds
   set pins_routed [pin_snapshot]
   set masters_routed [dict create]
   set locations_routed [dict create]
@@ -451,27 +354,48 @@ if {[dict get $routing markers] == 0 && min([dict get $after hold_ss], [dict get
     dict set locations_routed [$inst getName] [$inst getLocation]
   }
   set first_round $hold_buffers
-  set_case_analysis 0 [get_ports scan_en]
-  hold_endpoint_buffers $hold_margin
-  unset_case_analysis [get_ports scan_en]
-  set routed_hold_buffers [expr {$hold_buffers - $first_round}]
-  if {$routed_hold_buffers} {
-    legalise_changes $masters_routed
-    set late_nets [changed_nets $pins_routed $masters_routed $locations_routed 1]
-    set late_routing [route_again $late_nets $route_report $build/reports/eco_route_congestion.rpt]
-    dict set routing markers [dict get $late_routing markers]
-    dict incr routing rounds [dict get $late_routing rounds]
-    dict incr routing marked [dict get $late_routing marked]
-    set nets [lsort -unique [concat $nets $late_nets]]
-    global_connect
-    save_stage 15_eco_route
-    extract_spef $build/15_eco_route.odb $build/eco_route.spef
-    foreach corner $corners {
-      read_spef -corner $corner $build/eco_route.spef
-    }
+  # the level's clock edits first, so that the repairs below see their clocks
+  set round_clock [level_routed_edits 1]
+  incr routed_clock_cells $round_clock
+  if {$round_clock} {
     set after [figures]
-    utl::info FLW 146 "after the routed hold round: [figures_line $after]"
   }
+  set_case_analysis 0 [get_ports scan_en]
+  if {[dict get $after setup] < 0.0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal \
+      -skip_buffering -max_utilization 80
+  }
+  if {min([dict get $after hold_ss], [dict get $after hold_ff]) < 0.0} {
+    hold_endpoint_buffers $hold_margin
+  }
+  unset_case_analysis [get_ports scan_en]
+  set round_buffers [expr {$hold_buffers - $first_round}]
+  incr routed_hold_buffers $round_buffers
+  set round_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_routed $name] && [dict get $masters_routed $name] ne [[$inst getMaster] getName]} {
+      incr round_resized
+    }
+  }
+  incr routed_resized $round_resized
+  utl::info FLW 160 "routed round $routed_rounds: $round_resized cells resized for setup, $round_buffers hold buffers, $round_clock cells of the level's clock edits"
+  if {$round_buffers + $round_resized + $round_clock == 0} break
+  legalise_changes $masters_routed
+  set late_nets [changed_nets $pins_routed $masters_routed $locations_routed 1]
+  set late_routing [route_again $late_nets $route_report $build/reports/eco_route_congestion.rpt]
+  dict set routing markers [dict get $late_routing markers]
+  dict incr routing rounds [dict get $late_routing rounds]
+  dict incr routing marked [dict get $late_routing marked]
+  set nets [lsort -unique [concat $nets $late_nets]]
+  global_connect
+  save_stage 15_eco_route
+  extract_spef $build/15_eco_route.odb $build/eco_route.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco_route.spef
+  }
+  set after [figures]
+  utl::info FLW 146 "after routed round $routed_rounds: [figures_line $after]"
 }
 file delete $build/eco_route.spef
 
@@ -509,6 +433,9 @@ puts $report [format "%-34s %8d" "slew buffers" $slew_buffers]
 puts $report [format "%-34s %8d" "slew drivers one size up" $slew_sizes]
 puts $report [format "%-34s %8d" "hold buffers at endpoints" $hold_buffers]
 puts $report [format "%-34s %8d" "of them after routing" $routed_hold_buffers]
+puts $report [format "%-34s %8d" "cells resized after routing" $routed_resized]
+puts $report [format "%-34s %8d" "clock cells added after routing" $routed_clock_cells]
+puts $report [format "%-34s %8d" "routed rounds" $routed_rounds]
 puts $report [format "%-34s %8d" "cells added" [llength $added]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-34s %8d" "cells moved" $moved]

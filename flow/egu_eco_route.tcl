@@ -4,8 +4,10 @@
 # up to 751 ps and the memory write port's and receivers 2 and 4 down to 602 ps, against a mean of
 # 684 ps. Each clock gate whose port flops lie outside the window takes its clock from another
 # buffer of the ungated tree that brings them back inside it, and a port flop on a register leaf
-# moves to a leaf that does. Arrivals here are the late ones at SS, so the window is scaled by the
-# late mean over the sign-off mean.
+# moves to a leaf that does. A register's arrival is taken as sign-off takes it, midway between its
+# early and late latencies at SS against their mean over the clock's registers (the constraints'
+# own measure, which also sets the port budgets); the tree buffers' arrivals are the late ones, so
+# a shift wanted at a register is scaled by the late mean over the sign-off mean.
 set port_window 55.5
 set port_aim 35.0
 
@@ -58,9 +60,24 @@ foreach pin [all_registers -clock clk -clock_pins] {
 set late_mean [expr {$late_sum / $late_count}]
 set sign_off_mean [mean_clock_arrival clk ss]
 set scale [expr {$late_mean / $sign_off_mean}]
-set window [expr {$port_window * $scale}]
 set aim [expr {$port_aim * $scale}]
-utl::info FLW 150 "port registers: [dict size $port_flops], late mean [format %.1f $late_mean] ps against [format %.1f $sign_off_mean] ps at sign-off, window [format %.1f $window] ps"
+utl::info FLW 150 "port registers: [dict size $port_flops], late mean [format %.1f $late_mean] ps against [format %.1f $sign_off_mean] ps at sign-off"
+
+# each register's arrival midway between early and late at SS, keyed by its clock pin
+set mid_arrivals [dict create]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+dict for {pin pin_corners} $clock_pins {
+  if {[dict exists $pin_corners ss]} {
+    dict set mid_arrivals [sta::sta_to_db_pin $pin] [expr {1e12 * [dict get $pin_corners ss]}]
+  }
+}
+proc mid_arrival {iterm} {
+  global mid_arrivals
+  if {![dict exists $mid_arrivals $iterm]} {
+    utl::error FLW 161 "[[$iterm getInst] getName]: no arrival in the constraints' clock measure"
+  }
+  return [dict get $mid_arrivals $iterm]
+}
 
 # clock buffers of the ungated tree from port clk, as {output x y arrival register_leaf}
 set sources {}
@@ -94,9 +111,28 @@ proc nearest_source {iterm wanted slack reach} {
   return $best
 }
 
-# edits start 8 ps inside the window, for the routed wires to come
-set low [expr {$late_mean - $window + 8.0 * $scale}]
-set high [expr {$late_mean + $window - 8.0 * $scale}]
+# edits start 12 ps inside the window, for the routed wires to come: with 8 ps, registers of
+# receiver 3 and of the memory request port that the stage left alone reached sign-off 57 to 75 ps
+# early (run 43)
+set low [expr {$sign_off_mean - $port_window + 12.0}]
+set high [expr {$sign_off_mean + $port_window - 12.0}]
+
+# clock buffers of about 20 ps each at SS ahead of a clock pin, enough to bring an early register
+# to 20 ps before the mean, at most three
+proc delay_count {early} {
+  return [expr {max(1, min(3, round(($early - 20.0) / 20.0)))}]
+}
+set delay_buffers 0
+proc clock_delays {iterm count} {
+  global delay_buffers
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  for {set index 0} {$index < $count} {incr index} {
+    incr delay_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -buffer_name eco_route_clock_delay$delay_buffers -net_name eco_route_clock_delay_net$delay_buffers
+    [$iterm getNet] setSigType CLOCK
+  }
+}
 
 # a register clocked over a long wire (bank 3's reset synchronizer hung 132 um from its buffer and
 # broke the typical clock slew limit in runs 41 and 42) moves to the nearest leaf of the same
@@ -150,17 +186,17 @@ proc gated_flops {gate} {
 }
 
 # a port flop on a register leaf moves to a leaf that brings it nearer the mean; an early one with
-# no such leaf gets one or two clock buffers ahead of its clock pin, about 20 ps each
+# no such leaf gets clock buffers ahead of its clock pin
 set flops_moved 0
-set flop_delays 0
+set flop_delays {}
 dict for {name iterm} $port_flops {
   set net [$iterm getNet]
   if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![clock_buffer [$driver getInst]] || [buffer_root [$driver getInst]] ne "clk"} continue
-  set arrival [pin_arrival $iterm]
+  set arrival [mid_arrival $iterm]
   if {$arrival >= $low && $arrival <= $high} continue
-  set best [nearest_source $iterm $late_mean $aim 20.0]
+  set best [nearest_source $iterm [expr {[pin_arrival $iterm] + ($sign_off_mean - $arrival) * $scale}] $aim 20.0]
   if {$best ne ""} {
     lappend far_moves $iterm $best
     incr flops_moved
@@ -170,52 +206,61 @@ dict for {name iterm} $port_flops {
     utl::info FLW 153 "port flop $name at [format %.1f $arrival] ps: no leaf within 20 um nearer the mean"
     continue
   }
-  set count [expr {$late_mean - $arrival > 2.0 * $aim ? 2 : 1}]
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  for {set index 0} {$index < $count} {incr index} {
-    incr flop_delays
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-      -buffer_name eco_route_clock_delay$flop_delays -net_name eco_route_clock_delay_net$flop_delays
-    [$iterm getNet] setSigType CLOCK
-  }
+  set count [delay_count [expr {$sign_off_mean - $arrival}]]
+  lappend flop_delays $iterm $count
   utl::info FLW 153 "port flop $name at [format %.1f $arrival] ps: $count clock buffers ahead of its clock pin"
 }
 
-foreach {iterm best} $far_moves {
-  $iterm disconnect
-  $iterm connect [$best getNet]
-}
-set far_pins_moved [expr {[llength $far_moves] / 2 - $flops_moved}]
-
-set gates_moved 0
+# each clock gate whose port flops lie outside the window takes its clock from another buffer of
+# the ungated tree that brings them back inside it, or, where they are early and no buffer within
+# 30 um does, gets clock buffers ahead of its clock pin. Receiver 2's arrival gates had no such
+# buffer and reached sign-off 61 to 63 ps early (run 43).
+set gate_moves {}
+set gate_delays {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock [clock_pin_of $inst]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
   set flops [gated_flops $inst]
-  if {![llength $flops]} continue
-  set arrivals [lmap iterm $flops {pin_arrival $iterm}]
+  # a gate of another clock, whose registers the measure of clk leaves out
+  if {![llength $flops] || ![dict exists $mid_arrivals [lindex $flops 0]]} continue
+  set arrivals [lmap iterm $flops {mid_arrival $iterm}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
   if {$latest > $high} {
-    set shift [expr {$late_mean + $aim - $latest}]
+    set shift [expr {$sign_off_mean + $port_aim - $latest}]
   } elseif {$earliest < $low} {
-    set shift [expr {$late_mean - $aim - $earliest}]
+    set shift [expr {$sign_off_mean - $port_aim - $earliest}]
   } else {
     continue
   }
-  set best [nearest_source $clock [expr {[pin_arrival $clock] + $shift}] 10.0 30.0]
-  if {$best eq ""} {
+  set best [nearest_source $clock [expr {[pin_arrival $clock] + $shift * $scale}] 10.0 30.0]
+  if {$best ne ""} {
+    utl::info FLW 152 "clock gate [$inst getName] moves from [[[[$clock getNet] getFirstOutput] getInst] getName] to [[$best getInst] getName] ([format %+.1f $shift] ps wanted for port flops at [format %.1f $earliest] to [format %.1f $latest] ps)"
+    lappend gate_moves $clock $best
+  } elseif {$shift > 0.0} {
+    set count [delay_count [expr {$sign_off_mean - $earliest}]]
+    utl::info FLW 151 "clock gate [$inst getName]: port flops at [format %.1f $earliest] to [format %.1f $latest] ps, no buffer within 30 um brings them [format %+.1f $shift] ps: $count clock buffers ahead of its clock pin"
+    lappend gate_delays $clock $count
+  } else {
     utl::info FLW 151 "clock gate [$inst getName]: port flops at [format %.1f $earliest] to [format %.1f $latest] ps, no buffer within 30 um brings them [format %+.1f $shift] ps"
-    continue
   }
-  utl::info FLW 152 "clock gate [$inst getName] moves from [[[[$clock getNet] getFirstOutput] getInst] getName] to [[$best getInst] getName] ([format %+.1f $shift] ps wanted for port flops at [format %.1f $earliest] to [format %.1f $latest] ps)"
-  $clock disconnect
-  $clock connect [$best getNet]
-  incr gates_moved
 }
 
-utl::info FLW 156 "clock edits: $gates_moved clock gates and $flops_moved port flops moved to other tree buffers, $far_pins_moved registers off long clock wires, $clock_repeaters clock buffers halfway along them, $flop_delays clock buffers ahead of early port flops"
+# the resizer's inserts before every connection made by hand, which the estimator would refuse
+# (EST-0104)
+foreach {iterm count} [concat $flop_delays $gate_delays] {
+  clock_delays $iterm $count
+}
+foreach {iterm best} [concat $far_moves $gate_moves] {
+  $iterm disconnect
+  $iterm connect [$best getNet]
+}
+set far_pins_moved [expr {[llength $far_moves] / 2 - $flops_moved}]
+set gates_moved [expr {[llength $gate_moves] / 2}]
+set gates_delayed [expr {[llength $gate_delays] / 2}]
+
+utl::info FLW 156 "clock edits: $gates_moved clock gates and $flops_moved port flops moved to other tree buffers, $far_pins_moved registers off long clock wires, $clock_repeaters clock buffers halfway along them, $delay_buffers clock buffers ahead of [expr {[llength $flop_delays] / 2}] early port flops and $gates_delayed early clock gates"
 
 # a tree buffer left without loads goes, and with it any buffer above it left the same way; the
 # router stops on a net with a driver alone (DRT-0222 on 20 of them in the first trial)
@@ -246,9 +291,96 @@ while {1} {
 }
 utl::info FLW 159 "$idle_buffers clock buffers left without loads removed"
 
-if {$gates_moved + $flops_moved + $far_pins_moved + $clock_repeaters + $flop_delays + $idle_buffers} {
+if {$gates_moved + $flops_moved + $far_pins_moved + $clock_repeaters + $delay_buffers + $idle_buffers} {
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $build/eco_route.spef
   }
+}
+
+# on the routed extraction (flow/eco_route.tcl, routed rounds): port registers that the routed
+# wires leave early by sign-off's measure get clock buffers ahead of their clock gate, where every
+# port register behind the gate is early, or else ahead of their own clock pin; late ones are
+# reported, since no buffer makes a clock sooner. In run 43 the leaves that the stage moved to
+# nearer parents came out up to 50 ps sooner once routed than the estimate over their moved wires
+# had them, and 21 port registers missed the window at sign-off.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![clock_buffer $inst]} {
+      return ""
+    }
+    set net [[buffer_input $inst] getNet]
+  }
+  return ""
+}
+proc routed_clock_edits {apply} {
+  global port_flops port_window
+  set margin 6.0
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  set mean [expr {1e12 * [dict get $clock_means ss]}]
+  set mids [dict create]
+  dict for {pin pin_corners} $clock_pins {
+    if {[dict exists $pin_corners ss]} {
+      dict set mids [sta::sta_to_db_pin $pin] [expr {1e12 * [dict get $pin_corners ss]}]
+    }
+  }
+  set low [expr {$mean - $port_window + $margin}]
+  set high [expr {$mean + $port_window - $margin}]
+  set early [dict create]
+  set late 0
+  dict for {name iterm} $port_flops {
+    if {![dict exists $mids $iterm]} continue
+    set mid [dict get $mids $iterm]
+    if {$mid < $low} {
+      dict set early $iterm $mid
+    } elseif {$mid > $high} {
+      incr late
+      if {$apply} {
+        utl::info FLW 162 "port flop $name at [format %.1f $mid] ps against a mean of [format %.1f $mean] ps: late, left"
+      }
+    }
+  }
+  if {!$apply} {
+    return [dict size $early]
+  }
+  # gates whose port registers are all early take the buffers for them
+  set targets {}
+  set done [dict create]
+  dict for {iterm mid} $early {
+    if {[dict exists $done $iterm]} continue
+    set gate [gate_above $iterm]
+    if {$gate ne ""} {
+      set behind [lmap flop [gated_flops $gate] {expr {[dict exists $mids $flop] ? $flop : [continue]}}]
+      if {[llength $behind] && [llength [lmap flop $behind {expr {[dict exists $early $flop] ? $flop : [continue]}}]] == [llength $behind]} {
+        set mids_behind [lmap flop $behind {dict get $mids $flop}]
+        set earliest [tcl::mathfunc::min {*}$mids_behind]
+        set latest [tcl::mathfunc::max {*}$mids_behind]
+        lappend targets [clock_pin_of $gate] $earliest $latest "clock gate [$gate getName]"
+        foreach flop $behind {
+          dict set done $flop 1
+        }
+        continue
+      }
+    }
+    lappend targets $iterm $mid $mid "port flop [[$iterm getInst] getName]"
+    dict set done $iterm 1
+  }
+  set added 0
+  foreach {pin earliest latest label} $targets {
+    set count [delay_count [expr {$mean - $earliest}]]
+    # no register behind the pin beyond the window's far side
+    while {$count > 1 && $latest + 20.0 * $count > $high} {
+      incr count -1
+    }
+    utl::info FLW 163 "$label: port registers at [format %.1f $earliest] to [format %.1f $latest] ps against a mean of [format %.1f $mean] ps, $count clock buffers ahead of its clock pin"
+    clock_delays $pin $count
+    incr added $count
+  }
+  utl::info FLW 164 "routed clock edits: [dict size $early] early port registers, $added clock buffers; $late late ones left"
+  return $added
 }

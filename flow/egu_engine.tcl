@@ -13,6 +13,14 @@ set min_layer M2
 set max_layer M5
 set max_supply_layer M5
 
+# repair
+# The write port's data nets run about 120 um from their drivers beside the lanes to the port's
+# flops at the SRAMs. The placement's estimate put them at 146 to 174 ps of slew at SS, and the
+# routed extraction at 336 to 397 ps (write_data[55]: 36.7 fF, where the estimate's 0.173 fF an
+# um gives about 21), over the kit's 320 ps, so that the ECO stage had to buffer them on the
+# routed database (run 41). A net longer than this gets its repeaters before routing.
+set max_wire_length 60
+
 # placement
 set place_density 0.62
 set routability_driven 1

@@ -2,6 +2,10 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage 10_cts
 
+# a level may bound the wire that one driver takes before repair puts a repeater on it
+# (max_wire_length in flow/LEVEL.tcl, in um)
+set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+
 pin_access
 # the top's first route was still in its overflow passes after 20 minutes: a bounded number of
 # passes is taken, and the overflow that remains is reported here and in the congestion report
@@ -22,14 +26,14 @@ if {$level eq "egu"} {
   set_max_transition 320 [current_design]
   # the top's incremental route after this repair had not ended after 40 minutes (run 27), where
   # its first full route took about ten: the top is routed again in full, with bounded passes
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
   set_case_analysis 0 [get_ports scan_en]
   set_placement_padding -global -left 0 -right 0
   detailed_placement
   global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $build/reports/congestion_repair_design.rpt
 } else {
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   set_placement_padding -global -left 0 -right 0
@@ -54,7 +58,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 80} m
 # the case on scan_en is lifted again: held, it kept this repair off the test enables of the clock
 # gate copies, which the bank's sign-off found at up to 430 ps of slew (47 gates on one net, run 39)
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 # after the timing repair the bank's north edge held hundreds of new buffers, and the router's

@@ -1,6 +1,10 @@
 source flow/common.tcl
 load_stage 7_detail_place
 
+# a level may bound the wire that one driver takes before repair puts a repeater on it
+# (max_wire_length in flow/LEVEL.tcl, in um)
+set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+
 # a buffer at every port, so that the block's pins see one known load and drive; scan_en is
 # held by case analysis in both modes, which keeps buffer_ports and repair_design off its
 # fan-out to every scan flop, so the case is lifted for them
@@ -15,7 +19,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 # slew margin: 15 bank and 8 engine pins passed the placement's repair and exceeded the kit's
 # 320 ps only with extracted parasitics (run 38, up to 375 ps)
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
 set_case_analysis 0 [get_ports scan_en]
 # bounded effort, so that a path the RTL must fix does not hold the run for hours
 repair_timing -setup -repair_tns 20 -max_iterations 3000 -max_utilization 80
