@@ -213,6 +213,12 @@ endpoint across a partition port short of hold (+11.1 ps, setup +7.8 ps), but af
 top's flops spread from 543 to 852 ps at SS, so the boundary registers are still not within 20
 ps of each other.
 
+Run 44 leaves findings 9, 10 and 15 open. The top was not routed again (its global route is run
+41's, 203 overflow), and its full sign-off run ended before its ir check reported (finding 9
+rests on run 41's limited run). The engine was rebuilt after the top's ECO stage, and the
+flat-timing script at FF finds 27 endpoints from the top into the engine short of hold by up to
+12.2 ps, its reset and memory response among them (finding 15).
+
 Second review
 =============
 

@@ -34,10 +34,10 @@ egu_bank,exceptions,2
 egu_bank,hold_slack_ns,0.004718
 egu_bank,period_ns,1.111
 egu_bank,power_mw,20.7286
-egu_bank,setup_slack_ns,-0.001506
+egu_bank,setup_slack_ns,0.006324
 egu_bank,synth_cells,41036
 egu_bank,timed_endpoints,36000
-egu_bank,wire_length_um,552399
+egu_bank,wire_length_um,552398
 egu_engine,bench_aligned2_cycles,34
 egu_engine,bench_aligned_cycles,76
 egu_engine,bench_drain_stream_cycles,23
@@ -46,15 +46,15 @@ egu_engine,bench_local_beside_open_cycles,211
 egu_engine,bench_row_cycles,64
 egu_engine,bench_state_to_write,99
 egu_engine,bench_stream_idle_cycles,23
-egu_engine,cell_area_um2,8634.22
+egu_engine,cell_area_um2,8901.29
 egu_engine,core_area_um2,17942
 egu_engine,die_area_um2,18571
 egu_engine,excepted_endpoints,0
 egu_engine,exceptions,2
-egu_engine,hold_slack_ns,-0.032829
+egu_engine,hold_slack_ns,0.004987
 egu_engine,period_ns,1.111
-egu_engine,power_mw,26.2658
-egu_engine,setup_slack_ns,0.002909
+egu_engine,power_mw,26.5861
+egu_engine,setup_slack_ns,0.005205
 egu_engine,synth_cells,41266
 egu_engine,timed_endpoints,46858
-egu_engine,wire_length_um,429973
+egu_engine,wire_length_um,437015

@@ -130,20 +130,20 @@ reason = "asynchronous reset pins, each into a two-flop synchronizer of its own 
 # bit back to the ring side (*Arawana-EGU interface*, "Configuration transfer")
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_valid", "u_config_cdc.request", "u_config_cdc.acknowledge", "u_error_cdc.request", "u_error_cdc.acknowledge"]
+from = ["u_config_cdc.destination_valid", "u_config_cdc.request", "u_config_cdc.acknowledge", "u_error_cdc.request", "u_error_cdc.acknowledge"]
 reason = "single-bit request, acknowledge and valid, each into a two-flop synchronizer (egu_sync) of the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_cdc._*_"]
-to = ["cfg_eps", "cfg_lr"]
-reason = "the held word (renamed by synthesis), loaded only at a start and unchanged until the acknowledge returns; captured on the synchronized request"
+from = ["u_config_cdc.held_data"]
+to = ["u_config_cdc.destination_data"]
+reason = "the held word, loaded only at a start and unchanged until the acknowledge returns; captured on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_error_cdc._*_"]
-to = ["ring_errors"]
-reason = "the held error count (renamed by synthesis), loaded only at a start and unchanged until the acknowledge returns; captured on the synchronized request"
+from = ["u_error_cdc.held_data"]
+to = ["u_error_cdc.destination_data"]
+reason = "the held error count, loaded only at a start and unchanged until the acknowledge returns; captured on the synchronized request"
 
 [[inserted]]
 hold = { scan_en = 0 }

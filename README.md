@@ -22,24 +22,23 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Timing figures of the bank and the
-engine are from the full sign-off runs of run 43 (the bank's ECO stage with routing run again on
-run 41's databases, the engine's swaps database of run 41, every level rebuilt from the RTL with
-the committed scripts in run 41); the top's are from run 43 (its ECO
-stage with routing on run 41's databases) and a sign-off run limited to slack, clocks and
-electrical. Other rows name their run.
+engine are from their full sign-off runs of run 44, both **SIGNOFF PASS** (the bank's ECO stage
+with routing run again on run 41's databases, the engine rebuilt from synthesis); the top's are
+from its full sign-off run of run 44 (its ECO stage with routing on run 41's databases, timed
+against the partitions' run 44 views). Other rows name their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank -1.5 ps at 1 endpoint (run 43's sign-off run; run 41: +2.2 ps, SIGNOFF PASS on an earlier ECO stage); engine met (+2.9 ps in the flow, sign-off's setup passed in run 41); top -4.8 ps at 2 endpoints inside receiver 3 (run 43, limited sign-off; run 42: -5.2 ps at 3) | sign-off runs of runs 41 to 43 |
-| hold at FF, uncertainty 8 ps | bank met (run 43; run 41: +4.5 ps); engine -32.8 ps at FF at 21 endpoints between its queue flops (runs 41 and 43); top met, +5.0 ps at FF (run 43, limited sign-off; run 42: -21.2 ps at 3) | sign-off runs of runs 41 to 43 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met, +6.3 ps; engine met, +5.2 ps (run 44, SIGNOFF PASS each); top met at sign-off (run 44); flat over all levels -4.5 ps at one endpoint, `scan_in[1]` into bank 0 (`scripts/checks/flat_timing.py`, run 44) | sign-off and own checks of run 44 |
+| hold at FF, uncertainty 8 ps | bank met, +4.7 ps; engine met, +5.0 ps (run 44); top -1.5 ps at one endpoint, its reset into the rebuilt engine (`u_reset_engine/reset_n_out` to `u_engine/rst_n`, run 44); flat over all levels -12.2 ps at 27 endpoints, all from the top into the engine | sign-off and own checks of run 44 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
-| about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,328 bank, 51,937 engine, 40,561 top, 289,810 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 42 |
+| about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,325 bank, 54,421 engine, 40,821 top, 292,542 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 44 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
-| SLVT at most 32% of cells | 4.43% over all levels by copies (`scripts/checks/slvt_share.py`; run 39: 4.69%) | runs 41 and 42 |
+| SLVT at most 32% of cells | 4.44% over all levels by copies (`scripts/checks/slvt_share.py`; run 42: 4.43%) | run 44 |
 | outline about 2:1, pins on their sides | 493.248 x 244.88 um, 2.01:1; links and broadcast north, memory and local south, ring and scan west (`scripts/checks/outline_pins.py`) | run 38 |
 | start utilization 46% in banks, 48% in the engine | 45.8% and 47.9% (scan flops included; `scripts/checks/start_utilization.py`) | run 36 |
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 38 |
-| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 320.0 to 490.0 ps; the top's flops 542.9 to 851.6 ps after routing, with its tree balanced by delay on the placement's estimate; over all levels flat: clk 851.9 ps and 236.1 ps of skew (`scripts/checks/clock_tree.py`, run 42; run 41: 851.6 ps and 235.7 ps, run 39: 795.9 ps and 224.8 ps) | runs 41 and 42 |
+| insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 320.0 to 490.0 ps; the top's flops 542.9 to 851.6 ps after routing, with its tree balanced by delay on the placement's estimate; over all levels flat: clk 851.7 ps and 235.8 ps of skew (`scripts/checks/clock_tree.py`, run 44; run 42: 851.9 ps and 236.1 ps, run 39: 795.9 ps and 224.8 ps) | runs 41 and 44 |
 | partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 41); sign-off ir: bank and engine pass (run 41); top VSS 1.62% and VDD 0.93% against its 2% (run 41's limited sign-off run; run 39: 2.70%); the sum for the engine and the top was not run on run 41, as it reads the top's full sign-off report (run 38: 3.37% against 3%) | run 41 |
 | testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
 
@@ -52,23 +51,24 @@ one (the top's scan chain links, commit `7c4b13e`). The design as a whole is **n
 Run 41 rebuilt every level from the RTL with the committed scripts, and added an ECO stage on
 the routed database (`flow/eco_route.tcl`): with the case on `scan_en` lifted it buffers the
 nets over 288 ps of slew, repairs setup and hold with 5 ps of margin on the extracted
-parasitics, legalizes only the new cells and routes only the nets it touched. Runs 42 and 43
-added clock leaf moves, padded legalization out of the macro pin bands, marker rounds, a hold
-round on the routed extraction, and edits of the bank's and the top's own (tie cells near their
-loads at the bank, port registers into the sign-off window at the top).
+parasitics, legalizes only the new cells and routes only the nets it touched. Runs 42 to 44
+added clock leaf moves, padded legalization out of the macro pin bands, marker rounds, edits of
+the bank's and the top's own, and up to two routed rounds on the extraction of the routed result
+(setup by sizes, hold by endpoint buffers, and the top's port registers measured again).
 
-In run 43 the bank's stage ran again with no router marker, no pin over the slew limit and hold
-+4.1 ps at FF, but its sign-off run fails setup by 1.5 ps at one input path into a clock gate's
-copy (`in_valid[4]`), which the stage repairs only before routing. Run 41's bank was SIGNOFF PASS
-on the stage as it then stood, and that database is no longer the build's. The engine's
-incremental routes have ended at markers five times (51 to 1,067 in runs 42 and 43), so it keeps
-its swaps database: sign-off (run 43) is **SIGNOFF OPEN**, with hold -32.8 ps at FF and 6 slew
-pins listed. The top's stage of run 43 moved 39 clock gates and 3 port flops onto other tree
-buffers, split the reset synchronizers' long clock wires and added a hold round on its routed
-extraction. Its sign-off run, limited to slack, clocks and electrical, meets hold and the clock-pin
-slew, leaves setup at -4.8 ps at 2 endpoints in receiver 3 and port-register skew at 75.2 ps for
-21 of 1,530 registers (223 in run 42), and passes electrical. Open items with their figures are listed in
-`signoff/pending`.
+In run 44 the bank's routed round took setup from -5.9 ps to +6.3 ps, and the bank is **SIGNOFF
+PASS**. The engine was rebuilt from synthesis with one driver's wire bounded at 60 um before
+routing, since its 120 um write-data nets had read 146 to 174 ps of slew on the estimate and up
+to 397 ps routed; its ECO stage routed with no marker, and the engine is **SIGNOFF PASS**. The
+top's ECO stage ran on the partitions' run 41 views and routed with no marker. Its full sign-off
+run of run 44 ended before it finished (22 of 30 checks reported, the last at 22:07): setup,
+electrical, gatesim, coverage, power and the others reported passed; hold missed by 1.5 ps at one
+endpoint, its reset into the rebuilt engine; `macros` found the bank's current LEF different from
+the one in the top's database (its implant-layer obstructions, since the bank's ECO stage ran
+again after the top's floorplan); and `crossings` failed on entries that still named flops by
+their old synthesized names, which now pass in a run of that check alone. Clocks (port-register
+skew), ir, drc, lvs, routing, mutants and levels did not report. Open items with their figures
+are listed in `signoff/pending`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision 1
@@ -79,8 +79,10 @@ and works out the admission and round robin for both results of the count, which
 them last, and `make proofs` proves it equal to the serial form. Synthesized alone at SS, the
 module's path from `free_entries` to its flops falls from 658 ps to 346 ps, and to `grant` from
 602 ps to 299 ps (estimate, the specification's "Late changes"), while the module grows from 135
-to 163 cells. The physical ECO has not been run on the new form. Revision 2 and the revisions'
-top were not run, and release 1.0 is not tagged.
+to 163 cells. The physical ECO on the new form was started in run 44 and stopped: its setup
+repair on the placement's estimate began at -490.1 ps over the 328 changed points and had made
+no pass after 45 minutes. Revision 2 and the revisions' top were not run, and release 1.0 is not
+tagged.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
 builds. `make signoff` rebuilds every level to GDS from a clean checkout, runs `signoff run` on
