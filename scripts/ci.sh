@@ -44,6 +44,8 @@ start fp make --no-print-directory fp-test
 start model make --no-print-directory model-selftest
 start cases bash scripts/check_cases.sh
 start xcheck make --no-print-directory xcheck
+# the revisions' patches must apply to the sources as they stand (eco/source.sh)
+start eco_sources bash -c 'bash eco/source.sh 1 && bash eco/source.sh 2'
 start place bank_place
 start early_engine early_synth egu_engine
 start early_top early_synth egu
