@@ -14,8 +14,11 @@ Flow
 Each stage reads the previous stage's database and writes its own under ``build/LEVEL/``. A
 stage runs again only when the hash of its script, the settings, the constraints, its inputs and
 its command differs from the one stored with its last good run (``flow/stage.sh``), so a fresh
-checkout with unchanged sources rebuilds nothing twice. Runs use ``NUM_THREADS`` threads (4 by
-default), so that they repeat exactly.
+checkout with unchanged sources rebuilds nothing twice. Each level runs at a pinned thread count
+(``flow/flow.mk``): 5 for the bank and the engine, 8 for the top, detailed routing and the ECO
+stages included, so that its runs repeat exactly and a ``make`` of the top finds the partitions'
+stages up to date. ``NUM_THREADS`` and ``ROUTE_THREADS`` given on ``make``'s command line set every
+level's count instead, and then remake every stage whose command they change.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +80,7 @@ default), so that they repeat exactly.
    * - detailed routing
      - ``detail_route.tcl``
      - ``12_detail_route.odb``
-     - ``ROUTE_THREADS`` threads, at most 30 iterations; M5 closed 0.4 um deep along each
+     - the level's pinned thread count, at most 30 iterations; M5 closed 0.4 um deep along each
        macro edge with signal pins while it runs, so that no via drops to M4 inside a macro
    * - route fix
      - ``route_fix.tcl``

@@ -38,7 +38,7 @@ eco-rev$(1)-$(2): eco-rev$(1)-$(2)-synth $(call eco_base_target,$(1),$(2)) \
 	  $(if $(filter egu,$(2)),$(foreach p,$(PARTITIONS),$(call eco_view,$(1),$(p))/abstract.stamp)) -- \
 	  env LEVEL=$(2) REVISION=$(1) START=$(call eco_base,$(1),$(2))/final.odb BUILD_DIR=$(call eco_build,$(1),$(2)) \
 	  PARTITION_BUILDS="$(if $(filter egu,$(2)),$(foreach p,$(PARTITIONS),$(p)=$(call eco_view,$(1),$(p))))" \
-	  NUM_THREADS=$(NUM_THREADS) $(OPENROAD) eco/physical.tcl
+	  NUM_THREADS=$(call level_threads,$(2)) openroad -no_init -exit -threads $(call level_threads,$(2)) eco/physical.tcl
 	@cat $(call eco_build,$(1),$(2))/reports/eco.txt
 endef
 

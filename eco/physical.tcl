@@ -693,6 +693,9 @@ if {$changes} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+  # the worst paths that the repair starts from, on the placement's estimate
+  report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -format full_clock_expanded > $out/reports/repair_start_ss.txt
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
   set repaired {}
   foreach inst [$block getInsts] {

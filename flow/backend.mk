@@ -1,9 +1,8 @@
 # every level from the placed database to GDS: make LEVEL-cts, LEVEL-route, LEVEL-final; each
 # stage is stamped by flow/stage.sh like those in flow/flow.mk
 
-# detailed routing may take up to 8 threads when it runs alone
-ROUTE_THREADS ?= 4
-run_router = env LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
+# detailed routing and the ECO stage with routing, at the level's pinned count (flow/flow.mk)
+run_router = env LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) openroad -no_init -exit -threads $(call route_threads,$(1))
 
 .PHONY: $(foreach level,$(PARTITIONS) egu,$(level)-cts $(level)-global_route $(level)-detail_route $(level)-route_fix $(level)-eco $(level)-eco_route \
   $(level)-route $(level)-final $(level)-image) $(foreach level,$(PARTITIONS),$(level)-abstract)

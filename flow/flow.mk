@@ -12,7 +12,15 @@ PARTITIONS = egu_bank egu_engine
 
 rtl_files = $(shell tclsh flow/design_files.tcl $(DESIGN_DIR)/$(1).json)
 flow_inputs = flow/common.tcl flow/platform.tcl flow/scan.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc build/platform/lib.stamp
-run_openroad = env LEVEL=$(1) NUM_THREADS=$(NUM_THREADS) $(OPENROAD)
+# each level's stages run at a pinned thread count, since a stage's hash holds its command and the
+# router's results follow the thread count: the partitions at 5, the top at 8, detailed routing
+# included. NUM_THREADS or ROUTE_THREADS given on make's command line sets every level's count.
+LEVEL_THREADS_egu_bank = 5
+LEVEL_THREADS_egu_engine = 5
+LEVEL_THREADS_egu = 8
+level_threads = $(if $(filter command line,$(origin NUM_THREADS)),$(NUM_THREADS),$(LEVEL_THREADS_$(1)))
+route_threads = $(if $(filter command line,$(origin ROUTE_THREADS)),$(ROUTE_THREADS),$(LEVEL_THREADS_$(1)))
+run_openroad = env LEVEL=$(1) NUM_THREADS=$(call level_threads,$(1)) openroad -no_init -exit -threads $(call level_threads,$(1))
 
 .PHONY: platform place ci-place $(foreach level,$(PARTITIONS) egu,$(level)-synth $(level)-floorplan \
   $(level)-macros $(level)-pins $(level)-pdn $(level)-global_place $(level)-detail_place \
