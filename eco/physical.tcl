@@ -693,10 +693,31 @@ if {$changes} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+  # the new gates come from synthesis in LVT and RVT at their smallest sizes, while the frozen
+  # gates of the paths they join were swapped to SLVT by the ECO stage (flow/eco.tcl): revision
+  # 1's admission gates took 500 ps where the frozen ones took 155 ps, and the repair then started
+  # at -490 ps over 328 points and made no pass in 45 minutes. The new gates start in SLVT of the
+  # same footprint, as that stage's swaps do.
+  set new_slvt 0
+  foreach inst $new_cells {
+    set master [[$inst getMaster] getName]
+    if {[is_sequential [cell_function $master]] || [regexp {^TIE} $master]
+        || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+    set slvt_master [$db findMaster $faster]
+    if {$slvt_master ne "NULL" && [$inst swapMaster $slvt_master]} {
+      incr new_slvt
+    }
+  }
+  utl::info FLW 165 "$new_slvt new gates start in SLVT"
   # the worst paths that the repair starts from, on the placement's estimate
   report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -format full_clock_expanded > $out/reports/repair_start_ss.txt
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
+  # sizes and threshold voltages only, and a bounded number of moves, so that a path that sizes
+  # cannot mend ends the repair and shows in the report rather than holding the run
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80 \
+    -max_iterations 400
+  report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -format full_clock_expanded > $out/reports/repair_end_ss.txt
   set repaired {}
   foreach inst [$block getInsts] {
     if {![dict exists $masters_repair $inst]} {
