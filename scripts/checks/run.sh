@@ -34,6 +34,20 @@ if [ "${1:-checks}" = all ]; then
   for level in egu_bank egu_engine egu; do
     step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$threads"
   done
+  # each late change in its copy, whose paths count from the copy's root (eco/README.rst): the
+  # bank, then the top that reads its report, the cells both add, and every chain flushed
+  for rev in 1 2; do
+    for level in egu_bank egu; do
+      step "signoff-rev$rev-$level" bash -c "cd build/eco/rev$rev && signoff run eco/rev$rev/signoff/$level.toml --out build/signoff/$level -j $threads"
+    done
+    step "eco_cells-rev$rev" python3 scripts/checks/eco_cells.py --revision "$rev"
+    revision=build/eco/rev$rev/build
+    step "scan_shift-rev$rev-egu_bank" env SCAN_REPORT=$revision/egu_bank/reports/scan_chains.txt \
+      SCAN_WORK=build/scan_shift/rev$rev/egu_bank bash scripts/scan_shift.sh egu_bank $revision/egu_bank/final.v
+    step "scan_shift-rev$rev-egu" env SCAN_REPORT=$revision/egu/reports/scan_chains.txt \
+      SCAN_WORK=build/scan_shift/rev$rev/egu BANK_NETLIST=$revision/egu_bank/final.v \
+      bash scripts/scan_shift.sh egu $revision/egu/final.v
+  done
 fi
 
 # the clock tree is judged in the SS session of the flat timing

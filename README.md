@@ -129,7 +129,7 @@ requires; only its SIGNOFF PASS counts as signed off.
 | `make test` | the CI checks (`scripts/ci.sh`); ends with `ci: N passed, N failed` |
 | `make egu_bank-place`, `make egu_engine-place`, `make egu-place` | synthesis to timing repair after placement for one level |
 | `make egu_bank-final`, `make egu_engine-final`, `make egu-final` | clock tree, routing, the SLVT-swap ECO, the ECO with routing (buffers and repair on the extracted routed database), fill, extraction and GDS of a level; the top first writes the partitions' abstracts |
-| `make signoff` | every level to GDS, `signoff run` on each, the own scripts and the scan shift simulations |
+| `make signoff` | every level of the frozen design and of both revisions to GDS with their hand-off views, `signoff run` on each (a revision's in its copy), the own scripts, the revisions' cell counts and the scan shift simulations of every level |
 | `make signoff-checks` | the own scripts alone, on what is built |
 | `make views`, `make LEVEL-views` | the hand-off views of the levels into `build/views/LEVEL/` (the integration notes, "Hand-off views") |
 | `bash scripts/scan_shift.sh LEVEL` | flushes every scan chain of a level's final netlist |
