@@ -670,6 +670,47 @@ foreach cell $added_registers {
   lappend scan_joins [list $cell [plain_name [$next getName]]]
 }
 
+# an input port that the frozen design left unread has no port buffer, since the flow buffers
+# only ports that meet logic; one that the revision reads gets one beside its pin, as the flow's
+# buffer_ports gives the others (revision 2's spare_in[0] met its new gate directly, run 45)
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads] || [llength [$net getITerms]] != [llength $loads]} continue
+  set buffered 0
+  foreach iterm $loads {
+    if {[cell_function [[[$iterm getInst] getMaster] getName]] eq "BUF"} {
+      set buffered 1
+    }
+  }
+  if {$buffered || ([dict exists $pins_before [$net getName]] && [llength [dict get $pins_before [$net getName]]] > 1)} continue
+  lassign $min_buffer buffer_master buffer_in buffer_out
+  set buffer [new_cell $buffer_master "eco${revision}_input[incr port_buffers]"]
+  set inside [new_net]
+  foreach iterm $loads {
+    connect $iterm $inside
+  }
+  [$buffer findITerm $buffer_in] connect $net
+  [$buffer findITerm $buffer_out] connect $inside
+  dict set touched_nets [$net getName] 1
+  set core [$block getCoreArea]
+  lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setOrient R0
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+if {$port_buffers} {
+  utl::info FLW 167 "$port_buffers input ports read for the first time get a port buffer"
+}
+
 set repaired {}
 if {$changes} {
   # timing: the new logic is synthesized for the clock but not sized for its loads, so the resizer
@@ -865,6 +906,95 @@ if {$changes} {
   set full_route [dict get $routing full_route]
   set markers [dict get $routing markers]
 
+  # one routed round, as the ECO stage with routing has (flow/eco_route.tcl): sizes and threshold
+  # voltages on the extraction of the routed change, then the resized cells legalized and their
+  # nets routed again. Revision 1's bank read -136.8 ps on the placement's estimate and -244.1 ps
+  # extracted (run 45), and revision 2's repair on that routed database took it to -178.8 ps.
+  if {$markers == 0} {
+    write_db $out/routed.odb
+    extract_spef $out/routed.odb $out/routed.spef
+    foreach corner $corners {
+      read_spef -corner $corner $out/routed.spef
+    }
+    set routed_setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
+    if {$routed_setup < 0.0} {
+      set pins_routed [pin_snapshot]
+      set masters_routed [dict create]
+      set locations_routed [dict create]
+      foreach inst [$block getInsts] {
+        dict set masters_routed [$inst getName] [[$inst getMaster] getName]
+        dict set locations_routed [$inst getName] [$inst getLocation]
+      }
+      repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80 \
+        -max_iterations 400
+      set round_resized {}
+      set statuses {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $masters_routed [$inst getName]] ne [[$inst getMaster] getName]} {
+          lappend round_resized $inst
+        } else {
+          lappend statuses $inst
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      utl::info FLW 166 "routed round: setup [format %.1f $routed_setup] ps extracted, [llength $round_resized] cells resized"
+      set bands [macro_pin_bands 4.0]
+      set_placement_padding -global -left 1 -right 1
+      detailed_placement
+      foreach band $bands {
+        odb::dbBlockage_destroy $band
+      }
+      set_placement_padding -global -left 0 -right 0
+      foreach inst $statuses {
+        $inst setPlacementStatus PLACED
+      }
+      set late_nets [changed_nets $pins_routed $masters_routed $locations_routed 1]
+      set late_routing [route_again $late_nets $route_report $out/reports/congestion.rpt]
+      set markers [dict get $late_routing markers]
+      incr destroyed [dict get $late_routing destroyed]
+    }
+    file delete $out/routed.odb $out/routed.spef
+  }
+
+  # a port's net that had no wire has no guides, and the incremental router leaves it out unless
+  # its pins move to a net made inside a window of its own (flow/reroute.tcl does so for nets
+  # without ports); revision 2's spare_in[0] stayed open in the GDS (run 45)
+  set open_ports {}
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getBTerms]] && [llength [$net getITerms]]} {
+      lappend open_ports $net
+    }
+  }
+  if {$markers == 0 && [llength $open_ports]} {
+    set open_names [lmap net $open_ports {$net getName}]
+    global_route -start_incremental
+    foreach net $open_ports {
+      set name [$net getName]
+      set fresh [odb::dbNet_create $block "eco${revision}_port_net"]
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+      }
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+      }
+      odb::dbNet_destroy $net
+      $fresh rename $name
+    }
+    global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+    detailed_route -droute_end_iter 30 -output_drc $route_report -verbose 1
+    set markers [count_markers $route_report]
+    foreach name $open_names {
+      if {[[$block findNet $name] getWire] eq "NULL"} {
+        utl::error FLW 168 "port net $name has no wire after its own route"
+      }
+    }
+    utl::info FLW 169 "[llength $open_ports] port nets without wires routed in a window of their own"
+  }
+
   # fill and supplies as in the finish stage
   set fillers {}
   foreach tag $vt_tags {
@@ -960,6 +1090,7 @@ puts $report [format "%-28s %8d" "cells removed" [llength $removed_cells]]
 puts $report [format "%-28s %8d (%.2f%%)" "cells moved" $moved [expr {100.0 * $moved / $cells_before}]]
 puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "clock buffers added" $clock_buffers]
+puts $report [format "%-28s %8d" "port buffers added" $port_buffers]
 puts $report [format "%-28s %8d" "nets with wires removed" $destroyed]
 puts $report [format "%-28s %8d" "nets rerouted" $rerouted]
 puts $report [format "%-28s %8d%s" "router markers" $markers [expr {$full_route ? " (every net routed again)" : ""}]]
