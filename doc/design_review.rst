@@ -219,6 +219,11 @@ rests on run 41's limited run). The engine was rebuilt after the top's ECO stage
 flat-timing script at FF finds 27 endpoints from the top into the engine short of hold by up to
 12.2 ps, its reset and memory response among them (finding 15).
 
+Run 45 leaves findings 9, 10 and 15 open. It rebuilt the top from its floorplan on the
+partitions' current views; its global route ended at 152 overflow (M4 76, M2 42, M6 32, M5 2)
+with no marker after detailed routing. Neither its sign-off ir check nor the flat-timing script
+had run on it when the run was recorded, so findings 9 and 15 rest on runs 41 and 44.
+
 Second review
 =============
 

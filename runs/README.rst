@@ -4,7 +4,7 @@ Runs
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
 runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37, 8 for it in run
-38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 44, 5 for the partitions and 8 for the top). Slack is at the SS corner for
+38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 45, 5 for the partitions and 8 for the top, pinned by level in ``flow/flow.mk`` from run 45). Slack is at the SS corner for
 setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
@@ -425,11 +425,38 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - run 41's route
      - 0 markers
      - 7,069.1 (all cells)
+   * - `45 <45_clean_machine_rebuild.rst>`_
+     - ``egu_bank``, rebuilt from synthesis on a new machine
+     - GDS, sign-off run: SIGNOFF PASS
+     - +6.3
+     - 0.00
+     - +4.7
+     - 0 overflow
+     - 0 markers
+     - 7,730.4 (all cells)
+   * - `45 <45_clean_machine_rebuild.rst>`_
+     - ``egu_engine``, rebuilt from synthesis on a new machine
+     - GDS, sign-off run: SIGNOFF PASS
+     - +5.2
+     - 0.00
+     - +5.0
+     - 0 overflow
+     - 0 markers
+     - 8,983.8 (all cells)
+   * - `45 <45_clean_machine_rebuild.rst>`_
+     - ``egu``, rebuilt from synthesis and its floorplan on run 45's partition views
+     - ECO stage with routing (marker rounds running when recorded)
+     - -11.9 (flow, after the swaps)
+     - 0.02
+     - -24.2 (flow, after the swaps)
+     - 152 overflow
+     - 0 markers after detailed routing; 930 after the ECO stage's first route
+     - not measured
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired
 after the tree. Runs 20 to 23 started from the placements of run 07, before the engine's output
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the sign-off runs of run 44 for the bank and the engine and of run 38 for the top; the top's run 34 wrote no figures (its run was
+has the sign-off runs of run 44 for the bank and the engine (run 45's repeated every figure) and of run 38 for the top; the top's run 34 wrote no figures (its run was
 cut off).

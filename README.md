@@ -21,16 +21,17 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Timing figures of the bank and the
-engine are from their full sign-off runs of run 44, both **SIGNOFF PASS** (the bank's ECO stage
-with routing run again on run 41's databases, the engine rebuilt from synthesis); the top's are
-from its full sign-off run of run 44 (its ECO stage with routing on run 41's databases, timed
-against the partitions' run 44 views). Other rows name their run.
+Figures name the run that made them (records in `runs/`). Run 45 rebuilt every level on a new
+machine from the committed files. The bank and the engine repeated run 44 to the figure, and their
+full sign-off runs of run 45 are both **SIGNOFF PASS**; the rows below give their figures. The top
+was rebuilt from synthesis and its floorplan on those partitions' views, and its flow had not
+finished when the run was recorded, so it has no sign-off figure of run 45. Other rows name
+their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met, +6.3 ps; engine met, +5.2 ps (run 44, SIGNOFF PASS each); top met at sign-off (run 44); flat over all levels -4.5 ps at one endpoint, `scan_in[1]` into bank 0 (`scripts/checks/flat_timing.py`, run 44) | sign-off and own checks of run 44 |
-| hold at FF, uncertainty 8 ps | bank met, +4.7 ps; engine met, +5.0 ps (run 44); top -1.5 ps at one endpoint, its reset into the rebuilt engine (`u_reset_engine/reset_n_out` to `u_engine/rst_n`, run 44); flat over all levels -12.2 ps at 27 endpoints, all from the top into the engine | sign-off and own checks of run 44 |
+| 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met, +6.3 ps; engine met, +5.2 ps (run 45, SIGNOFF PASS each, as in run 44); top -11.9 ps after the ECO swaps on the flow's extraction (run 45, before its ECO stage with routing; not signed off), met at run 44's sign-off; flat over all levels -4.5 ps at one endpoint, `scan_in[1]` into bank 0 (`scripts/checks/flat_timing.py`, run 44; not run on run 45) | sign-off runs of run 45, own checks of run 44 |
+| hold at FF, uncertainty 8 ps | bank met, +4.7 ps; engine met, +5.0 ps (run 45); top -24.2 ps after the ECO swaps on the flow's extraction (run 45, before its ECO stage with routing; not signed off), -1.5 ps at one endpoint at run 44's sign-off (its reset into the engine); flat over all levels -12.2 ps at 27 endpoints, all from the top into the engine (run 44, before the top was rebuilt on the engine's views) | sign-off runs of run 45, own checks of run 44 |
 | one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
 | about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,325 bank, 54,421 engine, 40,821 top, 292,542 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 44 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
@@ -56,37 +57,35 @@ added clock leaf moves, padded legalization out of the macro pin bands, marker r
 the bank's and the top's own, and up to two routed rounds on the extraction of the routed result
 (setup by sizes, hold by endpoint buffers, and the top's port registers measured again).
 
-In run 44 the bank's routed round took setup from -5.9 ps to +6.3 ps, and the bank is **SIGNOFF
-PASS**. The engine was rebuilt from synthesis with one driver's wire bounded at 60 um before
-routing, since its 120 um write-data nets had read 146 to 174 ps of slew on the estimate and up
-to 397 ps routed; its ECO stage routed with no marker, and the engine is **SIGNOFF PASS**. The
-top's ECO stage ran on the partitions' run 41 views and routed with no marker. Its full sign-off
-run of run 44 ended before it finished (22 of 30 checks reported, the last at 22:07): setup,
-electrical, gatesim, coverage, power and the others reported passed; hold missed by 1.5 ps at one
-endpoint, its reset into the rebuilt engine; `macros` found the bank's current LEF different from
-the one in the top's database (its implant-layer obstructions, since the bank's ECO stage ran
-again after the top's floorplan); and `crossings` failed on entries that still named flops by
-their old synthesized names, which now pass in a run of that check alone. Clocks (port-register
-skew), ir, drc, lvs, routing, mutants and levels did not report. Open items with their figures
-are listed in `signoff/pending`.
+Run 45 rebuilt every level from the committed files on a new machine, each level at its pinned
+thread count (5 for the partitions, 8 for the top; `flow/flow.mk`). The bank and the engine
+repeated run 44 to the figure and are both **SIGNOFF PASS** again (bank setup +6.3 ps, hold
++4.7 ps; engine setup +5.2 ps, hold +5.0 ps; `runs/signoff.csv` unchanged). The top was rebuilt
+from synthesis and its floorplan on those partitions' views, so its database now holds the
+bank's current LEF. Its detailed route ended with no marker (global route: 152 overflow, 729 hold
+buffers in about an hour); its ECO stage with routing left 930 markers after its first route,
+in the north strip, and its marker rounds were still running when the run was recorded. The
+top is therefore **not signed off** in run 45, and the own checks that read it (flat timing,
+clock tree, placed cells, summed IR) were not run on it.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
-`eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision 1
-was applied to the signed-off bank in run 42 (129 cells added, 166 moved, no clock buffer, no
-router marker) and its sign-off run fails: setup misses by 235 ps on the reserve's count of free
-entries, which synthesis kept a dozen gates deep. The patch now counts them in a balanced tree
-and works out the admission and round robin for both results of the count, which selects between
-them last, and `make proofs` proves it equal to the serial form. Synthesized alone at SS, the
-module's path from `free_entries` to its flops falls from 658 ps to 346 ps, and to `grant` from
-602 ps to 299 ps (estimate, the specification's "Late changes"), while the module grows from 135
-to 163 cells. The physical ECO on the new form was started in run 44 and stopped: its setup
-repair on the placement's estimate began at -490.1 ps over the 328 changed points and had made
-no pass after 45 minutes. Revision 2 and the revisions' top were not run, and release 1.0 is not
-tagged.
+`eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision
+1's admission counts the free entries in a balanced tree and selects between its two results
+last; `make proofs` proves it equal to the serial form. On the bank (run 45) the change script
+finds 328 changed points: the revision's synthesis gives the grant's whole fan-out cone a new
+structure, so 304 registers' cones are rewired and 1,205 gates joined again. With its new gates
+started in SLVT and a bounded sizing repair, the change adds 118 cells, moves 110 (0.22%), adds no
+clock buffer and routes with no marker, and its sign-off run on the bank misses setup by 244.1 ps
+at 292 endpoints (hold +3.6 ps; frozen, lvs, drc, equiv and goals pass). A routed sizing round
+then took the extraction to -159.8 ps, in a run that stopped at its report (`runs/`). Revision 2
+on that database adds 15 cells with no clock buffer; its first run left the newly read port
+`spare_in[0]` without a port buffer and unrouted, which the script now mends. The revisions' top,
+`make signoff` in one go and release 1.0 were not run.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
-builds. `make signoff` rebuilds every level to GDS from a clean checkout, runs `signoff run` on
-the bank, the engine and the top, then the project's own scripts (flat timing, clock tree, cell
+builds. `make signoff` rebuilds every level of the frozen design and of both revisions to GDS
+with their hand-off views from a clean checkout, runs `signoff run` on the bank, the engine and
+the top and on each revision's bank and top in its copy, then the project's own scripts (flat timing, clock tree, cell
 count, SLVT share, outline and pins, starting utilization, channels, summed IR drop, and the scan
 shift simulation of every chain at every level), and fails if any of them failed. Only SIGNOFF
 PASS counts as signed off.
