@@ -711,6 +711,32 @@ if {$port_buffers} {
   utl::info FLW 167 "$port_buffers input ports read for the first time get a port buffer"
 }
 
+# the detailed placer puts the given cells in whitespace while every other placed cell stays
+# LOCKED, with the placement's one-site padding and out of the bands beside macro pins, as in the
+# ECO stage with routing (flow/eco_route.tcl)
+proc legalise_only {movable} {
+  set free [dict create]
+  foreach inst $movable {
+    dict set free $inst 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free $inst]} continue
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+  set bands [macro_pin_bands 4.0]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach band $bands {
+    odb::dbBlockage_destroy $band
+  }
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 set repaired {}
 if {$changes} {
   # timing: the new logic is synthesized for the clock but not sized for its loads, so the resizer
@@ -775,28 +801,8 @@ if {$changes} {
     }
   }
 
-  # placement: the detailed placer puts new and resized cells in whitespace while every other cell
-  # stays LOCKED
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] >= 0 || [lsearch -exact $repaired $inst] >= 0} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend statuses $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  # with the placement's one-site padding and out of the bands beside macro pins, as in the ECO
-  # stage with routing (flow/eco_route.tcl)
-  set bands [macro_pin_bands 4.0]
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach band $bands {
-    odb::dbBlockage_destroy $band
-  }
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $statuses {
-    $inst setPlacementStatus PLACED
-  }
+  # placement: new and resized cells go into whitespace
+  legalise_only [concat $new_cells $repaired]
   foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
@@ -928,27 +934,13 @@ if {$changes} {
       repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80 \
         -max_iterations 400
       set round_resized {}
-      set statuses {}
       foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
         if {[dict get $masters_routed [$inst getName]] ne [[$inst getMaster] getName]} {
           lappend round_resized $inst
-        } else {
-          lappend statuses $inst
-          $inst setPlacementStatus LOCKED
         }
       }
       utl::info FLW 166 "routed round: setup [format %.1f $routed_setup] ps extracted, [llength $round_resized] cells resized"
-      set bands [macro_pin_bands 4.0]
-      set_placement_padding -global -left 1 -right 1
-      detailed_placement
-      foreach band $bands {
-        odb::dbBlockage_destroy $band
-      }
-      set_placement_padding -global -left 0 -right 0
-      foreach inst $statuses {
-        $inst setPlacementStatus PLACED
-      }
+      legalise_only $round_resized
       set late_nets [changed_nets $pins_routed $masters_routed $locations_routed 1]
       set late_routing [route_again $late_nets $route_report $out/reports/congestion.rpt]
       set markers [dict get $late_routing markers]
