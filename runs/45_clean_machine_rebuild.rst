@@ -99,8 +99,17 @@ new gate ``eco2_28_/B``), parasitics (that net has none at any corner), electric
 meets logic with no port buffer) and routing: the frozen design left ``spare_in[0]`` unread, so
 it had no port buffer and no wire, and the incremental router leaves out a net without guides
 that has a port. The script now gives such a port a buffer beside its pin and routes its net in
-a window of its own. Run again on revision 1's routed-round database, it added the port buffer;
-its result had not been read when the run was recorded.
+a window of its own. Run again on revision 1's routed-round database:
+
+.. code-block:: text
+
+   input ports read for the first time get a port buffer: 1
+   routed round: setup -153.0 ps extracted, 90 cells resized
+   port nets without wires routed in a window of their own: 1
+   cells added 16 (1 register, 1 port buffer), moved 24 (0.05%), resized 159, clock buffers 0
+   router markers 0; setup at SS, extracted -152.1 ps; hold at FF +3.1 ps
+
+Its sign-off run in the copy was still running when the run was recorded.
 
 The top
 =======

@@ -79,7 +79,7 @@ clock buffer and routes with no marker, and its sign-off run on the bank misses 
 at 292 endpoints (hold +3.6 ps; frozen, lvs, drc, equiv and goals pass). A routed sizing round
 then took the extraction to -159.8 ps, in a run that stopped at its report (`runs/`). Revision 2
 on that database adds 15 cells with no clock buffer; its first run left the newly read port
-`spare_in[0]` without a port buffer and unrouted, which the script now mends. The revisions' top,
+`spare_in[0]` without a port buffer and unrouted; the script now gives it a buffer and routes it, and the second run added 16 cells with no marker (setup -152.1 ps on its own extraction; its sign-off had not reported). The revisions' top,
 `make signoff` in one go and release 1.0 were not run.
 
 `signoff` is a tool that the project needs and that it does not contain; it judges what the flow
