@@ -31,10 +31,12 @@ platform:
 	@$(STAGE) build/platform/lib.stamp build/platform/lib -- -- \
 	  bash -c 'mkdir -p build/platform/lib && for f in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{L,R,SL}VT_{SS,FF,TT}_nldm_211120.lib.gz $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_{L,R,SL}VT_{SS,FF,TT}_nldm_220122.lib.gz; do [ -f $$f ] && zcat $$f > build/platform/lib/$$(basename $$f .gz); done; cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_{SS,FF,TT}_nldm_220123.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/platform/lib/'
 
+# synthesis hashes the RTL files and, in its command, their list, but not the design description,
+# whose bench run lists change with the tests
 define level_rules
 $(1)-synth: platform
 	@$(STAGE) build/$(1)/1_synth.stamp build/$(1)/1_synth.v -- flow/synth.tcl flow/platform.tcl \
-	  build/platform/lib.stamp $(DESIGN_DIR)/$(1).json $$(call rtl_files,$(1)) -- \
+	  build/platform/lib.stamp $$(call rtl_files,$(1)) -- \
 	  env LEVEL=$(1) CLOCK_PERIOD=1111 BLACKBOXES="$(if $(filter egu,$(1)),$(PARTITIONS))" \
 	  RTL_FILES="$$(call rtl_files,$(1))" yosys -c flow/synth.tcl
 
