@@ -129,8 +129,8 @@ payload until the transfer. The memory must return read beats in request order, 
 issued after the last beat of a write to the same row was accepted must return the written
 data. The block issues the read of a row's next instance only after that write's last beat was
 accepted at its pins. The block keeps ``mem_rsp_ready`` high outside reset and has at most 16
-rows outstanding. It keeps its full rate with responses up to about 60 cycles after a request
-(estimate), and its rate is measured with responses 32 cycles after each request.
+rows outstanding. It keeps its full rate with responses up to 60 cycles after a request, and its
+rate is measured with responses 60 cycles after each request.
 
 Register ring
 =============

@@ -28,8 +28,11 @@ Clocks and resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous at the pins. Each
 passes through a two-flop synchronizer in its own domain. The core domain leaves reset three
-``clk`` cycles after ``rst_n`` rises, and the partitions one cycle later. All other flops reset
-synchronously. A reset must be held for at least 4 cycles of its own clock.
+``clk`` cycles after ``rst_n`` rises, and the partitions one cycle later. A domain likewise enters
+reset at the third edge of its clock after its pin falls, counting from the first edge that
+samples the new level, and the partitions one edge later. A ring frame sampled at the first or
+second ``ring_clk`` edge after ``ring_rst_n`` falls is still executed, and one sampled at the third
+edge after ``ring_rst_n`` rises is the first executed. All other flops reset synchronously. A reset must be held for at least 4 cycles of its own clock.
 
 While a domain is in reset, no port of that domain accepts a transfer: ``link*_credit``,
 ``local_credit`` and ``mem_rsp_ready`` are low, ``mem_req_valid``, ``mem_wr_valid`` and
@@ -43,8 +46,8 @@ which reset their own ends with it. Every row in flight is dropped: flits in the
 bank queues, open rows, parked rows, partial write bursts and outstanding read responses. The
 configuration-valid bit is cleared, so the engine takes no row until the ring side has sent
 learning rate and epsilon again (see `Configuration transfer`_). The ring node keeps forwarding
-frames, ring register reads are answered, and ``ERRORS`` reads zero once the core's cleared
-count has reached the ring domain.
+frames, ring register reads are answered, and the 24-cycle lag of ``ERRORS`` counts from the core
+domain leaving reset, so later reads return zero or a later count.
 
 Ring reset alone
 ----------------
@@ -52,7 +55,8 @@ Ring reset alone
 The ring reset clears only the ring domain. Frames on the ring are dropped, the registers take
 their reset values, and once the core's acknowledge is low the ring side sends the reset values
 of learning rate and epsilon to the core. Rows taken by the engine before that transfer
-completes use the pair that the core held before. Software must write learning rate and
+completes use the pair that the core held before. Rows taken from 8 ``ring_clk`` cycles after the
+ring domain leaves reset use the reset values. Software must write learning rate and
 epsilon again after a ring reset.
 
 Top-level ports
@@ -202,7 +206,10 @@ Receive ports
 
 Each link and the local port has a receiver with 4 entries. The sender may send a flit only
 when it holds a credit, and spends one credit per flit. A credit is a one-cycle pulse of
-``*_credit``; the receiver returns one for each flit that leaves an entry.
+``*_credit``; the receiver returns one for each flit that it sends on to a bank and for each flit
+that it drops as malformed. A flit sampled at the pin at edge X that finds the receiver empty can
+be sent on in the cycle after edge X, and its credit is then high from edge X+1, so a partner
+that adds one register each way can send a flit in every cycle.
 
 Initial credits
 ---------------
@@ -219,7 +226,8 @@ Header check
 ------------
 
 Each receiver keeps, per port, either no open contribution or the header of the open one and its
-next beat. A flit is malformed when any of these hold:
+next beat. A flit is checked as it arrives, before it takes an entry, so the credit and the count
+of a malformed flit do not wait for the port's earlier flits. A flit is malformed when any of these hold:
 
 - bit 175 is set
 - the dimensions code is 3
@@ -373,8 +381,9 @@ Engine
 ======
 
 The engine takes one finished row at a time from the banks, round robin over the banks
-starting after the bank taken last, when one of its 16 parking slots is free and the
-configuration-valid bit is set. It latches learning rate and epsilon for that row, so one row
+starting after the bank taken last (bank 0 first after a core reset), when one of its 16 parking
+slots is free, the configuration-valid bit is set and the state read of the row taken before has
+been issued. It latches learning rate and epsilon for that row, so one row
 never mixes an old and a new value, and issues the read of the row's state beat at once. It pulls
 the row's beats from the bank, squares them as they arrive and parks them. It issues the read of
 the row's weights so that they arrive before its steps start, computes the row's step factor in
@@ -388,7 +397,9 @@ The next instance of that row can therefore never read memory before the previou
 completed.
 
 Rows leave the engine in the order it took them, on ``mem_wr`` and on ``bcast`` alike, and the
-beats or flits of one row are never interleaved with another row's. Payload outputs
+beats or flits of one row are never interleaved with another row's. The write and the broadcast
+take each updated beat from one buffer of 5 beats, so a stall of either port stops the other once
+that buffer and the stalled port's own stages are full. Payload outputs
 (``mem_req_row``, ``mem_req_dims``, ``mem_req_state``, the ``mem_wr`` payload and ``bcast_flit``)
 hold no defined value while their valid is low.
 
@@ -483,7 +494,7 @@ Register map
    * - 0x01
      - ``LR``
      - read, write
-     - 0x3C23D70A (0.01)
+     - 0x3C23D70A (0.01), staged and committed
      - a write stores the staged learning rate; a read returns the committed one
    * - 0x02
      - ``EPS``
@@ -596,11 +607,13 @@ Performance
 
 At one 64-dimension row every 64 cycles the engine retires 14.06 million rows a second. The
 testbench's workload run streams 64-dimension rows with an expected count of 2 over all banks,
-with memory answering a fixed 32 cycles after each accepted request and the broadcast partner
+released at a steady pace a little faster than the engine retires them (one row every 56 cycles),
+with memory answering a fixed 60 cycles after each accepted request and the broadcast partner
 returning each credit 4 cycles after its flit, and prints ``FIGURE row_cycles N``, the mean
 number of cycles between retirements (last write beat accepted) of rows in steady state, leaving
 out the first 8 and the last 4 retirements. The specification's goal is at
-most 64. Rows of 16 and 32 dimensions are limited by the scalar unit and take more than D cycles.
+most 64. When all rows are offered at once, a few retirements after the first 8 can come a few
+cycles later while the banks' tables first fill. Rows of 16 and 32 dimensions are limited by the scalar unit and take more than D cycles.
 
 Revisions
 =========

@@ -183,13 +183,15 @@ section "Order of operations".
 64 cycles. The testbench checks the cycles from a state beat to its row's first step.
 
 State and weights are separate read requests. The weight read of a row is issued when the lanes
-begin the previous row's steps, one row period (64 cycles) before the row's own steps begin. The
-workload's memory answers 32 cycles after a request and the top's port stages add about four
-cycles (estimate), so the first weight beat arrives about 36 cycles into that period and the
-last about 52. A memory latency of up to about 60 cycles keeps the rate, and one row of
-lookahead is enough. Because ``mem_rsp_ready`` stays high outside reset, the engine holds every
+begin the previous row's steps, one row period (64 cycles) before the row's own steps begin.
+Memory that answers L cycles after a request, with about four cycles of port stages at the top
+(estimate), delivers the first weight beat about L + 4 cycles into that period and then a beat a
+cycle, while the steps use one beat every 4 cycles. A memory latency of up to about 60 cycles
+therefore keeps the rate, and one row of lookahead is enough. The workload run measures the rate
+with a latency of 60. Because ``mem_rsp_ready`` stays high outside reset, the engine holds every
 beat it has requested. With one row of lookahead these are at most two rows of weights (32 beats)
-and the state beats of the parked rows.
+and the state beats of the parked rows. The weight queue holds 32 beats, and a row's weight read
+is issued only while the queue has room for its D/4 beats besides those already requested.
 
 ``egu_engine_out`` writes the state beat and then the D/4 weight beats to ``mem_wr`` and sends
 the D/4 broadcast flits. It raises ``done_valid`` to the owner bank only after ``mem_wr_sent``
@@ -621,6 +623,16 @@ Changes after the freeze:
   sign-off run of run 34 failed equiv and rtl on the 20 partition scan inputs, which the RTL and
   synthesis tied low while the layout joined them to the chains. The order is the one of the
   "Scan plan"; in mode ``func`` the links carry no function.
+- ``egu_link_rx`` offers a flit to the router from its pin register while its entries are empty
+  and drives its credit register from the pop or drop in the same cycle. Reason: with a partner
+  that adds one register each way, a port carried 4 flits in 6 cycles against the 4-cycle loop
+  of `Credit loops`_ (the link-stream phase of the testbench's ``drain_stream`` run fails without
+  the change).
+- The engine's weight queue holds 32 beats in place of 28. Reason: its row's weight read waited
+  for room until the lanes had used 4 beats of the previous row, so the workload kept 64 cycles
+  a row only up to a memory latency of 36 cycles against the about 60 of `Engine`_ (the
+  testbench's ``workload`` run, whose memory answers 60 cycles after a request, fails without the
+  change).
 
 Timing budgets
 ==============
@@ -776,8 +788,8 @@ A credit loop of n cycles needs n credits for a transfer in every cycle.
    * - Loop
      - Cycles
      - Depth
-   * - link and local receiver: entry freed and credit registered, partner's input register,
-       partner's flit register, pin register, entry written
+   * - link and local receiver: flit sent on from the pin register and credit registered,
+       partner's input register, partner's flit register, pin register
      - 4
      - 4 entries, 4 credits
    * - bank queue: router's send, bank input register, row compared and queue written, beat
@@ -788,7 +800,11 @@ A credit loop of n cycles needs n credits for a transfer in every cycle.
      - about 6 (estimate)
      - 4 credits, against one flit in 4 cycles needed
 
-The receiver's loop assumes that a link partner adds one register each way. A partner with more
+A flit that finds the receiver's entries empty is offered to the router straight from the pin
+register, and it takes an entry only if the router does not send it on in that cycle. Its credit
+is registered at the edge that sends it, so neither the entry nor the credit count adds a cycle
+to the loop. A flit that waits behind others leaves from its entry and returns its credit in the
+same way. The receiver's loop assumes that a link partner adds one register each way. A partner with more
 stages lowers that port's rate to 4 flits per loop. With two credits per port and bank, as first
 planned, the bank queue's loop would limit a port to under half a beat a cycle. The bank's
 input register, which keeps the row compare off the boundary wire, adds the fifth cycle.
@@ -882,9 +898,10 @@ and rounding is checked with rows from one port. Its twelve runs take under 40 s
    * - Run
      - Case
    * - ``workload``
-     - sustained 64-dimension rows with an expected count of 2 over all banks, memory answering
-       32 cycles after a request and broadcast credits back 4 cycles after each flit. It prints
-       ``FIGURE row_cycles N`` (at most 64) and gives the activity for power.
+     - sustained 64-dimension rows with an expected count of 2 over all banks, a row released
+       every 56 cycles, memory answering 60 cycles after a request and broadcast credits back 4
+       cycles after each flit. It prints ``FIGURE row_cycles N`` (at most 64) and gives the
+       activity for power.
    * - ``table_full``
      - 17 rows at one bank under sender rule 3, in both revisions. Then a new row in every
        slot is opened a beat every 4 cycles while another port streams into the row opened before
@@ -925,7 +942,15 @@ and rounding is checked with rows from one port. Its twelve runs take under 40 s
      - beats to one address at distances 1 to 6, one of them while a drain reads the same pair
        (the drain never stalls L, so the review's drain-forced stall cannot occur)
    * - ``drain_stream``
-     - a one-port stream into a bank while it drains another row
+     - a one-port stream into a bank while it drains another row, and a short core reset just
+       after the last beat of a row in an idle bank is picked. After the reset each port in turn,
+       link0 to local, streams 8 contributions to one 64-dimension row into an idle bank, the
+       next port starting once the previous row was broadcast. The partner of such a stream takes
+       each credit pulse into an input register and drives its flit from a register, so the
+       credit loop is the 4 cycles of `Credit loops`_. The run prints
+       ``FIGURE link_stream_cycles N``, the worst port's cycles from the first flit of its stream
+       to the credit of the last one. The limit of 136 is 128 flits at one a cycle with 8 cycles
+       for the loop.
    * - ``mixed``
      - rows of 16, 32 and 64 dimensions from random ports and counts, with memory and broadcast
        stalls
@@ -1008,9 +1033,13 @@ view with a 10% derate.
      - at most 64
      - 64
      - ``workload``
+   * - ``link_stream_cycles``, 128 flits on one port
+     - at most 136
+     - 130 on every port
+     - ``drain_stream``
    * - state beat to its state write
      - within the previous row's steps
-     - 99 cycles (write_before_read), rows retire every 64 cycles in ``workload``
+     - 92 cycles (write_before_read), rows retire every 64 cycles in ``workload``
      - ``write_before_read``, ``workload``
    * - worst slack after routing, extracted
      - no miss
@@ -1049,8 +1078,8 @@ The first synthesis put the block at about twice the planned 115,000 cells. The 
 bank (17,059 cells) compares the rows of five ports with 16 entries every cycle, the five
 five-entry port queues with their input registers hold about 4,400 payload flops, and four
 adders take 6,636 cells, so a bank is 40,866 cells against 20,000 planned. The engine holds a
-28-beat weight queue in flops (about 6,500 cells) that the plan did not count, because memory
-answers a beat a cycle while the steps use one beat every 4 cycles. The top's five receivers
+32-beat weight queue in flops (about 7,400 cells, estimate) that the plan did not count, because
+memory answers a beat a cycle while the steps use one beat every 4 cycles. The top's five receivers
 hold 4 flits each behind a pin register. Removing the reset from payload flops took the top from
 18,675 to 13,937 cells and the engine from 49,333 to 40,416; storing wide register files
 inverted, because the flow's flops have only an inverted output, saved a further 5,800 engine
@@ -1106,7 +1135,7 @@ count to its planned size within 10%.
 Verification results
 --------------------
 
-All twelve testbench runs pass on the RTL in about 3 seconds together. Sign-off's coverage check
+All twelve testbench runs pass on the RTL in about 4 seconds together. Sign-off's coverage check
 gave 99.7% of lines and 99.3% of branches at the top, 100% and 100% in the bank and 99.8% and
 99.2% in the engine. Its mutant checks gave the figures below, each drawn from the level's own
 modules, in the CI run of the landing commit.
@@ -1187,11 +1216,9 @@ outcome for revision 1's admission, and the controls given below. ``make proofs`
 difference is not decided, within 120 seconds for a SAT proof and 60 seconds for a reachability
 check.
 
-Revision 1's bank is drawn with ``--seed 2`` on the revision's copy (``make eco-rev1-source``),
-with ``+test=starvation`` taken out of the copy's ``designs/egu_bank.json`` because that run
-fails (its row in the copy's ``signoff/pending``) and a failing run stops the check. From the
-copy's root the command is ``signoff run eco/rev1/signoff/egu_bank.toml --only mutants --seed 2
--j 3``. On the tests of the admission proof's commit it caught 24 of 30 mutants and 17 of 20 in
+Revision 1's bank is drawn with ``--seed 2`` on the revision's copy (``make eco-rev1-source``).
+From the copy's root the command is ``signoff run eco/rev1/signoff/egu_bank.toml --only mutants
+--seed 2 -j 3``. On the tests of the admission proof's commit it caught 24 of 30 mutants and 17 of 20 in
 control logic. The survivors were answered as follows.
 
 .. list-table::
@@ -1280,8 +1307,8 @@ revision 1 then drew bank 1's grant with new rows held back and port 4's admissi
 free, it grants the local port when nothing is admissible and withholds that grant while picking.
 No run held bank 1 at the reserve, so it survived with 27 of 30 and 17 of 20 caught. Revision 1's
 ``hazards`` run now ends with every bank holding the 14 rows that the reserve leaves room for,
-opened from link 0 and closed from the local port 300 cycles later (18,381 cycles against a
-watchdog of 24,000), and with that mutant it fails on reads and writes of an unknown row.
+opened from link 0 and closed from the local port 300 cycles later (14,852 cycles against a
+watchdog of 18,000), and with that mutant it fails on reads and writes of an unknown row.
 Revision 2's top draw drew the same mutant, which the same rows catch (28 of 30 and 18 of 20). The
 draws of revision 1 on these cases, each from the copy's root as above, gave the following.
 

@@ -78,10 +78,10 @@ module egu_engine #(
   // result beats until both stages have taken them; each stage holds two beats more
   localparam int OUT_DEPTH = 5;
 
-  // room for the next row's 16 weight beats and 12 beats of the row being stepped, whose
-  // 48 cycles of steps cover a weight read of about 40 cycles from request to lanes
-  // (memory latency 32 and the registers on both sides)
-  localparam int WEIGHT_DEPTH = 28;
+  // two rows of weight beats: the next row's 16 are requested as the lanes begin the row
+  // being stepped, so a read has that row's 64 cycles from request to lanes (the
+  // specification's "Engine": memory latency up to about 60 cycles and the port stages)
+  localparam int WEIGHT_DEPTH = 32;
 
   assign spare_out = '0;
   assign scan_out = '0;

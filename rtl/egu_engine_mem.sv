@@ -240,7 +240,7 @@ module egu_engine_mem #(
   end
 
   // weight queue
-  logic [4:0] unused_weight_count;
+  logic [5:0] unused_weight_count;
 
   egu_engine_queue #(
     .WIDTH (128),

@@ -78,23 +78,33 @@ module egu_link_rx (
   assign sequence_bad = open ? (beat != next_beat || row != open_row || dims != open_dims || count != open_count || parity != open_parity) : (beat != 4'd0);
   assign malformed = header_bad || sequence_bad;
 
-  // entry bookkeeping
+  // entry bookkeeping: a well-formed flit that arrives while every entry is empty is the head
+  // at once (bypass), and takes an entry only if it does not leave in its arrival cycle, so that
+  // the credit loop counts no entry cycle (the specification's "Credit loops")
   logic [1:0] write_pointer;
   logic [3:0] read_select;
   logic [2:0] used;
   logic       full;
+  logic       empty;
+  logic       accept;
+  logic       bypass;
   logic       write;
+  logic       entry_pop;
   logic       drop;
 
   assign full = used[2];
-  assign write = arrival_valid && !malformed && !full;
+  assign empty = used == 3'd0;
+  assign accept = arrival_valid && !malformed && !full;
+  assign bypass = accept && empty;
+  assign write = accept && !(bypass && head_pop);
+  assign entry_pop = head_pop && !empty;
   assign drop = arrival_valid && malformed && !full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 1'b0;
       next_beat <= '0;
-    end else if (write) begin
+    end else if (accept) begin
       open <= beat != last_beat;
       next_beat <= beat + 4'd1;
     end
@@ -102,7 +112,7 @@ module egu_link_rx (
 
   // header of the open contribution, compared only while open is set
   always_ff @(posedge clk) begin
-    if (write) begin
+    if (accept) begin
       open_row <= row;
       open_count <= count;
       open_dims <= dims;
@@ -119,10 +129,10 @@ module egu_link_rx (
       if (write) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (head_pop) begin
+      if (entry_pop) begin
         read_select <= {read_select[2:0], read_select[3]};
       end
-      used <= used + {2'b00, write} - {2'b00, head_pop};
+      used <= used + {2'b00, write} - {2'b00, entry_pop};
     end
   end
 
@@ -163,26 +173,30 @@ module egu_link_rx (
     assign entry_bank[entry] = stored_bank;
   end
 
-  // head select, one-hot so that it maps to and-or cells; the reserved bit is not kept
-  assign head_valid = used != 3'd0;
+  // head select, one-hot so that it maps to and-or cells, with the pin register as a fifth
+  // input while the entries are empty; the reserved bit is not kept
+  assign head_valid = !empty || bypass;
 
   always_comb begin
-    head_flit = '0;
-    head_bank = '0;
+    head_flit = arrival_flit & {175{empty}};
+    head_bank = owner & {2{empty}};
     for (int index = 0; index < 4; index++) begin
-      head_flit = head_flit | (entry_flit[index] & {175{read_select[index]}});
-      head_bank = head_bank | (entry_bank[index] & {2{read_select[index]}});
+      head_flit = head_flit | (entry_flit[index] & {175{read_select[index] && !empty}});
+      head_bank = head_bank | (entry_bank[index] & {2{read_select[index] && !empty}});
     end
   end
 
-  // credits
+  // credits: a pop or a drop drives the credit register in its own cycle; the counter holds the
+  // 4 initial credits and a second credit of the same cycle
   logic [4:0] startup;
   logic       initial_credits;
   logic [2:0] owed;
   logic [2:0] owed_added;
+  logic       credit_next;
 
   assign initial_credits = startup == 5'd15;
   assign owed_added = {initial_credits, 1'b0, 1'b0} + {2'b00, head_pop} + {2'b00, drop};
+  assign credit_next = owed != 3'd0 || head_pop || drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,8 +207,8 @@ module egu_link_rx (
       if (startup != 5'd16) begin
         startup <= startup + 5'd1;
       end
-      owed <= owed + owed_added - {2'b00, owed != 3'd0};
-      pin_credit <= owed != 3'd0;
+      owed <= owed + owed_added - {2'b00, credit_next};
+      pin_credit <= credit_next;
     end
   end
 

@@ -50,6 +50,7 @@ module egu_tb;
   localparam int C_WR_HOLD_INSTANCE = 47;
   localparam int C_BCAST_HOLD_ROW = 48;
   localparam int C_BCAST_HOLD_CYCLES = 49;
+  localparam int C_STREAM_LIMIT = 54;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -225,6 +226,11 @@ module egu_tb;
   longint first_credit [PORTS];
   longint last_credit [PORTS];
   int initial_pulses [PORTS];
+  longint stream_first [PORTS];
+  longint stream_done [PORTS];
+  int stream_total [PORTS];
+  int stream_sent [PORTS];
+  int stream_sequence [PORTS];
 
   // memory
   logic [127:0] response_data [$];
@@ -325,6 +331,14 @@ module egu_tb;
       first_credit[p] = -1;
       last_credit[p] = 0;
       initial_pulses[p] = 0;
+      stream_first[p] = -1;
+      stream_done[p] = -1;
+      stream_total[p] = 0;
+      stream_sent[p] = 0;
+      stream_sequence[p] = 0;
+      for (int i = next_entry[p]; i < end_entry[p]; i++)
+        if (flit_words[i][307])
+          stream_total[p]++;
     end
     lfsr = int'(config_words[C_SEED]) | 1;
 
@@ -648,6 +662,11 @@ module egu_tb;
           measure_done[m] = cycle;
       end
 
+    // stream measurement: credits back for every flit of the port's stream
+    if (stream_total[p] > 0 && stream_sent[p] == stream_total[p] && stream_done[p] < 0
+        && credit_pulses[p] - 4 >= stream_sequence[p])
+      stream_done[p] = cycle;
+
     drive_valid[p] = 1'b0;
     if (next_entry[p] >= end_entry[p])
       return;
@@ -678,6 +697,9 @@ module egu_tb;
         return;
     end else if (credits[p] == 0) begin
       return;
+    end else if (entry[307] && credits[p] == 1 && port_credit[p]) begin
+      // a stream's partner registers the credit, so it spends each pulse an edge after the pin
+      return;
     end
     drive_valid[p] = 1'b1;
     drive_flit[p] = entry[175:0];
@@ -686,6 +708,12 @@ module egu_tb;
     else
       credits[p]--;
     flits_sent[p]++;
+    if (entry[307]) begin
+      if (stream_first[p] < 0)
+        stream_first[p] = cycle;
+      stream_sent[p]++;
+      stream_sequence[p] = flits_sent[p];
+    end
     last_send[p] = cycle;
     condition_since[p] = -1;
     next_entry[p]++;
@@ -814,6 +842,8 @@ module egu_tb;
     real mean;
     longint gap_min;
     longint gap_max;
+    int streams;
+    longint stream_worst;
     for (int p = 0; p < PORTS; p++)
       if (credits[p] != 4)
         fail($sformatf("port %0d ends with %0d credits, expected 4 (%0d pulses, %0d flits sent)", p, credits[p], credit_pulses[p], flits_sent[p]));
@@ -849,6 +879,29 @@ module egu_tb;
     end
     if (config_words[C_FIGURES][1])
       $display("FIGURE state_to_write %0d", state_to_write_min);
+
+    // each port's stream, from its first flit driven to the credit of its last flit
+    if (config_words[C_FIGURES][2]) begin
+      stream_worst = 0;
+      streams = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (stream_total[p] != 0) begin
+          streams++;
+          if (stream_first[p] < 0 || stream_done[p] < 0) begin
+            fail($sformatf("port %0d stream not measured", p));
+            continue;
+          end
+          $display("bench: port %0d streamed %0d flits, credits back for all of them %0d cycles after its first flit",
+                   p, stream_total[p], stream_done[p] - stream_first[p]);
+          if (stream_done[p] - stream_first[p] > stream_worst)
+            stream_worst = stream_done[p] - stream_first[p];
+        end
+      if (streams == 0)
+        fail("no stream to measure link_stream_cycles");
+      $display("FIGURE link_stream_cycles %0d", stream_worst);
+      if (stream_worst > longint'(config_words[C_STREAM_LIMIT]))
+        fail($sformatf("link_stream_cycles %0d above %0d", stream_worst, config_words[C_STREAM_LIMIT]));
+    end
     for (int m = 0; m < 4; m++)
       if (measure_row[m] >= 0) begin
         longint value;

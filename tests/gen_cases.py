@@ -41,12 +41,13 @@ CONFIG = {
     "reset_conditions": 27, "reset_deadline": 28, "watchdog": 29, "figures": 30,
     "row_skip": 31, "row_limit": 32, "measure_row": 33, "measure_name": 37,
     "measure_limit": 41, "measure_relative": 45, "seed": 46, "wr_hold_instance": 47,
-    "bcast_hold_row": 48, "bcast_hold_cycles": 49,
+    "bcast_hold_row": 48, "bcast_hold_cycles": 49, "stream_limit": 54,
 }
 CONFIG_WORDS = 64
 
 FIGURE_ROW_CYCLES = 1
 FIGURE_STATE_TO_WRITE = 2
+FIGURE_LINK_STREAM = 4
 
 
 def f32(value):
@@ -141,6 +142,7 @@ RING_DURING_CORE_RESET = 16
 FLIT_EPOCH = 1
 FLIT_MALFORMED = 2
 FLIT_FORCE = 4
+FLIT_STREAM = 8
 
 
 class Case:
@@ -195,14 +197,14 @@ class Case:
         return instance
 
     def contribute(self, instance, port, values, gap=0, beat_gap=0, at=0, delay=0, ring_seen=0,
-                   window=True, epoch=False, count=None):
+                   window=True, epoch=False, count=None, stream=False):
         row = instance.row
         assert len(values) == row.dims
         instance.contributions.append((port, values))
         entries = []
         for beat, group in enumerate(model.beats_of(values)):
             word = model.flit(group, row.row, count if count is not None else 0, beat, row.dims, instance.parity)
-            entry = Entry(port, word, gap=gap if beat == 0 else beat_gap)
+            entry = Entry(port, word, gap=gap if beat == 0 else beat_gap, flags=FLIT_STREAM if stream else 0)
             entries.append(entry)
         first = entries[0]
         first.at = at
@@ -435,17 +437,22 @@ def configure(case, lr, eps, delay=4, completed=0, at=0):
     return case.ring_count()
 
 
+# cycles between the releases of two workload rows, a little fewer than the engine takes for a row
+WORKLOAD_PACE = 56
+
+
 def workload(case):
     rows = [case.row(64, bank=i % 4, accumulator=positive_value(case.rng, -2, 1)) for i in range(48)]
     for step in range(2):
         for i, row in enumerate(rows):
             instance = case.instance(row)
+            release = WORKLOAD_PACE * (step * len(rows) + i)
             first = (i + step) % 5
             second = (first + 1 + (i // 5) % 4) % 5
             for port in (first, second):
-                case.contribute(instance, port, exact_values(case.rng, 64))
+                case.contribute(instance, port, exact_values(case.rng, 64), at=release)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(mem_latency=32, bcast_delay=4, figures=FIGURE_ROW_CYCLES, row_skip=8, row_limit=64,
+    case.config.update(mem_latency=60, bcast_delay=4, figures=FIGURE_ROW_CYCLES, row_skip=8, row_limit=64,
                        watchdog=16000)
 
 
@@ -1135,6 +1142,27 @@ def hazards(case):
     case.config.update(watchdog=12000)
 
 
+# contributions of each port's stream in the link-stream phase, and the limit on its cycles from
+# first flit to last credit: a flit a cycle plus the credit loop, with a few cycles of margin
+STREAM_CONTRIBUTIONS = 8
+STREAM_LIMIT = 16 * STREAM_CONTRIBUTIONS + 8
+
+
+def link_stream(case, previous):
+    """Each port in turn streams one row into an idle bank, from a partner with a credit register."""
+    rng = case.rng
+    for port in range(5):
+        opened = any(entry.flags & FLIT_EPOCH for entry in case.ports[port])
+        instance = case.instance(case.row(64, bank=port % 4))
+        for index in range(STREAM_CONTRIBUTIONS):
+            sent = case.contribute(instance, port, random_values(rng, 64), stream=True,
+                                   epoch=index == 0 and not opened)
+            if index == 0:
+                sent[0].waits.append((previous.index, 1))
+                sent[0].delay = 20
+        previous = instance.row
+
+
 # the offset puts the bank's reset between the pick of the row's last beat and its write, found in
 # simulation of the idle bank; a change of the receive or bank latency needs a new value
 RESET_ROW_AT = 2600
@@ -1167,8 +1195,10 @@ def drain_stream(case):
     case.contribute(case.instance(dropped), LINK2, random_values(rng, 16), at=RESET_ROW_AT)
     fresh = case.row(16, bank=0)
     case.contribute(case.instance(fresh), LINK3, random_values(rng, 16), epoch=True)
+    link_stream(case, fresh)
     case.ring_read(REG_ERRORS, flags=RING_QUIESCE, delay=0, errors=0)
-    case.config.update(watchdog=6000, reset_at=RESET_ROW_AT + RESET_AFTER_ROW, reset_hold=4)
+    case.config.update(watchdog=8000, reset_at=RESET_ROW_AT + RESET_AFTER_ROW, reset_hold=4,
+                       figures=FIGURE_LINK_STREAM, stream_limit=STREAM_LIMIT)
 
 
 def mixed(case):
