@@ -74,6 +74,10 @@ Targets
    * - ``make eco-rev1-bench``, ``make eco-rev2-bench``
      - ``signoff run --only lock,design,bench`` on the copy with the revision's configurations of
        the bank and the top, into ``build/eco/revN/build/bench/egu_bank`` and ``.../egu``
+   * - ``make test``
+     - among the CI checks (``scripts/ci.sh``), ``signoff run --only
+       lock,design,bench,coverage,mutants`` on each revision's bank and top in its copy, into
+       ``build/eco/revN/build/ci/signoff-LEVEL``, once ``eco_sources`` has made both copies
    * - ``python3 scripts/checks/eco_cells.py --revision N``
      - the cells added at the bank and the top, from the ``cells_added`` figures of their
        sign-off runs in the copy (``build/eco/revN/build/signoff/LEVEL``), failing above 150
@@ -111,20 +115,22 @@ the table less the reserve.
        window. Then 14 new rows wait in turn behind 14 open rows, which finish one at a time and
        free every slot from 0 to 13 once. Each new row must hold back its port's credits until
        an entry is freed, and the port's next credit pulse must come at most 16 cycles after the
-       row that freed it was written and broadcast (10 cycles in simulation). The protocol
-       models' starvation case (case 1, sender rule 3 dropped) is the run ``starvation``. The
-       ``parity`` rows run first in ``hazards``, which ends with rows that each port sends 1 to 3
-       cycles behind the next port at every bank, so that every bank's window holds back every
-       port's head. Every bank then holds the 14 rows that the reserve leaves room for, and the
-       local port closes them, so that every bank admits with new rows held back.
+       row that freed it was written and broadcast (10 cycles in simulation). ``hazards`` ends
+       with rows that each port sends 1 to 3 cycles behind the next port at every bank, so that
+       every bank's window holds back every port's head. Every bank then holds the 14 rows that
+       the reserve leaves room for, and the local port closes them, so that every bank admits
+       with new rows held back.
    * - ``rev2.tests.patch``
      - the run ``overflow``: the flags of all four banks from infinite and NaN sums, finite sums
        that leave them clear, the clear's timing and the writes it ignores, sums at the clear's
        edge and one edge before and after it, and each reset alone in mid-traffic with a ring
-       frame in its first cycle. The ``aligned`` rows run last in ``mixed``.
+       frame in its first cycle. The ``aligned`` rows run last in ``mixed``, because the bench
+       has twelve runs at most.
 
-The ``starvation`` run stops at its watchdog in both revisions, because the reserve keeps entries
-only from new rows and the rows that starve are already open. It is listed in the copies'
-``signoff/pending``. The testbench times the sums at the clear's edge from a fixed latency
-between a link flit and its sum's write, which was found in simulation (``SET_LATENCY`` in
-``tests/gen_cases.py``).
+The protocol models' case 1 (sender rule 3 dropped) is not a testbench run. For that input the
+interface's "Sender rules" and "Admission reserve" specify that the bank stops, with the reserve
+as without it, so a run of it fails in every revision. ``make model RESERVE=2`` keeps it as the
+target ``model-starve-case`` (``model/murphi/model.mk``), whose deadlock is the expected result.
+
+The testbench times the sums at the clear's edge from a fixed latency between a link flit and its
+sum's write, which was found in simulation (``SET_LATENCY`` in ``tests/gen_cases.py``).

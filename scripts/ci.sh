@@ -37,21 +37,41 @@ bank_place() {
     env LEVEL=egu_bank DATABASE=build/egu_bank/6_global_place.odb openroad -no_init -exit -threads $threads scripts/check_floorplan.tcl
 }
 
-# fast checks first, in sequence
+# each revision's bank and top in its copy, whose paths count from the copy's root
+revision_bench() {
+  local rev=$1
+  local level=$2
+  local log=$PWD/$logs/bench_rev${rev}_$level.out
+  if [ "$copies" -ne 0 ]; then
+    echo "no copy of revision $rev, since eco_sources failed"
+    return 1
+  fi
+  cd build/eco/rev$rev &&
+    verdict "$log" eco/rev$rev/signoff/$level.toml --only lock,design,bench,coverage,mutants -j 2 --out build/ci/signoff-$level
+}
+
+# fast checks first, in sequence; the revisions' patches must apply to the sources as they stand,
+# and their copies must exist before the runs in them start
 start lock signoff lock
 wait ${pids[lock]}
+start eco_sources bash -c 'bash eco/source.sh 1 && bash eco/source.sh 2'
+wait ${pids[eco_sources]}
+copies=$?
 start fp make --no-print-directory fp-test
 start model make --no-print-directory model-selftest
 start cases bash scripts/check_cases.sh
 start xcheck make --no-print-directory xcheck
-# the revisions' patches must apply to the sources as they stand (eco/source.sh)
-start eco_sources bash -c 'bash eco/source.sh 1 && bash eco/source.sh 2'
 start place bank_place
 start early_engine early_synth egu_engine
 start early_top early_synth egu
 
 for level in egu egu_bank egu_engine; do
   start bench_$level verdict "$logs/bench_$level.out" signoff/$level.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff-$level
+done
+for rev in 1 2; do
+  for level in egu egu_bank; do
+    start bench_rev${rev}_$level revision_bench $rev $level
+  done
 done
 
 passed=0

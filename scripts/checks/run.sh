@@ -17,7 +17,9 @@ step() {
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(grep -v '^\s*$' "$results/$name.log" | tail -n 1)
-  if [ "$status" -ne 0 ]; then
+  # signoff exits 0 on OPEN and PARTIAL too, so a sign-off step (signoff-*) passes only when its
+  # last line is SIGNOFF PASS
+  if [ "$status" -ne 0 ] || { [[ $name == signoff-* ]] && ! [[ $verdict =~ ^SIGNOFF\ PASS( |$) ]]; }; then
     failed=$((failed + 1))
     summary+=("$(printf '%-20s FAIL  %s' "$name" "$verdict")")
   else
@@ -25,7 +27,6 @@ step() {
   fi
 }
 
-# signoff exits 0 on PASS and on OPEN, where every miss stands in signoff/pending
 if [ "${1:-checks}" = all ]; then
   # the committed bump sites must be those of the built grid
   step bump_sites bash -c "env DATABASE=build/egu/5_pdn.odb OUTPUT=$results/egu.power.toml \

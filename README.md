@@ -87,8 +87,10 @@ builds. `make signoff` rebuilds every level of the frozen design and of both rev
 with their hand-off views from a clean checkout, runs `signoff run` on the bank, the engine and
 the top and on each revision's bank and top in its copy, then the project's own scripts (flat timing, clock tree, cell
 count, SLVT share, outline and pins, starting utilization, channels, summed IR drop, and the scan
-shift simulation of every chain at every level), and fails if any of them failed. Only SIGNOFF
-PASS counts as signed off.
+shift simulation of every chain at every level). A sign-off run passes only when its last line
+is SIGNOFF PASS, so a level that ends SIGNOFF OPEN counts as failed in the summary
+(`build/checks/summary.txt`) and in the exit status, and `make signoff` fails if any run or
+script failed.
 
 Yosys writes a part-select with a computed base as a select with a negative signed base, which
 Verilator 5.046 reads wrongly; the sign-off mutant check simulates that form. The RTL therefore
