@@ -262,33 +262,8 @@ set gates_delayed [expr {[llength $gate_delays] / 2}]
 
 utl::info FLW 156 "clock edits: $gates_moved clock gates and $flops_moved port flops moved to other tree buffers, $far_pins_moved registers off long clock wires, $clock_repeaters clock buffers halfway along them, $delay_buffers clock buffers ahead of [expr {[llength $flop_delays] / 2}] early port flops and $gates_delayed early clock gates"
 
-# a tree buffer left without loads goes, and with it any buffer above it left the same way; the
-# router stops on a net with a driver alone (DRT-0222 on 20 of them in the first trial)
-set idle_buffers 0
-while {1} {
-  set idle {}
-  foreach inst [$block getInsts] {
-    if {![clock_buffer $inst]} continue
-    set net [[$inst getFirstOutput] getNet]
-    if {[llength [$net getBTerms]]} continue
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {!$loads} {
-      lappend idle $inst
-    }
-  }
-  if {![llength $idle]} break
-  foreach inst $idle {
-    set net [[$inst getFirstOutput] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr idle_buffers
-  }
-}
+source flow/clock_idle.tcl
+set idle_buffers [remove_idle_clock_buffers]
 utl::info FLW 159 "$idle_buffers clock buffers left without loads removed"
 
 if {$gates_moved + $flops_moved + $far_pins_moved + $clock_repeaters + $delay_buffers + $idle_buffers} {
