@@ -4,7 +4,7 @@ Runs
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
 runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37, 8 for it in run
-38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 45, 5 for the partitions and 8 for the top, pinned by level in ``flow/flow.mk`` from run 45). Slack is at the SS corner for
+38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 46, 5 for the partitions and 8 for the top, pinned by level in ``flow/flow.mk`` from run 45). Slack is at the SS corner for
 setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
@@ -451,6 +451,24 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - -24.2 (flow, after the swaps)
      - 152 overflow
      - 0 markers after detailed routing; 930 after the ECO stage's first route
+     - not measured
+   * - `46 <46_credit_loop_and_weight_queue.rst>`_
+     - ``egu_bank``, rebuilt from synthesis (RTL unchanged)
+     - GDS, sign-off run (see the record)
+     - +6.3 (flow)
+     - 0.00
+     - +4.1 (flow)
+     - 0 overflow
+     - 0 markers
+     - 7,730.4 (all cells)
+   * - `46 <46_credit_loop_and_weight_queue.rst>`_
+     - ``egu_engine``, rebuilt from synthesis with the 32-beat weight queue
+     - ECO stage with routing (216 markers that its marker rounds did not move)
+     - +8.1 (flow, after the swaps)
+     - 0.00
+     - -12.9 (flow, after the swaps)
+     - 0 overflow
+     - 0 markers after detailed routing; 216 after the ECO stage's first route
      - not measured
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired

@@ -21,18 +21,16 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Run 45 rebuilt every level on a new
-machine from the committed files. The bank and the engine repeated run 44 to the figure, and their
-full sign-off runs of run 45 are both **SIGNOFF PASS**; the rows below give their figures. The top
-was rebuilt from synthesis and its floorplan on those partitions' views, and its flow had not
-finished when the run was recorded, so it has no sign-off figure of run 45. Other rows name
-their run.
+Figures name the run that made them (records in `runs/`). Run 46 changed the link receivers
+and the engine's weight queue (see Status), so the engine's and the top's layout figures below,
+from runs 44 and 45, belong to the RTL before that change. The bank's RTL did not change, and run
+46 repeated its figures. Other rows name their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | 900 MHz core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 33 ps | bank met, +6.3 ps; engine met, +5.2 ps (run 45, SIGNOFF PASS each, as in run 44); top -11.9 ps after the ECO swaps on the flow's extraction (run 45, before its ECO stage with routing; not signed off), met at run 44's sign-off; flat over all levels -4.5 ps at one endpoint, `scan_in[1]` into bank 0 (`scripts/checks/flat_timing.py`, run 44; not run on run 45) | sign-off runs of run 45, own checks of run 44 |
 | hold at FF, uncertainty 8 ps | bank met, +4.7 ps; engine met, +5.0 ps (run 45); top -24.2 ps after the ECO swaps on the flow's extraction (run 45, before its ECO stage with routing; not signed off), -1.5 ps at one endpoint at run 44's sign-off (its reset into the engine); flat over all levels -12.2 ps at 27 endpoints, all from the top into the engine (run 44, before the top was rebuilt on the engine's views) | sign-off runs of run 45, own checks of run 44 |
-| one 64-dimension row every 64 cycles | `row_cycles` 64 | testbench run `workload` |
+| one 64-dimension row every 64 cycles | `row_cycles` 64.00 with memory answering 60 cycles after each request; 128 flits on one port in 130 cycles with a partner that adds one register each way | testbench runs `workload` and `drain_stream` (run 46) |
 | about 115,000 placed cells (requirements' estimate) | planned from synthesis and the flow's additions at 49,000 a bank, 51,000 engine, 29,000 top (276,000 over all levels; the specification's "Cell count and lane count"); measured 49,325 bank, 54,421 engine, 40,821 top, 292,542 over all levels (`scripts/checks/placed_cells.py`: the top misses) | run 44 |
 | 18 SRAMs | 16 `fakeregfile_128x64` in the banks, 2 `fakeram_256x64` in the engine | RTL |
 | SLVT at most 32% of cells | 4.44% over all levels by copies (`scripts/checks/slvt_share.py`; run 42: 4.43%) | run 44 |
@@ -41,13 +39,14 @@ their run.
 | channels between partitions at most 12 um | 11.826 to 11.880 um (`scripts/checks/channels.py` on the top's final database) | run 38 |
 | insertion at most 600 ps, skew 100 ps | own trees at SS: bank 326.5 to 423.6 ps, engine 320.0 to 490.0 ps; the top's flops 542.9 to 851.6 ps after routing, with its tree balanced by delay on the placement's estimate; over all levels flat: clk 851.7 ps and 235.8 ps of skew (`scripts/checks/clock_tree.py`, run 44; run 42: 851.9 ps and 236.1 ps, run 39: 795.9 ps and 224.8 ps) | runs 41 and 44 |
 | partitions to M5, top to M7; static IR drop 3% per rail | all three levels routed with no router marker (run 41); sign-off ir: bank and engine pass (run 41); top VSS 1.62% and VDD 0.93% against its 2% (run 41's limited sign-off run; run 39: 2.70%); the sum for the engine and the top was not run on run 41, as it reads the top's full sign-off report (run 38: 3.37% against 3%) | run 41 |
-| testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 3 s; coverage and mutants as in the specification's "Verification results", in CI | CI |
+| testbench: twelve runs under 40 s, coverage 90%, mutants 85% and 70% | twelve runs pass in about 4 s; coverage and mutants as in the specification's "Verification results", in CI for the base and for each revision's bank and top | CI |
 
 ## Status
 
 The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a later RTL change needs
 a reason from a report, a review finding or a failing test, and the specification lists each
-one (the top's scan chain links, commit `7c4b13e`). The design as a whole is **not signed off**.
+one (the top's scan chain links, commit `7c4b13e`; the link receivers' credit loop and the
+engine's 32-beat weight queue, commit `1ea1a7f`). The design as a whole is **not signed off**.
 
 Run 41 rebuilt every level from the RTL with the committed scripts, and added an ECO stage on
 the routed database (`flow/eco_route.tcl`): with the case on `scan_en` lifted it buffers the
@@ -67,6 +66,19 @@ buffers in about an hour); its ECO stage with routing left 930 markers after its
 in the north strip, and its marker rounds were still running when the run was recorded. The
 top is therefore **not signed off** in run 45, and the own checks that read it (flat timing,
 clock tree, placed cells, summed IR) were not run on it.
+
+Run 46 (`runs/46_credit_loop_and_weight_queue.rst`) mended two rate defects. A link or local
+receiver now offers a flit that finds its entries empty to the router from the pin register and
+drives its credit from that cycle's pop, so a port carries a flit a cycle with a partner that
+adds one register each way (130 cycles for 128 flits; 194 before). The engine's weight queue
+holds 32 beats, so the row rate holds with memory answering 60 cycles after a request (64.00
+cycles a row; 78.00 before). The testbench checks both, and both revisions share the change.
+Every level was started again from synthesis. The bank repeated run 45 to the figure. The
+engine's ECO stage with routing left 216 routing markers that its marker rounds did not move,
+after a hold repair of 476 buffers, so the engine is **not signed off** on the new RTL (its
+SIGNOFF PASS of runs 44 and 45 was on the RTL before the change), and the top did not reach its
+floorplan in run 46. The revisions' change scripts and patches in `eco/` ran last on run 45's
+databases, at commit `9143834`; they have not run on run 46's.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision
