@@ -50,8 +50,12 @@ Layout
 ======
 
 The bank repeated run 45 to the figure (setup +6.3 ps, hold +4.1 ps on the ECO stage's
-extraction, 49,325 cells), and its full sign-off run ``signoff run signoff/egu_bank.toml --record
--j 2`` is recorded in ``runs/signoff.csv`` when it passes (see the runs table).
+extraction, 49,325 cells). Its full sign-off run ``signoff run signoff/egu_bank.toml --record -j
+2`` gives **SIGNOFF PASS** (28 passed) with setup +6.3 ps and hold +4.7 ps, as in run 45, in 78
+minutes on the loaded machine. The figures it wrote to ``runs/signoff.csv`` that changed are the
+bench's (the new workload and stream phase, and the receivers' sooner credits: aligned 74,
+drain_stream 18, state_to_write 92, link_stream 130) and the power, 19.04 mW against 20.73, which
+follows the bench's new activity.
 
 The engine's synthesis gives 42,068 cells. Its clock tree stage added 2,913 hold buffers for
 1,823 endpoints and its global route 1,288 for 1,499 (run 45: 1,843 at global routing). After

@@ -454,10 +454,10 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - not measured
    * - `46 <46_credit_loop_and_weight_queue.rst>`_
      - ``egu_bank``, rebuilt from synthesis (RTL unchanged)
-     - GDS, sign-off run (see the record)
-     - +6.3 (flow)
+     - GDS, sign-off run: SIGNOFF PASS
+     - +6.3
      - 0.00
-     - +4.1 (flow)
+     - +4.7
      - 0 overflow
      - 0 markers
      - 7,730.4 (all cells)
@@ -476,5 +476,5 @@ after the tree. Runs 20 to 23 started from the placements of run 07, before the 
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the sign-off runs of run 44 for the bank and the engine (run 45's repeated every figure) and of run 38 for the top; the top's run 34 wrote no figures (its run was
+has the sign-off runs of run 46 for the bank, of run 44 for the engine (run 45's repeated every figure) and of run 38 for the top; the top's run 34 wrote no figures (its run was
 cut off).

@@ -18,14 +18,15 @@ egu,setup_slack_ns,-0.04054
 egu,synth_cells,16493
 egu,timed_endpoints,38880
 egu,wire_length_um,832847
-egu_bank,bench_aligned2_cycles,34
-egu_bank,bench_aligned_cycles,76
-egu_bank,bench_drain_stream_cycles,23
-egu_bank,bench_local_beside_new_cycles,211
-egu_bank,bench_local_beside_open_cycles,211
+egu_bank,bench_aligned2_cycles,32
+egu_bank,bench_aligned_cycles,74
+egu_bank,bench_drain_stream_cycles,18
+egu_bank,bench_link_stream_cycles,130
+egu_bank,bench_local_beside_new_cycles,209
+egu_bank,bench_local_beside_open_cycles,209
 egu_bank,bench_row_cycles,64
-egu_bank,bench_state_to_write,99
-egu_bank,bench_stream_idle_cycles,23
+egu_bank,bench_state_to_write,92
+egu_bank,bench_stream_idle_cycles,18
 egu_bank,cell_area_um2,7662.52
 egu_bank,core_area_um2,16482.6
 egu_bank,die_area_um2,17095.7
@@ -33,7 +34,7 @@ egu_bank,excepted_endpoints,0
 egu_bank,exceptions,2
 egu_bank,hold_slack_ns,0.004718
 egu_bank,period_ns,1.111
-egu_bank,power_mw,20.7286
+egu_bank,power_mw,19.0367
 egu_bank,setup_slack_ns,0.006324
 egu_bank,synth_cells,41036
 egu_bank,timed_endpoints,36000

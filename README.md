@@ -73,7 +73,8 @@ drives its credit from that cycle's pop, so a port carries a flit a cycle with a
 adds one register each way (130 cycles for 128 flits; 194 before). The engine's weight queue
 holds 32 beats, so the row rate holds with memory answering 60 cycles after a request (64.00
 cycles a row; 78.00 before). The testbench checks both, and both revisions share the change.
-Every level was started again from synthesis. The bank repeated run 45 to the figure. The
+Every level was started again from synthesis. The bank repeated run 45 to the figure and is
+**SIGNOFF PASS** again (setup +6.3 ps, hold +4.7 ps). The
 engine's ECO stage with routing left 216 routing markers that its marker rounds did not move,
 after a hold repair of 476 buffers, so the engine is **not signed off** on the new RTL (its
 SIGNOFF PASS of runs 44 and 45 was on the RTL before the change), and the top did not reach its
