@@ -71,9 +71,20 @@ then stopped twice:
   the same 216 markers at the same places, spread over the die's whole width (95 um), mostly
   shorts on M2 and M3 between a new net and a neighbour. A trial with the leaf moves undone
   found 658 endpoints, added 471 buffers and stood at 184 markers (29 within 5 um of the west
-  edge's port pins), so the moves are not the cause; the trial was taken out again. The
-  repair's -60.5 ps and the stage's before line (-12.9 ps at FF, read with ``scan_en`` held at
-  0) differ; which mode the repair's endpoints were judged in was not checked.
+  edge's port pins), so putting the leaves back on their parents after the moves does not help,
+  and the trial was taken out again.
+
+A separate session on the stage's start (``14_eco.odb`` with the stage's extraction, ``scan_en``
+held at 0) reads hold -12.9 ps at FF at the same worst endpoint (``u_lanes/last_step`` into the
+SI pin of ``u_in``'s first queue entry, capture clock 38.7 ps later than launch), and a hold repair
+started there begins at -12.9 ps and reaches +1.3 ps after 86 buffers in its first 120 moves. In
+the stage the repair began at -60.5 ps, after the clock leaf edits and the extraction read again
+over them (STA-1650 and STA-1651 name the edited clock nets, which no longer match the
+extraction and keep the placement's estimate). The stage therefore added about five times the
+buffers that the extracted timing asks for. Which step moves the 48 ps was not isolated in this
+run; the clock nets' estimate after the leaf edits, which the trial also touched, is the first
+candidate, and run 45's top (53 clock gates moved to other tree buffers, then 930 markers) may
+share the cause.
 
 The same pattern stopped run 45's top (930 markers that two marker rounds left unchanged). Why
 the incremental route of the ECO stage cannot clear markers that the full detailed route never
