@@ -76,7 +76,8 @@ cycles a row; 78.00 before). The testbench checks both, and both revisions share
 Every level was started again from synthesis. The bank repeated run 45 to the figure and is
 **SIGNOFF PASS** again (setup +6.3 ps, hold +4.7 ps). The
 engine's ECO stage with routing left 216 routing markers that its marker rounds did not move,
-after a hold repair of 476 buffers, so the engine is **not signed off** on the new RTL (its
+after a hold repair of 476 buffers that began at -60.5 ps where the extraction of the stage's
+start reads -12.9 ps, so the engine is **not signed off** on the new RTL (its
 SIGNOFF PASS of runs 44 and 45 was on the RTL before the change), and the top did not reach its
 floorplan in run 46. The revisions' change scripts and patches in `eco/` ran last on run 45's
 databases, at commit `9143834`; they have not run on run 46's.
