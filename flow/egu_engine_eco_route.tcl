@@ -8,3 +8,5 @@ if {$idle_buffers} {
     read_spef -corner $corner $build/eco_route.spef
   }
 }
+
+source flow/route_full.tcl
