@@ -359,6 +359,3 @@ proc routed_clock_edits {apply} {
   utl::info FLW 164 "routed clock edits: [dict size $early] early port registers, $added clock buffers; $late late ones left"
   return $added
 }
-
-
-source flow/route_full.tcl

@@ -8,5 +8,3 @@ if {$idle_buffers} {
     read_spef -corner $corner $build/eco_route.spef
   }
 }
-
-source flow/route_full.tcl
