@@ -21,7 +21,8 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Run 46 changed the link receivers
+Figures name the run that made them (records in `runs/`). Run 47 measured the top on the new
+receivers only in a copy (see Status). Run 46 changed the link receivers
 and the engine's weight queue (see Status), so the engine's and the top's layout figures below,
 from runs 44 and 45, belong to the RTL before that change. The bank's RTL did not change, and run
 46 repeated its figures. Other rows name their run.
@@ -81,6 +82,26 @@ start reads -12.9 ps, so the engine is **not signed off** on the new RTL (its
 SIGNOFF PASS of runs 44 and 45 was on the RTL before the change), and the top did not reach its
 floorplan in run 46. The revisions' change scripts and patches in `eco/` ran last on run 45's
 databases, at commit `9143834`; they have not run on run 46's.
+
+Run 47 (`runs/47_engine_route_session.rst`) took the engine's ECO stage with routing further. The
+stage's 476 hold buffers are a true repair to its 5 ps margin on the extraction: 663 endpoints
+lie under that margin at FF, and 38 of them miss zero. Run 46's figure of about 86 buffers came
+from a repair that was stopped after 120 moves, and is wrong. With margins of 2 and 1 ps (129 and
+74 buffers), the stage's route still stood at 97 and 60 markers. A full route of every signal net
+on the guides stood at the same 216 as the incremental one. The same routed database, read in a
+new openroad session, gave no violation at all, with the same wire length and vias. So the
+markers belong to the stage's own session, not to the wiring. The engine's stage now routes
+again in a session of its own when markers remain (`flow/route_session.tcl`), and keeps its
+database only if that session reads no marker and changes no wire. That stage was still in its
+marker rounds when run 47 was recorded. The engine is therefore still **not signed off** on the
+new RTL.
+
+A top built in a copy on the engine's withdrawn views reached its route fix. At its global route,
+the receivers' new bypass puts a loop between the receiver and the router into one cycle. The
+loop runs from a receiver's `used` count through the router's arbitration and `head_pop` back to
+the receiver's entry write and the enable of an entry's clock gate, and it misses setup by
+294.0 ps on the route's estimate. The top cannot close until the RTL takes the entry write off
+`head_pop`.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision
