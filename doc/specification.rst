@@ -21,9 +21,10 @@ Data flow
 Flits arrive on four link ports at the north edge and on the local port at the south edge. Each
 port has a receiver (``egu_link_rx``) that registers the flit at the pins, checks its header and
 holds it in one of four clock-gated entries. The receiver's head flit drives one 176-bit stream
-that runs along the router strip to all four banks. ``egu_router`` hashes the head flit's row
-index to its owner bank, raises that bank's valid for the port and counts the port's credits at
-each bank. Beats of one port stay in order, and a head whose bank queue is full holds back only
+that runs along the router strip to all four banks. ``egu_router`` counts the port's credits at
+each bank and tells the receiver which banks can take a beat; the receiver hashes the head
+flit's row index to its owner bank and pops the head when that bank is ready, and the router
+then raises that bank's valid for the port. Beats of one port stay in order, and a head whose bank queue is full holds back only
 its own port.
 
 Each bank (``egu_bank``) queues the beats of every port, admits one beat a cycle into its
@@ -628,6 +629,11 @@ Changes after the freeze:
   that adds one register each way, a port carried 4 flits in 6 cycles against the 4-cycle loop
   of `Credit loops`_ (the link-stream phase of the testbench's ``drain_stream`` run fails without
   the change).
+- ``egu_link_rx`` writes every accepted flit to an entry and decides its own pop from the
+  router's per-bank ready bits (``bank_ready``); the router sends on the popped head. Reason:
+  with the change above, the loop from a receiver's entry count through the router's arbitration
+  back to the receiver's entry write and an entry's clock-gate enable missed setup by 294.0 ps at
+  the top's global route (run 47). The flits, credits and cycles at the ports are unchanged.
 - The engine's weight queue holds 32 beats in place of 28. Reason: its row's weight read waited
   for room until the lanes had used 4 beats of the previous row, so the workload kept 64 cycles
   a row only up to a memory latency of 36 cycles against the about 60 of `Engine`_ (the
@@ -800,10 +806,12 @@ A credit loop of n cycles needs n credits for a transfer in every cycle.
      - about 6 (estimate)
      - 4 credits, against one flit in 4 cycles needed
 
-A flit that finds the receiver's entries empty is offered to the router straight from the pin
-register, and it takes an entry only if the router does not send it on in that cycle. Its credit
-is registered at the edge that sends it, so neither the entry nor the credit count adds a cycle
-to the loop. A flit that waits behind others leaves from its entry and returns its credit in the
+A flit that finds the receiver's entries empty is the head straight from the pin register. It
+is written to an entry in any case, and if it leaves in that cycle the same pop frees the entry,
+so that no entry's clock-gate enable depends on the pop. The receiver decides the pop itself from
+its head and the router's per-bank ready bits, which come from registers, so the one-cycle loop
+from a receiver's state to its pop stays inside the receiver. Its credit is registered at the
+edge that sends it, so neither the entry nor the credit count adds a cycle to the loop. A flit that waits behind others leaves from its entry and returns its credit in the
 same way. The receiver's loop assumes that a link partner adds one register each way. A partner with more
 stages lowers that port's rate to 4 flits per loop. With two credits per port and bank, as first
 planned, the bank queue's loop would limit a port to under half a beat a cycle. The bank's

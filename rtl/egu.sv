@@ -115,10 +115,10 @@ module egu (
   logic [4:0]             receive_valid;
   logic [4:0][175:0]      receive_flit;
   logic [4:0]             receive_credit;
-  logic [4:0]             head_valid;
   logic [4:0][174:0]      head_flit;
   logic [4:0][1:0]        head_bank;
   logic [4:0]             head_pop;
+  logic [4:0][3:0]        bank_ready;
   logic [4:0]             receive_error;
 
   assign receive_valid = {local_valid, link3_valid, link2_valid, link1_valid, link0_valid};
@@ -137,9 +137,9 @@ module egu (
       .pin_valid  (receive_valid[port]),
       .pin_flit   (receive_flit[port]),
       .pin_credit (receive_credit[port]),
-      .head_valid (head_valid[port]),
       .head_flit  (head_flit[port]),
       .head_bank  (head_bank[port]),
+      .bank_ready (bank_ready[port]),
       .head_pop   (head_pop[port]),
       .error      (receive_error[port])
     );
@@ -154,10 +154,10 @@ module egu (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .head_valid  (head_valid),
     .head_bank   (head_bank),
     .head_flit   (head_flit),
     .head_pop    (head_pop),
+    .bank_ready  (bank_ready),
     .bank_credit (bank_credit),
     .send_flit   (send_flit),
     .send_valid  (send_valid)

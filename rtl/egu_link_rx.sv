@@ -5,10 +5,10 @@ module egu_link_rx (
   input  logic         pin_valid,
   input  logic [175:0] pin_flit,
   output logic         pin_credit,
-  output logic         head_valid,
   output logic [174:0] head_flit,
   output logic [1:0]   head_bank,
-  input  logic         head_pop,
+  input  logic [3:0]   bank_ready,
+  output logic         head_pop,
   output logic         error
 );
 
@@ -79,8 +79,10 @@ module egu_link_rx (
   assign malformed = header_bad || sequence_bad;
 
   // entry bookkeeping: a well-formed flit that arrives while every entry is empty is the head
-  // at once (bypass), and takes an entry only if it does not leave in its arrival cycle, so that
-  // the credit loop counts no entry cycle (the specification's "Credit loops")
+  // at once (bypass), so that the credit loop counts no entry cycle (the specification's "Credit
+  // loops"). Every accepted flit is written to an entry, so that no entry's clock-gate enable
+  // waits for the pop; a bypassed flit that leaves in its arrival cycle frees its entry in the
+  // same cycle.
   logic [1:0] write_pointer;
   logic [3:0] read_select;
   logic [2:0] used;
@@ -89,15 +91,14 @@ module egu_link_rx (
   logic       accept;
   logic       bypass;
   logic       write;
-  logic       entry_pop;
   logic       drop;
+  logic       head_valid;
 
   assign full = used[2];
   assign empty = used == 3'd0;
   assign accept = arrival_valid && !malformed && !full;
   assign bypass = accept && empty;
-  assign write = accept && !(bypass && head_pop);
-  assign entry_pop = head_pop && !empty;
+  assign write = accept;
   assign drop = arrival_valid && malformed && !full;
 
   always_ff @(posedge clk) begin
@@ -129,10 +130,10 @@ module egu_link_rx (
       if (write) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (entry_pop) begin
+      if (head_pop) begin
         read_select <= {read_select[2:0], read_select[3]};
       end
-      used <= used + {2'b00, write} - {2'b00, entry_pop};
+      used <= used + {2'b00, write} - {2'b00, head_pop};
     end
   end
 
@@ -185,6 +186,10 @@ module egu_link_rx (
       head_bank = head_bank | (entry_bank[index] & {2{read_select[index] && !empty}});
     end
   end
+
+  // the head leaves when the router grants its owner bank a credit for this port; the decision
+  // sits here, next to the state it changes, and only the pop travels to the router
+  assign head_pop = head_valid && bank_ready[head_bank];
 
   // credits: a pop or a drop drives the credit register in its own cycle; the counter holds the
   // 4 initial credits and a second credit of the same cycle

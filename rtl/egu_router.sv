@@ -2,10 +2,10 @@ module egu_router (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [4:0]       head_valid,
   input  logic [4:0][1:0]  head_bank,
   input  logic [4:0][174:0] head_flit,
-  output logic [4:0]       head_pop,
+  input  logic [4:0]       head_pop,
+  output logic [4:0][3:0]  bank_ready,
   input  logic [3:0][4:0]  bank_credit,
   output logic [4:0][174:0] send_flit,
   output logic [3:0][4:0]  send_valid
@@ -30,9 +30,11 @@ module egu_router (
     logic            send_clk;
     logic [174:0]    sent;
 
-    // a credit captured this cycle can be spent at once
+    // a credit captured this cycle can be spent at once; the receiver pops its head when its
+    // owner bank is ready, and that pop sends the head on
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       assign available[bank] = credits[bank] != 3'd0 || credit_returned[bank][port];
+      assign bank_ready[port][bank] = available[bank];
       assign target[bank] = head_bank[port] == bank;
 
       always_ff @(posedge clk) begin
@@ -52,8 +54,7 @@ module egu_router (
       end
     end
 
-    assign go = head_valid[port] && available[head_bank[port]];
-    assign head_pop[port] = go;
+    assign go = head_pop[port];
 
     // send register
     egu_clock_gate u_send_gate (
