@@ -36,7 +36,7 @@ $(1)-eco: $(1)-route_fix
 # buffers and sizes for the slew, setup and hold misses that swaps leave, on the extracted routed
 # database, with the touched nets routed again (flow/eco_route.tcl)
 $(1)-eco_route: $(1)-eco
-	@$(STAGE) build/$(1)/15_eco_route.stamp build/$(1)/15_eco_route.odb -- flow/eco_route.tcl flow/clock_moves.tcl flow/reroute.tcl flow/extract.tcl $(wildcard flow/$(1)_eco_route.tcl) $(if $(filter egu egu_engine,$(1)),flow/clock_idle.tcl) $(if $(filter egu_engine,$(1)),flow/route_session.tcl) \
+	@$(STAGE) build/$(1)/15_eco_route.stamp build/$(1)/15_eco_route.odb -- flow/eco_route.tcl flow/clock_moves.tcl flow/reroute.tcl flow/extract.tcl $(wildcard flow/$(1)_eco_route.tcl) $(if $(filter egu egu_engine,$(1)),flow/clock_idle.tcl) $(if $(filter egu_engine,$(1)),flow/route_session.tcl) $(if $(filter egu,$(1)),flow/egu_engine_eco_route.tcl flow/route_session.tcl) \
 	  $(call flow_inputs,$(1)) build/$(1)/14_eco.stamp -- $(call run_router,$(1)) flow/eco_route.tcl
 	@cat build/$(1)/reports/eco_route.txt
 

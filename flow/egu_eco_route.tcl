@@ -359,3 +359,9 @@ proc routed_clock_edits {apply} {
   utl::info FLW 164 "routed clock edits: [dict size $early] early port registers, $added clock buffers; $late late ones left"
   return $added
 }
+
+# a route that ends with markers is saved and routed again in a session of its own, as in the
+# engine's stage, whose file holds the procedure (its idle-buffer removal finds nothing left here).
+# Run 45's top ended this stage's route at 930 markers; the engine's 216 markers of run 47 read 0 in
+# a new session on the same wiring.
+source flow/egu_engine_eco_route.tcl
