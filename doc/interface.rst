@@ -859,7 +859,8 @@ Bank (``egu_bank``)
    * - ``in_flit0`` to ``in_flit4``
      - 176
      - in
-     - each receiver's head flit, shared by the four banks
+     - each receiver's head flit, shared by the four banks; it may change in a cycle without a
+       valid, so a bank reads it only in the cycle of its ``in_valid``
    * - ``in_valid``
      - 5
      - in

@@ -633,7 +633,12 @@ Changes after the freeze:
   router's per-bank ready bits (``bank_ready``); the router sends on the popped head. Reason:
   with the change above, the loop from a receiver's entry count through the router's arbitration
   back to the receiver's entry write and an entry's clock-gate enable missed setup by 294.0 ps at
-  the top's global route (run 47). The flits, credits and cycles at the ports are unchanged.
+  the top's global route (run 47). The router loads a port's send register whenever the
+  receiver offers a head (an entry in use or a flit in the pin register), and the bank takes the
+  stream only with its valid. Reason: with the pop as that clock gate's enable, the local port's
+  gate missed setup by 82.5 ps at the top's global route (run 48), since the pop crossed the die
+  from the south receiver to the router and back. The flits, credits and cycles at the ports are
+  unchanged.
 - The engine's weight queue holds 32 beats in place of 28. Reason: its row's weight read waited
   for room until the lanes had used 4 beats of the previous row, so the workload kept 64 cycles
   a row only up to a memory latency of 36 cycles against the about 60 of `Engine`_ (the

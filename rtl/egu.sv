@@ -118,6 +118,7 @@ module egu (
   logic [4:0][174:0]      head_flit;
   logic [4:0][1:0]        head_bank;
   logic [4:0]             head_pop;
+  logic [4:0]             head_offer;
   logic [4:0][3:0]        bank_ready;
   logic [4:0]             receive_error;
 
@@ -141,6 +142,7 @@ module egu (
       .head_bank  (head_bank[port]),
       .bank_ready (bank_ready[port]),
       .head_pop   (head_pop[port]),
+      .head_offer (head_offer[port]),
       .error      (receive_error[port])
     );
   end
@@ -157,6 +159,7 @@ module egu (
     .head_bank   (head_bank),
     .head_flit   (head_flit),
     .head_pop    (head_pop),
+    .head_offer  (head_offer),
     .bank_ready  (bank_ready),
     .bank_credit (bank_credit),
     .send_flit   (send_flit),

@@ -9,6 +9,7 @@ module egu_link_rx (
   output logic [1:0]   head_bank,
   input  logic [3:0]   bank_ready,
   output logic         head_pop,
+  output logic         head_offer,
   output logic         error
 );
 
@@ -190,6 +191,11 @@ module egu_link_rx (
   // the head leaves when the router grants its owner bank a credit for this port; the decision
   // sits here, next to the state it changes, and only the pop travels to the router
   assign head_pop = head_valid && bank_ready[head_bank];
+
+  // a head may leave this cycle: an entry is in use or a flit is in the pin register. The router
+  // loads its send register on this, decoded from registers alone, so that its clock gate's enable
+  // waits neither for the header check nor for the pop; a bank reads the stream only with its valid.
+  assign head_offer = !empty || arrival_valid;
 
   // credits: a pop or a drop drives the credit register in its own cycle; the counter holds the
   // 4 initial credits and a second credit of the same cycle

@@ -5,6 +5,7 @@ module egu_router (
   input  logic [4:0][1:0]  head_bank,
   input  logic [4:0][174:0] head_flit,
   input  logic [4:0]       head_pop,
+  input  logic [4:0]       head_offer,
   output logic [4:0][3:0]  bank_ready,
   input  logic [3:0][4:0]  bank_credit,
   output logic [4:0][174:0] send_flit,
@@ -56,10 +57,13 @@ module egu_router (
 
     assign go = head_pop[port];
 
-    // send register
+    // send register, loaded whenever the receiver offers a head: a bank takes the stream only with
+    // its valid, which follows the pop. With the pop as its enable, the local port's gate missed
+    // setup by 82.5 ps at the top's global route (run 48): the pop crossed the die from the south
+    // receiver and back.
     egu_clock_gate u_send_gate (
       .clk         (clk),
-      .enable      (go),
+      .enable      (head_offer[port]),
       .test_enable (scan_en),
       .gated_clk   (send_clk)
     );
