@@ -4,7 +4,7 @@ Runs
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
 runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37, 8 for it in run
-38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 47, 5 for the partitions and 8 for the top, pinned by level in ``flow/flow.mk`` from run 45). Slack is at the SS corner for
+38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 48, 5 for the partitions and 8 for the top, pinned by level in ``flow/flow.mk`` from run 45). Slack is at the SS corner for
 setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
@@ -487,6 +487,16 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - -15.9 (global route's estimate)
      - 106 overflow
      - 0 markers after detailed routing
+     - not measured
+   * - `48 <48_receiver_pop.rst>`_
+     - ``egu``, copy 48a at ``21ec9a1``: receivers decide their own pop; on the engine's views of its
+       withdrawn ECO stage
+     - global route
+     - -82.5 (global route's estimate)
+     - -0.40
+     - -33.7 (global route's estimate)
+     - 128 overflow
+     - not routed
      - not measured
 
 Hold slack before a clock tree only shows that the flow reads the FF corner. It is repaired

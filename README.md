@@ -21,8 +21,8 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Run 47 measured the top on the new
-receivers only in a copy (see Status). Run 46 changed the link receivers
+Figures name the run that made them (records in `runs/`). Runs 47 and 48 measured the top on
+the new receivers only in copies, to their global route (see Status). Run 46 changed the link receivers
 and the engine's weight queue (see Status), so the engine's and the top's layout figures below,
 from runs 44 and 45, belong to the RTL before that change. The bank's RTL did not change, and run
 46 repeated its figures. Other rows name their run.
@@ -47,7 +47,8 @@ from runs 44 and 45, belong to the RTL before that change. The bank's RTL did no
 The RTL is frozen at commit `b868a80` (the specification's "RTL freeze"); a later RTL change needs
 a reason from a report, a review finding or a failing test, and the specification lists each
 one (the top's scan chain links, commit `7c4b13e`; the link receivers' credit loop and the
-engine's 32-beat weight queue, commit `1ea1a7f`). The design as a whole is **not signed off**.
+engine's 32-beat weight queue, commit `1ea1a7f`; the receivers' own pop and the router's send
+load, commits `21ec9a1` and `5beb5d6`). The design as a whole is **not signed off**.
 
 Run 41 rebuilt every level from the RTL with the committed scripts, and added an ECO stage on
 the routed database (`flow/eco_route.tcl`): with the case on `scan_en` lifted it buffers the
@@ -100,8 +101,33 @@ A top built in a copy on the engine's withdrawn views reached its route fix. At 
 the receivers' new bypass puts a loop between the receiver and the router into one cycle. The
 loop runs from a receiver's `used` count through the router's arbitration and `head_pop` back to
 the receiver's entry write and the enable of an entry's clock gate, and it misses setup by
-294.0 ps on the route's estimate. The top cannot close until the RTL takes the entry write off
-`head_pop`.
+294.0 ps on the route's estimate. Run 48 takes the entry write off `head_pop` (below).
+
+Run 48 (`runs/48_receiver_pop.rst`) keeps that loop inside the receiver. The router sends each
+receiver a ready bit for each bank from its credit registers (`bank_ready`); the receiver pops
+its head when the owner bank is ready, and writes every accepted flit to an entry, so that no
+clock-gate enable waits for the pop (commit `21ec9a1`). A top built in a copy on the engine's
+withdrawn views reached its global route at -82.5 ps of setup (TNS -0.40 ns; run 47: -294.0 ps,
+-38.0 ns). Its one miss beyond 20 ps was the local port's send-register clock gate, whose enable
+was still the pop, carried across the die from the south receiver. The router now loads a send
+register whenever the receiver offers a head, and a bank reads the stream only with its valid
+(commit `5beb5d6`). Ports, flits, credits and cycles are unchanged (bench 16 of 16,
+`link_stream_cycles` 130). At that global route the top's gated trees of receivers and router
+spread from about 745 to 843 ps on the route's estimate (about 40 ps on the placement's); its
+hold repair added 15 buffers and stopped (RSZ-0064), and hold stood at -33.7 ps after the stage's
+last route. The spread lies in long clock nets above the leaves and in balance buffers placed on
+the placement's estimate (the record traces it); the tree is not changed for it yet. A second copy
+at `5beb5d6` met setup after its tree's repair (-0.3 ps on the placement's estimate), but that
+tree's hold repair added 4,018 buffers.
+
+The engine's ECO stage with routing ran again in the build on the new RTL (run 48). After its
+476 hold buffers, its route ended at 3,542 markers in the stage's own session, after three marker
+rounds; a session of its own read 0 on the same wiring (the same wire length and wire entries), so
+the stage kept its database, with setup +4.8 ps and hold -0.1 ps at FF on the stage's extraction.
+Its first routed round added 33 hold buffers, and the route after it again ended with markers in
+the stage, whose marker rounds run before the session of its own. That stage had not ended when
+run 48 was recorded, so the engine is still **not signed off** on the new RTL, and the top was not
+built on its new views.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision
