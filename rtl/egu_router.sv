@@ -57,10 +57,9 @@ module egu_router (
 
     assign go = head_pop[port];
 
-    // send register, loaded whenever the receiver offers a head: a bank takes the stream only with
-    // its valid, which follows the pop. With the pop as its enable, the local port's gate missed
-    // setup by 82.5 ps at the top's global route (run 48): the pop crossed the die from the south
-    // receiver and back.
+    // send register, loaded whenever the receiver offers a head, so that its clock gate's enable
+    // comes from the receiver's registers and not from the pop: a bank takes the stream only with
+    // its valid, which follows the pop
     egu_clock_gate u_send_gate (
       .clk         (clk),
       .enable      (head_offer[port]),
