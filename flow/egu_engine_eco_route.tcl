@@ -14,16 +14,12 @@ if {$idle_buffers} {
 # fourth iteration on, with iterations of under a second, and neither marker rounds nor a full
 # route of every signal net on the guides moved them (run 47). The same routed database, read in a
 # new session, gave 0 violations in its first iteration, with the same wire length and vias. The
-# stage keeps its own database when the session changed no wire, and withdraws its change otherwise
-# (the session's database is left beside it for a look).
-rename route_again route_again_in_stage
-proc route_again {names route_report congestion_report} {
+# stage keeps its own database when the session changed no wire, and goes on with its marker rounds
+# otherwise (the session's database is left beside it for a look). The session comes ahead of the
+# marker rounds: in run 48 the rounds took about an hour on each route and left 3542 markers, which
+# a session of its own read as 0 on the same wiring.
+proc route_session_check {route_report} {
   global build
-  set routing [route_again_in_stage $names $route_report $congestion_report]
-  if {[dict get $routing markers] == 0} {
-    return $routing
-  }
-  set markers [dict get $routing markers]
   write_db $build/eco_route_session_in.odb
   set output [exec env ROUTE_DB=$build/eco_route_session_in.odb ROUTE_OUT=$build/eco_route_session_out.odb \
     ROUTE_DRC=$build/reports/eco_route_session_drc.rpt \
@@ -33,12 +29,48 @@ proc route_again {names route_report congestion_report} {
     utl::error FLW 171 "route session: no result line"
   }
   file delete $build/eco_route_session_in.odb
+  set markers [count_markers $route_report]
   utl::info FLW 172 "$markers markers in the stage's route; a session of its own reads $session_markers, wire length $length_before to $length_after, wire entries $entries_before to $entries_after"
   if {$session_markers == 0 && $length_before == $length_after && $entries_before == $entries_after} {
     file delete $build/eco_route_session_out.odb
     file copy -force $build/reports/eco_route_session_drc.rpt $route_report
-    dict set routing markers 0
+    return 1
   }
-  dict set routing stage_markers $markers
+  return 0
+}
+
+# the stage's routing loop (flow/reroute.tcl) asks for the nets at its markers after each route;
+# the first time a route of this stage ends with markers, the session reads the wiring first, and
+# markers that it does not read end the loop
+rename marker_nets marker_nets_in_stage
+set ::session_checks 0
+set ::session_stage_markers 0
+proc marker_nets {path} {
+  set stuck [marker_nets_in_stage $path]
+  if {![llength $stuck] || $::session_checks > 0} {
+    return $stuck
+  }
+  incr ::session_checks
+  set ::session_stage_markers [count_markers $path]
+  if {[route_session_check $path]} {
+    return {}
+  }
+  return $stuck
+}
+
+rename route_again route_again_in_stage
+proc route_again {names route_report congestion_report} {
+  set ::session_checks 0
+  set ::session_stage_markers 0
+  set routing [route_again_in_stage $names $route_report $congestion_report]
+  set stage_markers $::session_stage_markers
+  if {[dict get $routing markers] > 0} {
+    # the marker rounds' own route, read once more in a session of its own
+    set stage_markers [dict get $routing markers]
+    if {[route_session_check $route_report]} {
+      dict set routing markers 0
+    }
+  }
+  dict set routing stage_markers $stage_markers
   return $routing
 }
