@@ -9,6 +9,52 @@ if {$idle_buffers} {
   }
 }
 
+# port budgets as sign-off counts them
+# The constraints count port delays from the register nearest the mean clock arrival. Sign-off
+# loads one corner a session and takes the register nearest that corner's mean; this stage loads
+# every corner, and takes the register nearest all their means at once. In run 49 sign-off's
+# reference at SS was clocked 10.7 ps after the flow's (late arrivals; 8.7 ps midway between early
+# and late, as the constraints measure), and rst_n into the divider's remainder[25] read +10.2 ps
+# in the flow and -0.5 ps at sign-off, on the same data path delays. Each corner's offset moves every input path one way and
+# every output path the other, so the engine's stage widens its setup margin by the offset at SS.
+# Its setup repair only sizes cells. The hold margin stays: the stage's hold repair puts buffers at
+# every endpoint under it, and the offset at FF (+12.1 ps in run 49, which loosens the inputs and
+# tightens the outputs) would have buffered thousands of register-to-register endpoints that no
+# port budget touches; the sign-off run judges hold at FF. The top's stage, which sources this
+# file, reports its offsets only.
+proc signoff_reference_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set chosen ""
+  foreach key [array names ::clock_arrival::chosen "clk,*"] {
+    set chosen $::clock_arrival::chosen($key)
+  }
+  if {$chosen eq "" || ![dict exists $pins $chosen]} {
+    utl::error FLW 173 "port budgets: no reference register of clk in the constraints"
+  }
+  set offsets [dict create]
+  dict for {corner mean} $means {
+    set best ""
+    set best_off 1e9
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner]} continue
+      set off [expr {abs([dict get $corners $corner] - $mean)}]
+      if {$off >= $best_off} continue
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising clk]} continue
+      set best $pin
+      set best_off $off
+    }
+    dict set offsets $corner [expr {1e12 * ([dict get $pins $best $corner] - [dict get $pins $chosen $corner])}]
+  }
+  return $offsets
+}
+set reference_offsets [signoff_reference_offsets]
+utl::info FLW 174 "port budgets: sign-off's reference register at [join [lmap {corner offset} $reference_offsets {format "%s %+.1f ps" $corner $offset}] {, }] from the constraints' reference in this session"
+if {$level eq "egu_engine"} {
+  set setup_margin [expr {$setup_margin + abs([dict get $reference_offsets ss])}]
+  utl::info FLW 175 "port budgets: setup margin [format %.1f $setup_margin] ps, hold margin [format %.1f $hold_margin] ps"
+}
+
 # a route that ends with markers is saved and routed again in a session of its own
 # (flow/route_session.tcl). The engine's routes in this stage stood at 60 to 216 markers from the
 # fourth iteration on, with iterations of under a second, and neither marker rounds nor a full
