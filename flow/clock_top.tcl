@@ -8,11 +8,24 @@
 # the leaves moves to the centre of its loads, one level at a time up to the root's children, so
 # the parent nets follow the leaves. A trial on run 37's placement took the worst slew at a leaf's
 # input from 313 to 173 ps on the placement's estimate; the trunk's balance runs after this.
+#
+# The tree builder's delay buffers (delaybuf_*) sit in chains between a parent and a child. Left
+# where the builder put them while the buffers around them moved, a chain ran back and forth:
+# in run 49 a receiver's gated branch went from (296.7, 133.1) um to a delay buffer at (198.4,
+# 123.9) and on to the next at (296.7, 126.1), about 100 um each way, and such wire-heavy branches
+# kept their delay at FF while the balance chains of the other branches lost about half of
+# theirs, so a tree balanced at SS spread by about 140 ps at FF. A delay buffer now follows its one
+# load, and the buffer ahead of it follows in the same level, so a chain lies at its load.
+
+proc top_tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match delaybuf_* $name]}]
+}
 
 proc top_tree_buffers {} {
   set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
+    if {[top_tree_buffer $inst]} {
       lappend buffers $inst
     }
   }
@@ -48,7 +61,7 @@ proc top_parents_recentre {{levels 3} {threshold 5.0}} {
     set leaf 0
     foreach iterm [$out getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+      if {![top_tree_buffer [$iterm getInst]]} {
         set leaf 1
       }
     }
@@ -60,17 +73,20 @@ proc top_parents_recentre {{levels 3} {threshold 5.0}} {
     set parents {}
     foreach net [lsort -unique $moved_nets] {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+      if {$driver eq "NULL" || ![top_tree_buffer [$driver getInst]]} continue
       lappend parents [$driver getInst]
     }
     set count 0
     set farthest 0.0
     set moved_nets {}
-    foreach inst [lsort -unique $parents] {
+    set queue [lsort -unique $parents]
+    while {[llength $queue]} {
+      set inst [lindex $queue 0]
+      set queue [lrange $queue 1 end]
       set in_net [[$inst findITerm A] getNet]
       # the root buffer is fed from the port or the trunk, not from the tree
       set feeder [$in_net getFirstOutput]
-      if {$feeder eq "NULL" || ![string match clkbuf_* [[$feeder getInst] getName]]} continue
+      if {$feeder eq "NULL" || ![top_tree_buffer [$feeder getInst]]} continue
       set centre [top_loads_centre [[$inst findITerm Y] getNet]]
       if {$centre eq ""} continue
       lassign $centre x y
@@ -80,11 +96,22 @@ proc top_parents_recentre {{levels 3} {threshold 5.0}} {
       set old_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
       set old_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
       set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]
-      if {$distance < $threshold} continue
-      $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
-      incr count
-      set farthest [expr {max($farthest, $distance)}]
-      lappend moved_nets $in_net
+      set chain [string match delaybuf_* [$inst getName]]
+      if {$distance >= $threshold} {
+        $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+        incr count
+        set farthest [expr {max($farthest, $distance)}]
+      } elseif {!$chain} {
+        continue
+      }
+      # a delay buffer of the tree builder has one load: the buffer ahead of it follows within
+      # the same level, so that the chain lies at its load and not along the way back to its
+      # parent
+      if {$chain && [string match delaybuf_* [[$feeder getInst] getName]]} {
+        lappend queue [$feeder getInst]
+      } else {
+        lappend moved_nets $in_net
+      }
     }
     utl::info FLW 85 [format "clock tree level %d above the leaves: %d buffers moved to their loads' centre, farthest %.1f um" \
       $level $count $farthest]
@@ -208,6 +235,13 @@ proc top_quantile {values q} {
 
 proc top_leaves_balance {{quantile 0.9} {step 21.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # the tree builder's buffers, the gate copies and the recentred parents stand where they were
+  # put, on other cells and on the partitions; they are legalized before the tree is measured.
+  # Balanced unlegalized, the top's flops spread from 744.7 to 820.5 ps at SS (10% to 90%: 749.2
+  # to 768.6) before the stage's legalization and from 733.9 to 894.6 ps (773.6 to 837.8) after it
+  # (run 49, a copy of the clock tree stage)
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
   estimate_parasitics -placement
   sta::find_timing
   set before [top_sink_arrivals]
@@ -237,6 +271,10 @@ proc top_leaves_balance {{quantile 0.9} {step 21.0}} {
       incr count $n
     }
     incr added $count
+    # each depth's chains are legalized before the next depth is measured
+    if {$count > 0} {
+      detailed_placement
+    }
     utl::info FLW 87 "register tree depth $depth: $count buffers ahead of [llength [lindex $levels $depth]] nodes"
   }
   estimate_parasitics -placement
