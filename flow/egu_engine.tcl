@@ -3,7 +3,9 @@
 # top near 2:1
 set die_height 200.88
 set core_margin 1.08
-set utilization 0.48
+# at 0.48 the engine of the 32-beat weight queue came to 95.040 x 200.880 um (19,092 um2), over
+# its die area limit of 18,900 um2 (run 49): 0.486 gives 93.744 um and 48.5% at the start
+set utilization 0.486
 set utilization_band 0.05
 set width_grid 0.432
 set macro_halo 1.08
