@@ -4,7 +4,7 @@ Runs
 
 Every run below used the flow in ``flow/`` with 4 threads (8 for the bank's detailed routing in
 runs 25 and 29, 7 from run 36 on, 10 for the top's detailed routing in run 37, 8 for it in run
-38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 48, 5 for the partitions and 8 for the top, pinned by level in ``flow/flow.mk`` from run 45). Slack is at the SS corner for
+38, and 4 for the partitions' ECO, finish and views in run 38; in run 39 every stage of a level ran at one count, 6 for the bank of run 39a and the top, 8 for the engine of run 39a, 5 for runs 39b and 39c; in runs 41 to 49, 5 for the partitions and 8 for the top, pinned by level in ``flow/flow.mk`` from run 45). Slack is at the SS corner for
 setup and the FF corner for hold. Runs 01 to 09 stop after
 placement, with ideal clocks; runs 20 to 26 have clock trees, and the figures of a routed run
 come from extracted parasitics. The SRAMs are timed on their typical view with a 10% derate.
@@ -496,6 +496,44 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - -0.40
      - -33.7 (global route's estimate)
      - 128 overflow
+     - not routed
+     - not measured
+   * - `49 <49_engine_signoff_and_top_tree.rst>`_
+     - ``egu_engine``, its ECO stage with routing, session ahead of the marker rounds
+     - sign-off (SIGNOFF FAIL: slack, goals)
+     - -0.5 (sign-off; +4.2 on the stage's extraction)
+     - -0.00
+     - +0.7 (sign-off)
+     - 0 overflow
+     - 216 in the stage's own session, 0 in a session of its own
+     - die 19,092 (limit 18,900)
+   * - `49 <49_engine_signoff_and_top_tree.rst>`_
+     - ``egu_engine``, its ECO stage again with the setup margin widened by 7.4 ps (withdrawn with
+       that layout)
+     - sign-off (SIGNOFF FAIL: goals)
+     - +4.3 (sign-off; +7.3 on the stage's extraction)
+     - 0.00
+     - +0.7 (sign-off)
+     - 0 overflow
+     - 219 in the stage's own session, 0 in a session of its own
+     - die 19,092
+   * - `49 <49_engine_signoff_and_top_tree.rst>`_
+     - ``egu_engine``, from synthesis at a starting utilization of 0.486
+     - views (sign-off not reported when recorded)
+     - +6.6 (stage's extraction)
+     - 0.00
+     - +4.8 (stage's extraction)
+     - 0 overflow
+     - 48 in the stage's own session, 0 in a session of its own
+     - die 18,831
+   * - `49 <49_engine_signoff_and_top_tree.rst>`_
+     - ``egu``, copies of the clock-tree stage with the delay chains at their loads (engine's
+       run-46 views)
+     - clock tree
+     - -0.9 (placement estimate)
+     - -0.00
+     - +5.0 (placement estimate)
+     - not routed
      - not routed
      - not measured
 

@@ -21,11 +21,11 @@ The routed top level (493.248 x 244.88 um, run 41, M8 and M9 left out), written 
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Runs 47 and 48 measured the top on
-the new receivers only in copies, to their global route (see Status). Run 46 changed the link receivers
-and the engine's weight queue (see Status), so the engine's and the top's layout figures below,
-from runs 44 and 45, belong to the RTL before that change. The bank's RTL did not change, and run
-46 repeated its figures. Other rows name their run.
+Figures name the run that made them (records in `runs/`). The link receivers and the engine's
+weight queue changed in run 46, so the engine's and the top's layout figures from runs 44 and 45
+belong to the RTL before that change. The bank's RTL did not change, and run 46 repeated its
+figures. The top on the current RTL was measured only in copies, to its global route (runs 47 to
+49). Other rows name their run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -50,84 +50,38 @@ one (the top's scan chain links, commit `7c4b13e`; the link receivers' credit lo
 engine's 32-beat weight queue, commit `1ea1a7f`; the receivers' own pop and the router's send
 load, commits `21ec9a1` and `5beb5d6`). The design as a whole is **not signed off**.
 
-Run 41 rebuilt every level from the RTL with the committed scripts, and added an ECO stage on
-the routed database (`flow/eco_route.tcl`): with the case on `scan_en` lifted it buffers the
-nets over 288 ps of slew, repairs setup and hold with 5 ps of margin on the extracted
-parasitics, legalizes only the new cells and routes only the nets it touched. Runs 42 to 44
-added clock leaf moves, padded legalization out of the macro pin bands, marker rounds, edits of
-the bank's and the top's own, and up to two routed rounds on the extraction of the routed result
-(setup by sizes, hold by endpoint buffers, and the top's port registers measured again).
+The flow builds every level from the RTL with the committed scripts, each level at its pinned
+thread count (5 for the partitions, 8 for the top; `flow/flow.mk`). After detailed routing, an ECO
+stage on the routed database (`flow/eco_route.tcl`) buffers nets over 288 ps of slew, repairs
+setup and hold on the extracted parasitics with 5 ps margins, legalizes only its new cells, routes
+only the nets it touched, and repeats on the extraction of its own result at most twice. A route of
+that stage that ends with router markers is read in an openroad session of its own
+(`flow/route_session.tcl`), since the markers of the stage's own session were not on the wiring
+(run 47). The engine's stage widens its setup margin by the distance between sign-off's reference
+register for port budgets at SS and the flow's (run 49).
 
-Run 45 rebuilt every level from the committed files on a new machine, each level at its pinned
-thread count (5 for the partitions, 8 for the top; `flow/flow.mk`). The bank and the engine
-repeated run 44 to the figure and are both **SIGNOFF PASS** again (bank setup +6.3 ps, hold
-+4.7 ps; engine setup +5.2 ps, hold +5.0 ps; `runs/signoff.csv` unchanged). The top was rebuilt
-from synthesis and its floorplan on those partitions' views, so its database now holds the
-bank's current LEF. Its detailed route ended with no marker (global route: 152 overflow, 729 hold
-buffers in about an hour); its ECO stage with routing left 930 markers after its first route,
-in the north strip, and its marker rounds were still running when the run was recorded. The
-top is therefore **not signed off** in run 45, and the own checks that read it (flat timing,
-clock tree, placed cells, summed IR) were not run on it.
+| Level | Layout | Sign-off |
+|---|---|---|
+| `egu_bank` | run 46, on the current RTL | **SIGNOFF PASS** (setup +6.3 ps, hold +4.7 ps) |
+| `egu_engine` | run 49, rebuilt at a starting utilization of 0.486 (93.744 x 200.880 um) | not signed off on this layout: its sign-off run had not reported at this commit |
+| `egu` | not built on the engine's current views | not signed off; its last sign-off run (run 44) was on the RTL before run 46 |
 
-Run 46 (`runs/46_credit_loop_and_weight_queue.rst`) mended two rate defects. A link or local
-receiver now offers a flit that finds its entries empty to the router from the pin register and
-drives its credit from that cycle's pop, so a port carries a flit a cycle with a partner that
-adds one register each way (130 cycles for 128 flits; 194 before). The engine's weight queue
-holds 32 beats, so the row rate holds with memory answering 60 cycles after a request (64.00
-cycles a row; 78.00 before). The testbench checks both, and both revisions share the change.
-Every level was started again from synthesis. The bank repeated run 45 to the figure and is
-**SIGNOFF PASS** again (setup +6.3 ps, hold +4.7 ps). The
-engine's ECO stage with routing left 216 routing markers that its marker rounds did not move,
-after a hold repair of 476 buffers that began at -60.5 ps where the extraction of the stage's
-start reads -12.9 ps, so the engine is **not signed off** on the new RTL (its
-SIGNOFF PASS of runs 44 and 45 was on the RTL before the change), and the top did not reach its
-floorplan in run 46. The revisions' change scripts and patches in `eco/` ran last on run 45's
-databases, at commit `9143834`; they have not run on run 46's.
+The engine's first layout on the current RTL (run 49, 95.040 x 200.880 um) ended SIGNOFF FAIL:
+its die was 19,092 um2 against the limit of 18,900 um2, and setup missed by 0.5 ps at 3 endpoints
+from `rst_n`, which the flow read at +10.2 ps because its port budgets counted from another
+reference register than sign-off's. Both causes are mended (`runs/49_engine_signoff_and_top_tree.rst`).
+The engine was then rebuilt from synthesis at a starting utilization of 0.486. Its ECO stage with
+routing read setup +6.6 ps and hold +4.8 ps at FF on its own extraction, with no router marker,
+and its views were written.
 
-Run 47 (`runs/47_engine_route_session.rst`) took the engine's ECO stage with routing further. The
-stage's 476 hold buffers are a true repair to its 5 ps margin on the extraction: 663 endpoints
-lie under that margin at FF, and 38 of them miss zero. Run 46's figure of about 86 buffers came
-from a repair that was stopped after 120 moves, and is wrong. With margins of 2 and 1 ps (129 and
-74 buffers), the stage's route still stood at 97 and 60 markers. A full route of every signal net
-on the guides stood at the same 216 as the incremental one. The same routed database, read in a
-new openroad session, gave no violation at all, with the same wire length and vias. So the
-markers belong to the stage's own session, not to the wiring. The engine's stage now routes
-again in a session of its own when markers remain (`flow/route_session.tcl`), and keeps its
-database only if that session reads no marker and changes no wire. That stage was still in its
-marker rounds when run 47 was recorded. The engine is therefore still **not signed off** on the
-new RTL.
-
-A top built in a copy on the engine's withdrawn views reached its route fix. At its global route,
-the receivers' new bypass puts a loop between the receiver and the router into one cycle. The
-loop runs from a receiver's `used` count through the router's arbitration and `head_pop` back to
-the receiver's entry write and the enable of an entry's clock gate, and it misses setup by
-294.0 ps on the route's estimate. Run 48 takes the entry write off `head_pop` (below).
-
-Run 48 (`runs/48_receiver_pop.rst`) keeps that loop inside the receiver. The router sends each
-receiver a ready bit for each bank from its credit registers (`bank_ready`); the receiver pops
-its head when the owner bank is ready, and writes every accepted flit to an entry, so that no
-clock-gate enable waits for the pop (commit `21ec9a1`). A top built in a copy on the engine's
-withdrawn views reached its global route at -82.5 ps of setup (TNS -0.40 ns; run 47: -294.0 ps,
--38.0 ns). Its one miss beyond 20 ps was the local port's send-register clock gate, whose enable
-was still the pop, carried across the die from the south receiver. The router now loads a send
-register whenever the receiver offers a head, and a bank reads the stream only with its valid
-(commit `5beb5d6`). Ports, flits, credits and cycles are unchanged (bench 16 of 16,
-`link_stream_cycles` 130). At that global route the top's gated trees of receivers and router
-spread from about 745 to 843 ps on the route's estimate (about 40 ps on the placement's); its
-hold repair added 15 buffers and stopped (RSZ-0064), and hold stood at -33.7 ps after the stage's
-last route. The spread lies in long clock nets above the leaves and in balance buffers placed on
-the placement's estimate (the record traces it); the tree is not changed for it yet. A second copy
-at `5beb5d6` met setup after its tree's repair (-0.3 ps on the placement's estimate), but that
-tree's hold repair added 4,018 buffers.
-
-The engine's ECO stage with routing ran again in the build on the new RTL (run 48). After its
-476 hold buffers, its route ended at 3,542 markers in the stage's own session, after three marker
-rounds; a session of its own read 0 on the same wiring (the same wire length and wire entries), so
-the stage kept its database, with setup +4.8 ps and hold -0.1 ps at FF on the stage's extraction.
-Its first routed round added 33 hold buffers, and the route after it again ended with markers in
-the stage, whose marker rounds run before the session of its own. That stage had not ended when
-run 48 was recorded, so the engine is still **not signed off** on the new RTL, and the top was not
-built on its new views.
+The top's RTL was judged in copies of the checkout to their global route (runs 47 and 48, on the
+engine's views of run 46). The receivers' loop through the router is gone, and the one miss beyond
+20 ps that remained (-82.5 ps, the local port's send-gate enable) is mended in the RTL. The top's
+register tree now keeps the tree builder's delay chains at their loads and is legalized while it
+is balanced. In copies of its clock-tree stage this took the flops' clock from 773.3 to 837.8 ps
+(10% to 90%, median 789.5 ps) to 727.2 to 746.2 ps (median 734.9 ps) at SS, but its hold repair
+added 4,736 buffers against 4,021, and on the global route's estimate the spread widens again to
+734.2 to 798.3 ps. The top's layout on the engine's current views and its sign-off have not run.
 
 The two late changes are specified (the interface's "Revisions"), with RTL and test patches in
 `eco/`, their sign-off configurations, a physical ECO script and hand-off view targets. Revision
