@@ -129,9 +129,18 @@ route's estimate moves the gated branches later again (median +23.5 ps, 90% +56.
 placement's estimate), so the tree's effect on the top's global-route hold repair is not known
 from these copies.
 
+The engine at 0.486
+===================
+
+Rebuilt from synthesis in a copy of the checkout at ``7f3726c`` (0 overflow at global route, 0
+violations after detailed route), its ECO stage read setup +6.6 ps and hold +4.8 ps at FF on its
+extraction, and its route's 48 markers read 0 in a session of its own. ``signoff run
+signoff/egu_engine.toml --record -j 4`` on it ended SIGNOFF PASS: setup +5.7 ps, hold +4.8 ps,
+die 18,831 um2, power 26.857 mW.
+
 What did not run
 ================
 
-The engine's sign-off on the layout of commit ``7f3726c``, and the top on its views. A top built
+The top on the engine's current views. A top built
 in the build on the engine's withdrawn layout (die 19,092 um2) is a measurement of ``6937ae9`` at
 global route only, and no top sign-off ran in run 49.

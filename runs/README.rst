@@ -519,10 +519,10 @@ Area is the cell area of the level's own cells, taps included, without macros or
      - die 19,092
    * - `49 <49_engine_signoff_and_top_tree.rst>`_
      - ``egu_engine``, from synthesis at a starting utilization of 0.486
-     - views (sign-off not reported when recorded)
-     - +6.6 (stage's extraction)
+     - sign-off (SIGNOFF PASS)
+     - +5.7 (sign-off; +6.6 on the stage's extraction)
      - 0.00
-     - +4.8 (stage's extraction)
+     - +4.8 (sign-off)
      - 0 overflow
      - 48 in the stage's own session, 0 in a session of its own
      - die 18,831
@@ -542,5 +542,5 @@ after the tree. Runs 20 to 23 started from the placements of run 07, before the 
 stage became one module, so their databases are stale against the landing RTL.
 
 ``signoff.csv`` holds the figures of full sign-off runs, written by ``signoff run --record``; it
-has the sign-off runs of run 46 for the bank, of run 44 for the engine (run 45's repeated every figure) and of run 38 for the top; the top's run 34 wrote no figures (its run was
+has the sign-off runs of run 46 for the bank, of run 49 for the engine and of run 38 for the top; the top's run 34 wrote no figures (its run was
 cut off).

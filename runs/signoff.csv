@@ -39,23 +39,24 @@ egu_bank,setup_slack_ns,0.006324
 egu_bank,synth_cells,41036
 egu_bank,timed_endpoints,36000
 egu_bank,wire_length_um,552398
-egu_engine,bench_aligned2_cycles,34
-egu_engine,bench_aligned_cycles,76
-egu_engine,bench_drain_stream_cycles,23
-egu_engine,bench_local_beside_new_cycles,211
-egu_engine,bench_local_beside_open_cycles,211
+egu_engine,bench_aligned2_cycles,32
+egu_engine,bench_aligned_cycles,74
+egu_engine,bench_drain_stream_cycles,18
+egu_engine,bench_link_stream_cycles,130
+egu_engine,bench_local_beside_new_cycles,209
+egu_engine,bench_local_beside_open_cycles,209
 egu_engine,bench_row_cycles,64
-egu_engine,bench_state_to_write,99
-egu_engine,bench_stream_idle_cycles,23
-egu_engine,cell_area_um2,8901.29
-egu_engine,core_area_um2,17942
-egu_engine,die_area_um2,18571
+egu_engine,bench_state_to_write,92
+egu_engine,bench_stream_idle_cycles,18
+egu_engine,cell_area_um2,9271.67
+egu_engine,core_area_um2,18199.6
+egu_engine,die_area_um2,18831.3
 egu_engine,excepted_endpoints,0
 egu_engine,exceptions,2
-egu_engine,hold_slack_ns,0.004987
+egu_engine,hold_slack_ns,0.004787
 egu_engine,period_ns,1.111
-egu_engine,power_mw,26.5861
-egu_engine,setup_slack_ns,0.005205
-egu_engine,synth_cells,41266
-egu_engine,timed_endpoints,46858
-egu_engine,wire_length_um,437015
+egu_engine,power_mw,26.8574
+egu_engine,setup_slack_ns,0.005731
+egu_engine,synth_cells,42066
+egu_engine,timed_endpoints,49014
+egu_engine,wire_length_um,463313

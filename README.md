@@ -63,7 +63,7 @@ register for port budgets at SS and the flow's (run 49).
 | Level | Layout | Sign-off |
 |---|---|---|
 | `egu_bank` | run 46, on the current RTL | **SIGNOFF PASS** (setup +6.3 ps, hold +4.7 ps) |
-| `egu_engine` | run 49, rebuilt at a starting utilization of 0.486 (93.744 x 200.880 um) | not signed off on this layout: its sign-off run had not reported at this commit |
+| `egu_engine` | run 49, rebuilt at a starting utilization of 0.486 (93.744 x 200.880 um) | **SIGNOFF PASS** (setup +5.7 ps, hold +4.8 ps, die 18,831 um2) |
 | `egu` | not built on the engine's current views | not signed off; its last sign-off run (run 44) was on the RTL before run 46 |
 
 The engine's first layout on the current RTL (run 49, 95.040 x 200.880 um) ended SIGNOFF FAIL:
@@ -72,7 +72,7 @@ from `rst_n`, which the flow read at +10.2 ps because its port budgets counted f
 reference register than sign-off's. Both causes are mended (`runs/49_engine_signoff_and_top_tree.rst`).
 The engine was then rebuilt from synthesis at a starting utilization of 0.486. Its ECO stage with
 routing read setup +6.6 ps and hold +4.8 ps at FF on its own extraction, with no router marker,
-and its views were written.
+and its sign-off run passed (run 49).
 
 The top's RTL was judged in copies of the checkout to their global route (runs 47 and 48, on the
 engine's views of run 46). The receivers' loop through the router is gone, and the one miss beyond
